@@ -1,0 +1,378 @@
+Rethel-ARU interface
+====================
+
+This page gives everything seen at the ports and registers of ``aru``. It is
+the reference for the testbench and for chip integration. Numerics and
+internals are in :doc:`spec`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 7 9 60
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 941.18 ps
+   * - ``clk_fab``
+     - in
+     - 1
+     -
+     - fabric clock, 2.5 ns, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``rst_fab_n``
+     - in
+     - 1
+     - async
+     - fabric reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - core
+     - ingress beat valid
+   * - ``in_ready``
+     - out
+     - 1
+     - core
+     - ingress beat accepted when high with ``in_valid``
+   * - ``in_first``
+     - in
+     - 1
+     - core
+     - beat 0 of a packet
+   * - ``in_data``
+     - in
+     - 512
+     - core
+     - beat b carries element groups 8b to 8b+7; group 8b+j is in
+       ``in_data[64j+63:64j]``, element 4g+k of group g in bits 16k+15:16k
+   * - ``in_slot``
+     - in
+     - 8
+     - core
+     - head tag, sampled on beat 0
+   * - ``in_device``
+     - in
+     - 3
+     - core
+     - sending device, sampled on beat 0
+   * - ``in_max``
+     - in
+     - 32
+     - core
+     - running maximum m (FP32, log2 units), sampled on beat 0
+   * - ``in_sum``
+     - in
+     - 32
+     - core
+     - running sum l (FP32), sampled on beat 0
+   * - ``out_valid``
+     - out
+     - 1
+     - core
+     - egress beat valid
+   * - ``out_ready``
+     - in
+     - 1
+     - core
+     - egress beat taken when high with ``out_valid``
+   * - ``out_data``
+     - out
+     - 64
+     - core
+     - beat j carries elements 4j to 4j+3, element 4j+k in bits 16k+15:16k
+   * - ``out_first``
+     - out
+     - 1
+     - core
+     - beat 0 of a head
+   * - ``out_last``
+     - out
+     - 1
+     - core
+     - beat 31 of a head
+   * - ``out_slot``
+     - out
+     - 8
+     - core
+     - tag of the head
+   * - ``out_max``
+     - out
+     - 32
+     - core
+     - M (FP32)
+   * - ``out_sum``
+     - out
+     - 32
+     - core
+     - L (FP32)
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - fab
+     - AHB-Lite select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - fab
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - fab
+     - transfer type; NONSEQ and SEQ start a transfer
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - fab
+     - write when high
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - fab
+     - ignored; every access is a word access
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - fab
+     - write data, in the data phase
+   * - ``ahb_hready``
+     - in
+     - 1
+     - fab
+     - bus ready
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - fab
+     - always 1, no wait states
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - fab
+     - always 0 (OKAY)
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - fab
+     - read data in the data phase of a read, else 0
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - test mode; holds the internal resets inactive and enables ``scan_out``
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - scan chain outputs, 0 unless ``scan_mode`` is high
+
+Every output is driven from a register. ``in_ready`` and ``out_valid`` are
+also gated by the synchronized core reset. There is no combinational path
+from an input to an output.
+
+Timing budgets at the ports (functional mode) are 376 ps for the ingress,
+425 ps for the egress and 1.25 ns for AHB, counted from the mean clock
+arrival at the registers. In shift mode every port has 2.0 ns at 5 ns.
+Integration drives every port from a BUFx4 and loads every output with 5 fF.
+
+Transfers
+---------
+
+A transfer happens at a rising edge of ``clk_core`` with valid and ready both
+high. The source keeps valid high and its data stable until the transfer.
+Valid never waits for ready.
+
+Ingress packets
+~~~~~~~~~~~~~~~
+
+A packet is four consecutive beats of one device for one head, 2,048 bits of
+elements. ``in_first`` is high on beat 0 and low on beats 1 to 3.
+``in_slot``, ``in_device``, ``in_max`` and ``in_sum`` are sampled on beat 0
+and ignored on the others. Packets may arrive in any order of devices and
+heads within the rule below.
+
+Upstream rule: every packet of tag t enters the stream before any packet of
+tag t + 8 or later, counting in modulo-256 order (tags t + 8 to t + 127).
+A late copy of tag t (a repeat sent after head t has left) must
+also enter before any packet of tag t + 128 or later, since an older copy
+would look ahead of the window and wait. Under these rules the block never
+stalls for ever. A stream that breaks it can
+leave a packet waiting with ``in_ready`` low, which STATUS.INGRESS_WAITING
+shows; a core reset clears it.
+
+What happens to a packet depends on d = (tag - retire_tag) mod 256, where
+retire_tag is the oldest head not yet sent:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Case
+     - Outcome
+   * - d < 8, first copy
+     - stored; the head is sent once all eight devices are in
+   * - d < 8, repeated (slot, device)
+     - accepted and dropped, DUP_COUNT + 1
+   * - 8 ≤ d < 128
+     - beat 0 waits with ``in_ready`` low until the window reaches it
+   * - d ≥ 128
+     - accepted and dropped (a late copy), RANGE_COUNT + 1
+   * - beat without ``in_first`` where beat 0 is due
+     - dropped with every beat up to the next ``in_first``, FRAME_COUNT + 1
+       for the run
+   * - ``in_first`` where beat 1 to 3 is due
+     - the partial packet is abandoned, FRAME_COUNT + 1, and this beat starts
+       a new packet
+
+Egress heads
+~~~~~~~~~~~~
+
+A head is 32 consecutive beats of 64 bits, beat j carrying elements 4j to
+4j+3. ``out_first`` is high on beat 0 and ``out_last`` on beat 31.
+``out_slot``, ``out_max`` and ``out_sum`` are valid and constant on all 32
+beats. Heads leave in tag order, one head every 64 cycles when the stream
+keeps up and ``out_ready`` stays high. While ``out_valid`` is low, every other
+``out_`` port keeps the value of the last beat sent (zero after a core reset).
+``out_ready`` may stay low for any time; the block then stops reading, fills
+its free slots and holds the ingress.
+
+Registers
+---------
+
+The AHB-Lite slave has no wait states and always answers OKAY. Addresses are
+byte addresses of 32-bit words. ``ahb_hsize`` is ignored. Unmapped addresses
+read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 64
+
+   * - Offset
+     - Name
+     - Reset
+     - Fields
+   * - 0x000
+     - CTRL
+     - 0
+     - [0] ENABLE (rw), cleared by hardware while the core is in reset;
+       [1] CLEAR: writing 1 clears the three error counters, reads 1 until the
+       clear has completed
+   * - 0x004
+     - BASE_TAG
+     - 0
+     - [7:0] tag loaded into retire_tag when ENABLE rises with the buffer empty
+   * - 0x008
+     - STATUS
+     - 0x1, 0 once the core is out of reset with the enable low
+     - [0] CORE_IN_RESET, [1] INGRESS_WAITING, [2] BUSY, [15:8] OCCUPIED (one
+       bit a slot); read-only
+   * - 0x00C
+     - DUP_COUNT
+     - 0
+     - [15:0] duplicate packets, saturating; read-only
+   * - 0x010
+     - RANGE_COUNT
+     - 0
+     - [15:0] late copies, saturating; read-only
+   * - 0x014
+     - FRAME_COUNT
+     - 0
+     - [15:0] framing errors, saturating; read-only
+   * - 0x018
+     - ID
+     - 0x415201NN
+     - NN = LANES; read-only
+
+STATUS and the counters pass synchronizers from the core, so a read sees them
+a few ``clk_fab`` cycles late. The counters read 0 while a clear is in
+progress and while the core is in reset.
+
+Start-up
+~~~~~~~~
+
+After both resets, software writes BASE_TAG with the first tag the link will
+send, then sets CTRL.ENABLE in a later transfer. After a core reset the link
+replays from the oldest head that had not left, and software writes that tag
+to BASE_TAG before setting the enable. The core loads retire_tag from BASE_TAG when it
+sees the enable rise with the buffer empty.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Event
+     - Outcome
+   * - core reset alone
+     - From its first cycle ``in_ready`` and ``out_valid`` are low. Every
+       head in the buffer is lost and the counters are cleared. CTRL.ENABLE
+       is cleared, and STATUS.CORE_IN_RESET stays 1 until the core has seen
+       the enable low, also after a reset of only two cycles. The block then
+       stays idle until software writes BASE_TAG and ENABLE. AHB works
+       throughout and reads the reset values.
+   * - fab reset alone
+     - CTRL and BASE_TAG return to 0, so the enable is low. The core
+       completes packets already started and sends complete heads. Core state
+       and counters are kept, also after any number of counter clears.
+   * - first cycle after a core reset
+     - ``in_ready`` is low until software has enabled the block. After the
+       enable, the ingress discards up to the first ``in_first``.
+   * - first cycle after a fab reset
+     - an AHB transfer in the first cycle is served normally with reset
+       values.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - ingress write and merge read on the bank ports
+     - one goes per cycle; when both wait they alternate, and neither waits
+       more than one cycle for the other
+   * - {max, sum} write and scalar read on the 128x64
+     - the write goes; the read waits one cycle
+   * - duplicate and late copy
+     - a packet is one or the other: d ≥ 128 counts as a late copy only,
+       duplicates are judged only inside the window
+   * - counter clear and an error in the same core cycle
+     - the clear wins and the error is not counted
+   * - CTRL.ENABLE written 1 while the core is in reset
+     - hardware clears it; the write has no effect
+   * - ENABLE falls in mid-packet
+     - the packet completes; no new packet is accepted; complete heads are
+       sent
+   * - ENABLE rises with heads in the buffer
+     - retire_tag is kept; BASE_TAG is not loaded
+   * - BASE_TAG written while enabled
+     - no effect until the next load
+   * - two packets of one head from different devices
+     - the order is free; the result is the same in any order

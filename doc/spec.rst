@@ -1,0 +1,586 @@
+Rethel-ARU specification
+========================
+
+Rethel-ARU merges the partial attention outputs of eight devices into one
+output per head during tensor-parallel decode. Each device returns, for each
+head, 128 BF16 elements O_d[e] with its running maximum m_d (FP32, in log2
+units) and its running sum l_d (FP32). The block computes
+
+- M = max m_d,
+- s_d = 2^(m_d - M), rounded to BF16 by the table method below,
+- L = s_0·l_0 + s_1·l_1 + ... + s_7·l_7, accumulated in device order in FP32,
+- for every element e, (Σ_d s_d·O_d[e]) / L, rounded to BF16.
+
+The die carries eight of these reducers, one per scale-up link group. The
+block is hardened flat on ASAP7 as one level, ``aru``, with ``clk_core`` at
+1.0625 GHz (941.18 ps) at the slow corner (SS, 0.63 V, 100 C). Ports,
+registers and the transfer rules seen at them are in :doc:`interface`.
+
+Units
+-----
+
+Data flows from west to east: ingress, write rotator, eight 256x64 banks, SRAM
+output registers, read rotator, merge lanes, egress. A scalar unit beside the
+banks turns the eight {max, sum} pairs of a head into M, the scale factors, L
+and 1/L.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 10
+
+   * - Module
+     - Function
+     - Clock
+   * - ``aru_ingress``
+     - input register, beat count and framing, window, duplicate and range
+       checks, write rotator
+     - core
+   * - ``aru_scoreboard``
+     - arrival bits, slot states, retire tag, BASE_TAG load, slot free, error
+       events
+     - core
+   * - ``aru_bank_sched``
+     - bank-port arbitration, per-bank addresses, SRAM output registers,
+       egress credits, scalar start, parameter double buffer
+     - core
+   * - ``aru_read_rotator``
+     - one 128-bit slice per lane, an 8:1 selection at 16-bit granularity
+     - core
+   * - ``aru_scalar``
+     - M, exp2 table, scale factors, FP32 sum loop, reciprocal
+     - core
+   * - ``aru_lane`` (LANES copies)
+     - eight BF16 products, alignment, sum, FP32 rounding, scaling by 1/L,
+       BF16 rounding
+     - core
+   * - ``aru_egress``
+     - beat FIFO with credits, head sideband, output register
+     - core
+   * - ``aru_ahb_regs``
+     - AHB-Lite slave, control and status registers
+     - fab
+   * - ``aru_cdc``
+     - enable and BASE_TAG into core, counters and status out of core,
+       counter-clear handshake
+     - both
+   * - wrappers
+     - ``aru_sram_256x64``, ``aru_sram_128x64``, ``aru_clock_gate``,
+       ``aru_sync``, ``aru_reset_sync``
+     -
+
+LANES is 2 or 4. Three lanes give nothing over two, because a 64-bit bank
+word holds four elements. Both values sustain one head per 64 cycles and
+keep the read latency within 15 cycles, so the choice moves area only. The
+first synthesis counts the cells and LANES is set to the value that comes
+nearest 50,000 cells (see `Size and lane count`_).
+
+Numerics
+--------
+
+Every rounding is fixed here, bit for bit. The reference model
+(``model/aru_model.py``) implements exactly this text and the RTL matches it
+in any arrival order.
+
+Formats and classes
+~~~~~~~~~~~~~~~~~~~
+
+BF16 is sign, 8 exponent bits and 7 fraction bits, and FP32 is sign, 8 and
+23, both with bias 127. An input whose exponent field is 0 is read as zero,
+so subnormals are flushed and the sign of a zero is ignored. Exponent field
+255 with a zero fraction is an infinity, otherwise a NaN. A zero result is
+always +0.
+
+A head is invalid when some m_d is NaN or +inf, or some l_d is NaN or
+infinite. Its outputs are then M = L = 0x7FC00000 and every element 0x7FC0.
+m_d = -inf is legal and means that the device contributes nothing.
+
+Global maximum
+~~~~~~~~~~~~~~
+
+M is the largest m_d as a real number, with zeros and subnormals read as +0.
+``out_max`` carries its FP32 encoding, which is 0x00000000 for zero and
+0xFF800000 when every m_d is -inf.
+
+Scale factors
+~~~~~~~~~~~~~
+
+The exponent differences are taken in fixed point.
+
+#. For finite m, mq = floor(m · 2^16), clamped to [-2^24, 2^24 - 1] (Q9.16,
+   25 bits signed). Mq is mq of M, which equals the largest mq_d.
+#. For a device with m_d = -inf, s_d = 0.
+#. t = Mq - mq_d, k = t >> 16 and i = (t >> 8) & 0xFF. The low 8 bits of t
+   are dropped.
+#. If i = 0, s_d = 2^-k. Otherwise s_d = (T[i] / 128) · 2^(-k-1), where
+   T[i] = round(128 · 2^(1 - i/256)) is an integer from 128 to 255. The
+   table has 256 entries, entry 0 unused. No entry is a tie, so the rounding
+   direction never matters.
+#. If the exponent (-k, or -k-1) is below -126, s_d = 0.
+
+The BF16 encoding has exponent field 127 + e and fraction T[i] - 128, or 0
+when i = 0. Every s_d lies in (0, 1].
+
+Sum L
+~~~~~
+
+The sum runs in device order 0 to 7 with one rounding per step:
+acc = +0, then acc = round(acc + s_d · l_d) to FP32, nearest even, from the
+exact value (a fused multiply-add). A subnormal l_d reads as 0. A step whose
+rounded magnitude is below 2^-126 gives +0, one of 2^128 or more gives an
+infinity, and an infinite acc stays infinite. L is acc after device 7 and
+``out_sum`` carries its encoding.
+
+Reciprocal
+~~~~~~~~~~
+
+R = 1/L is invalid when L is zero or infinite, and every element of the head
+is then 0x7FC0 (M and L are still sent). Otherwise L = (-1)^sL · (x / 2^23) ·
+2^eL, with x = 2^23 + fraction.
+
+#. Seed: idx = fraction >> 17, the top 6 fraction bits.
+   y0 = (2^18 + 129 + 2·idx) div (2 · (129 + 2·idx)), which is
+   2^17 / (129 + 2·idx) rounded half up, with 10 fraction bits.
+#. X = x << 7 and Y = y0 << 20, both with 30 fraction bits.
+#. Two Newton iterations, each P = (X · Y) >> 30, E = 2^31 - P,
+   Y = (Y · E) >> 30, all truncating.
+#. recip_man = Y >> 6 (25 bits, from 2^23 to 2^24), and
+   R = (-1)^sL · recip_man · 2^(-24 - eL).
+
+The seed is good to about 7 bits. An exhaustive run of the model over all
+2^23 fractions gives R·L within (1 - 2^-22, 1 + 2^-30), Y never above
+0x3FFFFFFC and recip_man always from 0x800000 to 0xFFFFFF, so every
+operand fits 32 bits.
+
+Merge of one element
+~~~~~~~~~~~~~~~~~~~~
+
+An element is 0x7FC0 when the head or R is invalid, or when any O_d[e] is an
+infinity or a NaN, whatever its s_d. Otherwise each product with s_d ≠ 0 and
+O_d[e] ≠ 0 is formed exactly:
+
+- sig16_d = sig(s_d) · sig(O_d[e]), the product of the two 8-bit significands
+  with their hidden bits, from 2^14 to 2^16,
+- E_d = exp(s_d) + exp(O_d[e]), unbiased, and the sign of O_d[e].
+
+Its value is sig16_d · 2^(E_d - 14). With Emax the largest E_d, each product
+is aligned and truncated to 34-bit fixed point with 28 fraction bits below
+2^Emax:
+
+- A_d = (sig16_d << 14) >> (Emax - E_d), a truncation of the magnitude, and 0
+  for shifts of 30 or more,
+- a_d = -A_d for a negative product, else A_d,
+- S_fx = Σ a_d, exact. Each |a_d| is below 2^30, so the sum fits 34 bits
+  two's complement.
+
+S = S_fx · 2^(Emax - 28) is normalized once and rounded to FP32, nearest
+even, from the exact S_fx. With no product, or S_fx = 0, S = +0. A rounded
+magnitude below 2^-126 gives +0 and one of 2^128 or more gives an infinity.
+
+The element is S · R, rounded once to BF16, nearest even, from the exact
+product. A magnitude below 2^-126 gives 0x0000, one of 2^128 or more gives
+0x7F80 or 0xFF80, an infinite S gives an infinity of the sign of S·R, and
+S = 0 gives +0.
+
+Because the sum is exact after each term's own truncation, the result does
+not depend on the order in which the devices arrived.
+
+Memories and addressing
+-----------------------
+
+- Eight banks, each an ``aru_sram_256x64`` around ``fakeram_256x64``
+  (16.72 x 42.0 um). The bank address is {slot[2:0], device[2:0], beat[1:0]},
+  exactly 256 words.
+- Element group g (0 to 31, elements 4g to 4g+3) of device d is stored in
+  bank (d + g) mod 8. Beat b carries groups 8b to 8b+7, and word j of the
+  beat (``in_data[64j+63:64j]``) goes to bank (d + j) mod 8. One beat
+  therefore writes all eight banks.
+- Reading group g = 8b + j of all eight devices takes device (k - j) mod 8
+  from bank k at address {slot, (k - j) mod 8, b}. Every bank is read once,
+  each at its own address, with no conflict.
+- One ``aru_sram_128x64`` around ``fakeram7_128x64`` (16.72 x 21.6 um), the
+  kit's smallest 64-bit memory, holds {max, sum} (max in bits 63:32) at
+  address {0, slot, device}. The upper half is unused and its address bit is
+  tied low. It is written on beat 0 of every packet that is stored. A write
+  and a scalar read in the same cycle are resolved for the write, and the
+  read waits one cycle.
+- Chip enables are high only for a real access and are forced low while
+  ``scan_en`` is high.
+- The macros have a typical view only (clock to output 218 ps, setup and
+  hold 50 ps). They carry a 10% derate, and every figure that depends on them
+  is an estimate. The kit ships no simulation model of ``fakeram7_128x64``
+  and its model of ``fakeram_256x64`` ORs writes into the old word, so the
+  project's own models in ``sim/`` are used in every simulation.
+
+Slots and scheduling
+--------------------
+
+Window
+~~~~~~
+
+A head carries an 8-bit tag (``in_slot``) and occupies slot tag[2:0]. The
+block keeps retire_tag, the oldest tag not yet merged. For a packet of tag T,
+d = (T - retire_tag) mod 256 is evaluated while its beat 0 is in the input
+register.
+
+- d < 8: the packet is in the window. If the arrival bit of (slot, device) is
+  already set, the packet is a duplicate: it is accepted, its four beats are
+  dropped and DUP_COUNT counts it. Otherwise its four beats are written and
+  its {max, sum} goes to the 128x64 on beat 0. The arrival bit is set when
+  beat 3 is written, and a copy that follows at once sees it.
+- 8 ≤ d < 128: the packet is ahead of the window. Beat 0 waits in the input
+  register with ``in_ready`` low until the window reaches it.
+- d ≥ 128: the packet is behind the window, a late copy of a retired head.
+  It is accepted, all four beats are dropped and RANGE_COUNT counts it.
+
+The upstream rule in :doc:`interface` (every packet of tag t enters before any
+packet of tag t + 8 or later) makes waiting safe. A packet of tag
+retire_tag + 8 or later can only arrive after every packet of retire_tag, so
+the oldest slot completes and the window moves. A stream that breaks the rule
+can stall the block. STATUS shows the waiting packet, and a core reset clears
+it.
+
+Framing
+~~~~~~~
+
+The four beats of a packet are consecutive transfers and ``in_first`` marks
+beat 0.
+
+- A beat without ``in_first`` where beat 0 is due starts a discard up to the
+  next beat with ``in_first``. FRAME_COUNT counts the discard once.
+- A beat with ``in_first`` where beat 1, 2 or 3 is due abandons the partial
+  packet and is taken as beat 0 of a new one. FRAME_COUNT counts it. The
+  abandoned packet never sets its arrival bit, and its words are overwritten
+  when the packet is sent again.
+- After a core reset the ingress discards up to the first ``in_first``
+  without counting.
+
+Merge order and bank ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A slot is complete when its eight arrival bits are set. The oldest slot
+  merges when it is complete and the scalar unit has its results.
+- The scalar unit works on the next complete slot while the lanes merge the
+  current one. Its results go into one of two parameter sets, and each read
+  carries the bit that selects its set down the lane pipeline.
+- In each cycle the banks take one write beat (all eight banks), one read of
+  group g (all eight banks), or nothing. When both want the banks, writes and
+  reads alternate. A cycle idles only when neither can go. A head takes 32
+  write cycles and 32 read cycles, so the block sustains one head every 64
+  cycles.
+- A read issues only when the egress FIFO has a free entry for every beat in
+  flight. The lanes never stall and ``out_ready`` never reaches them.
+- The slot is freed and retire_tag advances in the cycle its last read
+  issues, so a packet of tag + 8 can never overwrite data not yet read.
+- While the core enable is low no new packet is accepted, but a started
+  packet completes and complete slots still drain. When the enable rises with
+  the buffer empty (no arrival bit set, no packet in progress and no merge in
+  progress), retire_tag is loaded from BASE_TAG.
+- Heads leave in tag order.
+- When writes and reads both want the banks, the grant goes to the kind not
+  granted in the last contested cycle, and the first contest goes to the
+  write.
+- The window check and the credits use the values registered at the start of
+  a cycle. A slot freed in cycle c takes writes from cycle c + 1, and an egress
+  pop returns its credit in the next cycle.
+- A beat 0 waiting ahead of the window counts as a started packet and enters
+  when the window reaches it, even if the enable has fallen meanwhile.
+- A merge is in progress, for the BASE_TAG load, while a head has reads
+  issued that have not left the egress.
+
+Read pipeline, LANES = 4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirement is at most 15 cycles from the read-address register to the
+egress register. The transfer from the SRAM output register through the read
+rotator to the lane input register is exactly one cycle, and it crosses the
+inner bank column. Each register edge below is counted from the cycle in
+which the read address is registered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Edge
+     - Register
+     - Place
+   * - 0
+     - per-bank read address
+     - bank channel
+   * - 1
+     - SRAM captures the address
+     - bank
+   * - 2
+     - SRAM output register
+     - beside each bank
+   * - 3
+     - lane input register, after the read rotator
+     - lane, west end
+   * - 4
+     - BF16 products (8x8 significands, exponent sums)
+     - lane
+   * - 5
+     - largest exponent and shift amounts
+     - lane
+   * - 6
+     - products aligned and truncated to 34 bits
+     - lane
+   * - 7
+     - carry-save reduction
+     - lane
+   * - 8
+     - carry-propagate sum, sign and magnitude
+     - lane
+   * - 9
+     - normalized
+     - lane
+   * - 10
+     - rounded to FP32
+     - lane
+   * - 11, 12
+     - product with 1/L, BF16 rounding (lane output register)
+     - lane, east end
+   * - 13
+     - egress FIFO
+     - egress
+   * - 14
+     - egress register
+     - east edge
+
+With ``out_ready`` high the FIFO adds nothing, and an element reaches the
+egress register 14 cycles after its read address. An assertion in the RTL
+holds the path to 15 cycles.
+
+Read pipeline, LANES = 2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each group is still read once. The SRAM output registers hold it for two
+cycles, and the read rotator passes elements 4g and 4g+1 in the first cycle
+and 4g+2 and 4g+3 in the second. Reads issue at most every other cycle, so
+banks and lanes both need 64 cycles a head.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - First half (elements 4g, 4g+1)
+     - Second half (elements 4g+2, 4g+3)
+   * - 0, 1, 2
+     - read address, SRAM, SRAM output register
+     - same read
+   * - 3
+     - lane input register
+     - held in the SRAM output register
+   * - 4
+     - products
+     - lane input register
+   * - 12
+     - lane output register
+     - last lane stage before the output
+   * - 13
+     - egress staging register
+     - lane output register
+   * - 14
+     - egress FIFO, both halves as one beat
+     - egress FIFO
+   * - 15
+     - egress register
+     - egress register
+
+The last element of a group reaches the egress register at edge 15, within
+the requirement.
+
+Scalar unit
+~~~~~~~~~~~
+
+The scalar unit reads the eight {max, sum} entries of a slot, one per cycle,
+and computes M, mq, the scale factors, the sum loop and the reciprocal with
+one shared multiplier. The sum loop is eight dependent fused multiply-adds in
+device order. From its start (the slot complete) to its results it takes at
+most 60 cycles, so it keeps pace with one head every 64 cycles while the
+lanes merge the previous head.
+
+Clocks and resets
+-----------------
+
+- ``clk_core``, 941.18 ps, runs the whole data path.
+- ``clk_fab``, 2.5 ns and asynchronous to ``clk_core``, runs only the
+  AHB-Lite slave and the register file.
+- Crossings: the enable and BASE_TAG go from fab to core as quasi-static
+  levels through two-flop synchronizers. The counter clear is a four-phase
+  level handshake: fab raises the request and holds it until the
+  acknowledge is seen, the core clears on the rising edge of the synchronized
+  request and returns the synchronized request as acknowledge. A reset of
+  either side therefore leaves the pair at rest. The error counters are kept
+  in core with a registered Gray copy, synchronized bit by bit into fab, and
+  status levels pass two-flop synchronizers. Each crossing is bounded by
+  ``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period with
+  ``set_false_path -hold``. There are no clock groups.
+- A Gray count that is cleared changes several bits in one cycle. Fab
+  therefore masks the counts to zero while a clear is in progress or the core
+  is in reset, and the count data pass one register more than the mask, so a
+  partly changed count is never read.
+- ``rst_core_n`` and ``rst_fab_n`` are synchronized in assertion and in
+  release by two flip-flops in their own domain (``aru_reset_sync``). Every
+  other register uses the synchronized reset synchronously, since no ASAP7
+  scan flop has an asynchronous reset. The synchronizer flops stay off the
+  scan chains. ``in_ready`` and ``out_valid`` are gated by the synchronized
+  core reset, so no transfer is accepted or offered from the first cycle of a
+  reset. In scan mode the internal resets are held inactive.
+
+A core reset alone sets ``in_ready`` and ``out_valid`` low and clears the
+scoreboard, the slots, the pipeline and the counters, so every head in the
+buffer is lost. The core raises "core in reset" to fab, which clears
+CTRL.ENABLE. The core keeps its own enable low after the reset until it has
+seen the synchronized enable low, and STATUS.CORE_IN_RESET stays 1 until
+then, so even a reset of two cycles cannot restart the core with the old
+enable and BASE_TAG. The block stays idle until software writes BASE_TAG and
+sets the enable again. AHB keeps working and reads the reset values.
+
+A fab reset alone returns CTRL and BASE_TAG to their reset values, so the
+enable is low. The core finishes packets already started and drains complete
+slots. Core state and counters are kept.
+
+Modes, scan and clock gating
+----------------------------
+
+- ``func``: ``scan_mode`` = 0 and ``scan_en`` = 0 by case analysis.
+- ``shift``: ``scan_mode`` = 1 by case analysis and ``scan_en`` free, so its
+  switching is timed. Both clocks run at 5 ns with the same waveform and are
+  timed together.
+- Full scan: every flop except the reset synchronizers is on one of 16 chains
+  whose lengths differ by at most one. The flops are swapped for scan flops
+  after the floorplan and stitched by location after the first global
+  placement. A chain that passes from one clock domain to the other gets a
+  lockup latch (DLLx1). No chain ends on the first stage of a synchronizer.
+  ``scan_out`` is gated by ``scan_mode``. ASAP7's scan flop has only an
+  inverted output, so a chain may invert, and the scan shift simulation
+  accounts for it.
+- In func the path from a lockup latch to the next flop's scan input is a
+  crossing like the others and gets the same bound.
+- Clock gating: one ``aru_clock_gate`` (ICG, test enable from ``scan_en``)
+  per pipeline stage and lane, per register bank with an enable, and for
+  idle units.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from the link controller on the west to
+the output ring on the east.
+
+Outline
+~~~~~~~
+
+The outline is a rectangle with height 1.3 times width, at 48% starting
+utilization, which die cost fixes:
+
+   core area = (synthesized cell area with scan flops + 5,979 um² of macros) / 0.48
+
+The macros are eight 702.2 um² banks and one 361.2 um² memory. The first
+estimate, 6,000 um² of cells, gives a core of about 140 x 182 um. A bank
+column is 4 x 42 um = 168 um tall, so the core must be at least about 172 um
+high, which holds for 4,450 um² of cells or more. Below that the banks are
+rearranged into three columns and the utilization is kept. The outline is
+fixed at RTL freeze from the frozen netlist.
+
+Placement of the macros
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Two columns of four banks on the west side. The outer column is flush with
+  the west core edge with its pins facing east (MY), and the inner column has
+  its pins facing west (R0).
+- A channel of about 15 um between the columns holds the ingress registers,
+  the write rotator, the per-bank address registers and the SRAM output
+  registers, so all 1,112 bank signal pins (139 a bank, 0.288 um apart on M4)
+  open into one channel.
+- A north strip of about 25 um east of the inner column holds the 128x64 at
+  its west end with pins facing east, the scalar unit beside it, then the AHB
+  slave, register file and synchronizers near their pins.
+- The lanes lie below that strip, east of the inner column, as four
+  horizontal bands from north to south. Lane input registers and rotator
+  slices are on their west side and each pipeline flows east. The egress FIFO
+  and output registers are at the east edge.
+
+Read bundle
+~~~~~~~~~~~
+
+The 512-bit read bundle and the 73 bits into the 128x64 cross the inner
+column on M6 only, since M7 is vertical and M8 carries power. That is about a
+third of the 2,625 M6 tracks over the column. The longest bank-to-lane route
+is about 230 um, from a south bank to the north lane, which at SS takes about
+440 ps of the 941 ps period with repeaters. This one-cycle transfer is the
+path that drives macro placement.
+
+Pins
+~~~~
+
+- 590 ingress pins on M6 along the west edge (M4 is blocked by the outer
+  bank column).
+- 140 egress pins on M4 and M6 along the east edge.
+- About 125 pins on M5 and M7 along the north edge: AHB, scan, clocks and
+  resets.
+- Nothing on the south edge.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 followpins, M5 straps that also take the macros' M4 pins, sparse
+M6 and M7 straps, and the main mesh on M8 and M9 with the block's supply pins
+on M9. Signals stay on M2 to M7. The static IR-drop limit is 3% per rail,
+analysed with 4 mW for each 256x64 and 2 mW for the 128x64 at full load.
+When the block sits under a chip grid, the 3% is shared between the levels,
+since their drops add.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk_core`` root is near the centre of the core. The SRAM clock pins are
+balanced with the register tree rather than given a tree of their own, and
+registers at the ports stay within sign-off's ASAP7 bar (5% of the period or
+30 ps) of the mean arrival. ``clk_fab`` has a small tree in the north strip.
+
+Size and lane count
+-------------------
+
+The locked cell count, 100,000, is a ceiling twice the estimate, because
+synthesis settings alone move the count by half. The planned size is held by
+the first synthesis's count, recorded in ``runs/``, and by the LANES rule.
+
+Verification
+------------
+
+- A bit-exact Python reference model written from this specification
+  (``model/``), with its own tests, including results unchanged over shuffled
+  arrival orders.
+- Two Murphi models of the slot protocol (``protocol/``), run by
+  ``make model``: the messages, and the scheduling pipeline cycle by cycle.
+- A self-checking top-level testbench (``tb/``) written from this
+  specification, with the runs listed in ``tb/README.rst``. Expected results
+  come from vectors that the model writes (``tests/cases/``). The ``workload``
+  run measures ``head_cycles`` and gives the activity for power.
+- Sign-off as described in the README.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The message model (2 devices, a window of 2, tags modulo 8, 2 beats a packet,
+4 heads with a tag wrap, up to 2 copies and 2 core resets) checks ownership of
+slots, data, retire order, deadlock freedom under the upstream rule and the
+counters. It leaves out framing errors from the link, the fab reset, the
+counter clear and disabling without a reset. The schedule model (2 slots, 2
+writes and 2 reads a head, a pipeline of 2, a FIFO of 2, a scalar latency of
+2) checks cycle by cycle that no unread data is overwritten, the FIFO never
+overflows, credits stay non-negative, reads stay in order, heads keep leaving,
+and that with writes always offered and ``out_ready`` high no bank-port cycle
+idles. It leaves out the ingress window, the 128x64 conflict, LANES = 2 and
+resets. Their sizes, run times and cases are in ``protocol/README.rst``.
+
+Two points of this specification came from the models:
+
+- The core's enable synchronizer resets to 1. With a reset value of 0 it
+  reads low right after a core reset, "core in reset" clears at once and the
+  hold on the enable does nothing.
+- A late copy older than half the tag space looks ahead of the window and
+  stalls the ingress, so :doc:`interface` bounds the age of a copy.
+
+Each counterexample became a testbench case.
