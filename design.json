@@ -1,0 +1,92 @@
+{
+  "top": "aru",
+  "files": [
+    "rtl/aru_pkg.sv",
+    "rtl/aru.sv",
+    "rtl/aru_ahb_regs.sv",
+    "rtl/aru_bank_sched.sv",
+    "rtl/aru_cdc.sv",
+    "rtl/aru_clock_gate.sv",
+    "rtl/aru_egress.sv",
+    "rtl/aru_exp2_table.sv",
+    "rtl/aru_ingress.sv",
+    "rtl/aru_lane.sv",
+    "rtl/aru_read_rotator.sv",
+    "rtl/aru_recip_seed.sv",
+    "rtl/aru_reset_sync.sv",
+    "rtl/aru_scalar.sv",
+    "rtl/aru_scoreboard.sv",
+    "rtl/aru_sram_128x64.sv",
+    "rtl/aru_sram_256x64.sv",
+    "rtl/aru_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "aru_tb",
+    "files": [
+      "tb/aru_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=shuffle",
+      "+test=corner",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=window",
+      "+test=enable",
+      "+test=core_reset",
+      "+test=fab_reset",
+      "+test=ahb",
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/aru_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/aru_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_head_cycles",
+    "claimed": 64
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
