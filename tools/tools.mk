@@ -1,0 +1,75 @@
+include tools/synth.mk
+
+# LAYOUT
+# The flow's own scripts run in laypnr, which takes OpenROAD's commands. Synthesis is never redone
+# there: its netlist and constraints are copied in as the flow's 1_2_yosys files, marked old with -o.
+PNR_EXE := $(shell command -v laypnr)
+GUI_EXE := $(shell command -v openroad)
+FLOW_DIR := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_DIR)/results/asap7/aru/base
+FLOW_NETLIST ?= $(CURDIR)/$(SYNTH_DIR)/aru.v
+FLOW_SDC ?= $(CURDIR)/constraints/aru_func.sdc
+FLOW_THREADS ?= 8
+# The tree builder's own skew bound, which the flow has no variable for.
+FLOW_CTS_ARGS := -max_skew 30
+
+# The platform sets DONT_USE_CELLS after the design's settings, so the full list goes on the command line.
+# DFFHQx4 has no scan twin, and the RVT buffer is read only as the ports' driver.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+
+FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
+  PNR_EXE=$(PNR_EXE) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_OUTLINE=$(FLOW_DIR)/outline.mk \
+  FLOW_THREADS=$(FLOW_THREADS) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' 'CTS_EXTRA_ARGS=$(FLOW_CTS_ARGS)' \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: flow-inputs floorplan place placed-def placed-report placed-picture floorplan-check layout routed-picture
+
+# A new netlist or constraint file starts the layout over, and the outline follows the netlist.
+flow-inputs:
+	mkdir -p $(FLOW_RESULTS)
+	if ! cmp -s $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v || ! cmp -s $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc; then \
+	  rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects && \
+	  mkdir -p $(FLOW_RESULTS) && \
+	  cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v && \
+	  cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc; \
+	fi
+	python3 flow/outline.py $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_DIR)/outline.mk --report $(FLOW_DIR)/outline.txt
+
+# FROM=floorplan or FROM=place restarts at that stage after a change to its scripts.
+floorplan: flow-inputs
+	$(if $(FROM),$(FLOW) clean_$(FROM))
+	$(FLOW) floorplan
+
+place: flow-inputs
+	$(if $(FROM),$(FLOW) clean_$(FROM))
+	$(FLOW) place
+	$(MAKE) -f tools/tools.mk placed-def placed-report
+
+# laypnr's database is read back only by laypnr, so sign-off and pictures take a DEF.
+placed-def:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl FLOW_DB=3_place.odb FLOW_DEF=$(FLOW_DIR)/aru_placed.def
+
+placed-report:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl FLOW_REPORT=$(FLOW_DIR)/place_timing.rpt
+
+placed-picture:
+	cd $(FLOW_DIR) && QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_DIR)/aru_placed.def FLOW_IMAGE=$(FLOW_DIR)/aru_placed.png \
+	  $(GUI_EXE) -gui -no_splash $(CURDIR)/flow/picture.tcl
+
+# Any other target of the flow, such as flow-cts.
+flow-%: flow-inputs
+	$(FLOW) $*
+
+floorplan-check:
+	python3 flow/check_floorplan.py $(FLOW_DIR)/aru_placed.def --netlist $(FLOW_RESULTS)/1_2_yosys.v \
+	  --settings flow/config.mk $(FLOW_DIR)/outline.mk --chains $(FLOW_DIR)/scan_chains.txt
+
+# Clock tree, routing, fill and the merged GDS, then a picture of the routed layout.
+layout: place
+	$(if $(FROM),$(FLOW) clean_$(FROM))
+	$(FLOW) finish
+	$(MAKE) -f tools/tools.mk routed-picture
+
+routed-picture:
+	cd $(FLOW_DIR) && QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_IMAGE=$(FLOW_DIR)/aru_routed.png \
+	  $(GUI_EXE) -gui -no_splash $(CURDIR)/flow/layout_picture.tcl
