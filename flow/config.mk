@@ -1,0 +1,55 @@
+export PLATFORM = asap7
+export DESIGN_NAME = aru
+export DESIGN_NICKNAME = aru
+
+FLOW_SCRIPTS := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+MACRO_VIEWS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# TOOLS AND INPUTS
+export OPENROAD_EXE = $(PNR_EXE)
+export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
+export SDC_FILE = $(FLOW_SDC)
+# The flow unsets SDC_FILE after synthesis, and the scan and tree steps read the file again.
+export FUNC_SDC = $(FLOW_SDC)
+export NUM_CORES = $(FLOW_THREADS)
+export OR_SEED = 7
+export SKIP_REPORT_METRICS = 1
+
+# LIBRARIES
+# LVT comes first and gives the flops and clock buffers. The RVT buffer is the ports' driver only.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(MACRO_VIEWS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz $(MACRO_VIEWS)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+
+# ROUTING LAYERS
+# Signals stay on M2 to M7. M8 and M9 carry the supply mesh.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# FLOORPLAN
+include $(FLOW_OUTLINE)
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)scan_swap.tcl
+
+# MACROS, TAPS AND POWER
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)macros.tcl
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_SCRIPTS)pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)scan_stitch.tcl
+export SCAN_CHAIN_FILE = $(WORK_HOME)/scan_chains.txt
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)scan_enable.tcl
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)global_route.tcl
+
+# CLOCK TREE, ROUTE AND FINISH
+include $(FLOW_SCRIPTS)backend.mk

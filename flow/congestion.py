@@ -1,0 +1,147 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+import sys
+
+LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
+BANK = "fakeram_256x64"
+EGRESS_QUANTILE = 0.02
+
+
+def read_map(path):
+    data = {"macros": [], "egress": [], "rows": {}}
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            key = words[0]
+            if key == "dbu":
+                data["dbu"] = float(words[1])
+            elif key == "core":
+                data["core"] = [int(word) for word in words[1:5]]
+            elif key == "overflow_report":
+                data["overflow_report"] = words[1]
+            elif key == "macro":
+                data["macros"].append((words[1], words[2], [int(word) for word in words[3:7]], set(words[7:])))
+            elif key == "egress":
+                data["egress"].append([int(word) for word in words[1:5]])
+            elif key == "grid_x":
+                data["grid_x"] = [int(word) for word in words[1:]]
+            elif key == "grid_y":
+                data["grid_y"] = [int(word) for word in words[1:]]
+            elif key == "row":
+                cells = [tuple(float(value) for value in word.split("/")) for word in words[3:]]
+                data["rows"][(words[1], int(words[2]))] = cells
+    for key in ("dbu", "core", "overflow_report", "grid_x", "grid_y"):
+        if key not in data:
+            sys.exit(f"congestion: {path} has no {key}")
+    return data
+
+
+def router_overflow(path):
+    if not os.path.exists(path):
+        sys.exit(f"congestion: no overflow report {path}")
+    overflow = 0
+    with open(path) as text:
+        for line in text:
+            if "congestion:" in line:
+                overflow += int(line.split("congestion:")[1].split()[0])
+    return overflow
+
+
+def regions(data):
+    banks = [(box, blocked) for _, master, box, blocked in data["macros"] if master == BANK]
+    if len(banks) != 8:
+        sys.exit(f"congestion: expected 8 banks, found {len(banks)}")
+    inner_x = max(box[0] for box, _ in banks)
+    blocked = set.intersection(*[layers for box, layers in banks if box[0] == inner_x])
+    inner = [box for box, _ in banks if box[0] == inner_x]
+    if len(inner) != 4:
+        sys.exit(f"congestion: expected 4 banks in the inner column, found {len(inner)}")
+    column = [min(box[0] for box in inner), min(box[1] for box in inner),
+              max(box[2] for box in inner), max(box[3] for box in inner)]
+
+    # A few egress cells are placed out among the lanes, next to their drivers, so the west edge of
+    # the egress area is a low quantile of the cells' west edges rather than the smallest.
+    if not data["egress"]:
+        sys.exit("congestion: no egress cells (u_egress)")
+    edges = sorted(box[0] for box in data["egress"])
+    egress_x = edges[int(EGRESS_QUANTILE * len(edges))]
+    core = data["core"]
+    lanes = [column[2], core[1], egress_x, core[3]]
+    if lanes[2] <= lanes[0]:
+        sys.exit("congestion: the egress area starts west of the inner bank column")
+    # Over the banks, the layers of their obstructions are full by construction and are not judged.
+    return {"rotator and lane region": (lanes, set()), "inner bank column": (column, blocked)}
+
+
+# The router counts its reserve on each layer (the global route adjustments) and the blockages as
+# used tracks, so these figures are higher than the wires alone would give.
+def layer_use(data, box):
+    grid_x = data["grid_x"]
+    grid_y = data["grid_y"]
+    step_x = grid_x[1] - grid_x[0]
+    step_y = grid_y[1] - grid_y[0]
+    columns = [i for i, x in enumerate(grid_x) if box[0] <= x + step_x / 2 < box[2]]
+    rows = [j for j, y in enumerate(grid_y) if box[1] <= y + step_y / 2 < box[3]]
+    figures = {}
+    for layer in LAYERS:
+        capacity = usage = 0.0
+        full = 0
+        for row in rows:
+            cells = data["rows"].get((layer, row))
+            if cells is None or len(cells) != len(grid_x):
+                sys.exit(f"congestion: no gcells for {layer} row {row}")
+            for column in columns:
+                cell_capacity, cell_usage = cells[column]
+                capacity += cell_capacity
+                usage += cell_usage
+                full += cell_usage > cell_capacity
+        figures[layer] = (capacity, usage, full)
+    return len(columns) * len(rows), figures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("map", help="congestion map written after global routing")
+    parser.add_argument("--limit", type=float, default=float(os.environ.get("CONGESTION_LIMIT", 85)),
+                        help="highest track use per layer in percent")
+    parser.add_argument("--report", help="write the table here too")
+    args = parser.parse_args()
+
+    data = read_map(args.map)
+    overflow = router_overflow(data["overflow_report"])
+    dbu = data["dbu"]
+    lines = []
+    failures = []
+    for name, (box, blocked) in regions(data).items():
+        count, figures = layer_use(data, box)
+        if count == 0:
+            sys.exit(f"congestion: the {name} holds no gcells")
+        corners = " ".join(f"{value / dbu:.2f}" for value in box)
+        lines.append(f"{name}: {corners} um, {count} gcells")
+        lines.append(f"  {'layer':6s} {'tracks':>10s} {'used':>10s} {'use %':>7s} {'full gcells':>12s}")
+        for layer in LAYERS:
+            capacity, usage, full = figures[layer]
+            percent = 100.0 * usage / capacity if capacity else 0.0
+            note = "  under the macros' obstruction" if layer in blocked else ""
+            lines.append(f"  {layer:6s} {capacity:10.0f} {usage:10.0f} {percent:7.2f} {full:12d}{note}")
+            if percent > args.limit and layer not in blocked:
+                failures.append(f"{layer} at {percent:.2f}% over the {name} (limit {args.limit:g}%)")
+    lines.append(f"global route overflow: {overflow}")
+    if overflow:
+        failures.append(f"global route overflow {overflow}")
+    lines.extend(f"FAIL {failure}" for failure in failures)
+    lines.append("FAIL" if failures else "PASS")
+    text = "\n".join(lines) + "\n"
+    if args.report:
+        with open(args.report, "w") as report:
+            report.write(text)
+    sys.stdout.write(text)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,24 @@
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $lef_dir/fakeram_256x64.lef
+read_lef $lef_dir/fakeram7_128x64.lef
+read_def $::env(FLOW_DEF)
+
+# SIGNAL ROUTING
+# The supply mesh on M5 to M9 and the fill cells would hide the signal wires.
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+foreach layer {M1 V1 M8 V8 M9 Pad} {
+  gui::set_display_controls "Layers/$layer" visible false
+}
+
+# Without an area, an offscreen window has no size yet and draws nothing.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+  -resolution 0.15 $::env(FLOW_IMAGE)
+exit

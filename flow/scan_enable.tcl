@@ -1,0 +1,23 @@
+# SCAN ENABLE TREE
+# The repair buffers scan_en although the functional constraints hold it at 0. Follow it through
+# its buffers and fail on a net that still drives too many pins.
+set nets [list [get_nets scan_en]]
+set widest 0
+set buffers 0
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set widest [expr {max($widest, [llength $loads])}]
+  foreach pin $loads {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+      incr buffers
+      lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+  }
+}
+utl::info FLW 913 "scan_en tree: $buffers buffers, at most $widest loads on a net."
+if {$widest > 128} {
+  utl::error FLW 914 "scan_en has a net with $widest loads."
+}
