@@ -237,7 +237,8 @@ retire_tag is the oldest head not yet sent:
    * - d < 8, repeated (slot, device)
      - accepted and dropped, DUP_COUNT + 1
    * - 8 ≤ d < 128
-     - beat 0 waits with ``in_ready`` low until the window reaches it
+     - beat 0 waits until the window reaches it; ``in_ready`` falls after at
+       most one more beat
    * - d ≥ 128
      - accepted and dropped (a late copy), RANGE_COUNT + 1
    * - beat without ``in_first`` where beat 0 is due
@@ -287,8 +288,10 @@ read 0 and ignore writes.
    * - 0x008
      - STATUS
      - 0x1, 0 once the core is out of reset with the enable low
-     - [0] CORE_IN_RESET, [1] INGRESS_WAITING, [2] BUSY, [15:8] OCCUPIED (one
-       bit a slot); read-only
+     - [0] CORE_IN_RESET, [1] INGRESS_WAITING (a beat 0 waits ahead of the
+       window), [2] BUSY (any beat, packet, slot, merge or egress beat still
+       in the block), [15:8] OCCUPIED (a slot has an arrival bit set);
+       read-only
    * - 0x00C
      - DUP_COUNT
      - 0

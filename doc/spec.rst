@@ -228,7 +228,8 @@ register.
   its {max, sum} goes to the 128x64 on beat 0. The arrival bit is set when
   beat 3 is written, and a copy that follows at once sees it.
 - 8 ≤ d < 128: the packet is ahead of the window. Beat 0 waits in the input
-  register with ``in_ready`` low until the window reaches it.
+  register until the window reaches it. ``in_ready`` is registered, so one
+  more beat is taken into a second (skid) register before it falls.
 - d ≥ 128: the packet is behind the window, a late copy of a retired head.
   It is accepted, all four beats are dropped and RANGE_COUNT counts it.
 
@@ -261,14 +262,20 @@ Merge order and bank ports
   merges when it is complete and the scalar unit has its results.
 - The scalar unit works on the next complete slot while the lanes merge the
   current one. Its results go into one of two parameter sets, and each read
-  carries the bit that selects its set down the lane pipeline.
+  carries the bit that selects its set down the lane pipeline. A result is
+  copied into a free set in the cycle it is done, and a set is freed 13
+  cycles after the last read of its head, once that read has left the
+  lanes. Up to three heads can be past the scalar unit at once: the one
+  merging, one in the other set and one held in the scalar unit.
+- Reads of the oldest slot start once its parameters are in a set.
 - In each cycle the banks take one write beat (all eight banks), one read of
   group g (all eight banks), or nothing. When both want the banks, writes and
   reads alternate. A cycle idles only when neither can go. A head takes 32
   write cycles and 32 read cycles, so the block sustains one head every 64
   cycles.
-- A read issues only when the egress FIFO has a free entry for every beat in
-  flight. The lanes never stall and ``out_ready`` never reaches them.
+- A read issues only when the egress FIFO (16 entries) has a free entry for
+  every beat in flight, with one credit a read. The lanes never stall and
+  ``out_ready`` never reaches them.
 - The slot is freed and retire_tag advances in the cycle its last read
   issues, so a packet of tag + 8 can never overwrite data not yet read.
 - While the core enable is low no new packet is accepted, but a started
@@ -277,8 +284,8 @@ Merge order and bank ports
   progress), retire_tag is loaded from BASE_TAG.
 - Heads leave in tag order.
 - When writes and reads both want the banks, the grant goes to the kind not
-  granted in the last contested cycle, and the first contest goes to the
-  write.
+  granted in the last contested cycle, and the first contest after a reset
+  goes to the read. Writes go whenever no read is ready.
 - The window check and the credits use the values registered at the start of
   a cycle. A slot freed in cycle c takes writes from cycle c + 1, and an egress
   pop returns its credit in the next cycle.
@@ -390,15 +397,31 @@ banks and lanes both need 64 cycles a head.
 The last element of a group reaches the egress register at edge 15, within
 the requirement.
 
+Lane timing
+~~~~~~~~~~~
+
+A lane registers its input at edge 3 and its output at edge 12, so an
+element presented to the lane in cycle n leaves it in cycle n + 10. The scale
+set is selected at the product stage and the 1/L fields one stage before the
+multiplication by R. The 24 x 25 multiplication by R is split into two
+partial products at edge 11, which are added and rounded at edge 12.
+
+At LANES = 2 the SRAM output register holds the word a second cycle with its
+upper half shifted down, so the read rotator stays an 8:1 selection.
+
 Scalar unit
 ~~~~~~~~~~~
 
 The scalar unit reads the eight {max, sum} entries of a slot, one per cycle,
 and computes M, mq, the scale factors, the sum loop and the reciprocal with
-one shared multiplier. The sum loop is eight dependent fused multiply-adds in
-device order. From its start (the slot complete) to its results it takes at
-most 60 cycles, so it keeps pace with one head every 64 cycles while the
-lanes merge the previous head.
+one shared 32 x 32 multiplier, built from four 32 x 8 partial products with a
+product two cycles after its operands. The sum loop is eight dependent fused
+multiply-adds in device order, three cycles each (alignment into a 35-bit
+window with a sticky bit, addition, normalization and rounding). From its
+start to its results it takes 50 cycles when every read of the 128x64 is
+granted at once, and each refused read adds one. With at most one {max, sum}
+write every four cycles the worst case is about 53 cycles, within the 64 of
+one head.
 
 Clocks and resets
 -----------------
