@@ -66,7 +66,8 @@
       "+test=fab_reset",
       "+test=ahb",
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/aru_model.py",

@@ -51,7 +51,7 @@ module aru_scoreboard (
       set_mask[{arrival_slot, arrival_device}] = 1'b1;
     end
     if (slot_free) begin
-      free_mask[8 * retire_tag[2:0] +: 8] = 8'hff;
+      free_mask = 64'hff << {retire_tag[2:0], 3'b000};
     end
   end
 
