@@ -3,6 +3,8 @@
 # against the built tree.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)clock_tree.tcl
+# The tree hook orders each scan chain by clock leaf and lists the new order here.
+export SCAN_ORDER_FILE = $(WORK_HOME)/scan_chains_final.txt
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24

@@ -32,14 +32,19 @@ proc pin_center {iterm} {
 }
 
 # SRAM CLOCK PINS
-# Each SRAM gets a buffer at its clock pin, fed from the net that feeds the leaf buffer nearest the
-# pin, so it is clocked like its neighbours' registers. The pin takes 25 fF, which hung straight on
-# a leaf would slow that leaf's registers, and a gated leaf would stop the SRAM's clock.
+# Each SRAM gets a buffer on a free-running net of the register tree. A gated leaf would stop the
+# SRAM's clock, and the pin takes 25 fF, which hung on a leaf would slow that leaf's registers.
+# The feed is the net above the nearest register leaf, so the SRAM is clocked like its neighbours.
+# Where no such leaf lies within a cluster's diameter, the nearest free-running net serves instead:
+# a far leaf's feed once carried four long SRAM wires and made the east port registers 50 ps late.
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set reach [expr {$::env(CTS_CLUSTER_DIAMETER) * $dbu}]
 foreach {iterm net_name} $::sram_clock_pins {
   lassign [pin_center $iterm] x y
-  set best ""
-  set best_distance inf
+  set leaf_feed ""
+  set leaf_distance inf
+  set near_feed ""
+  set near_distance inf
   dict for {net inversions} [tree_nets [$block findNet $net_name]] {
     if {$inversions % 2 != 0} {
       continue
@@ -57,20 +62,36 @@ foreach {iterm net_name} $::sram_clock_pins {
         incr others
       }
     }
-    if {$registers == 0 || $others > 0 || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
     lassign [pin_center $driver] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
+    if {$registers > 0 && $others == 0 && $distance < $leaf_distance} {
+      set leaf_feed [[[$driver getInst] findITerm A] getNet]
+      set leaf_distance $distance
+    }
+    if {$distance < $near_distance} {
+      set near_feed $net
+      set near_distance $distance
     }
   }
-  if {$best eq ""} {
-    utl::error FLW 921 "No leaf of $net_name for [[$iterm getInst] getName]."
+  set feed [expr {$leaf_distance <= $reach ? $leaf_feed : $near_feed}]
+  if {$feed eq ""} {
+    utl::error FLW 921 "No free-running clock net of $net_name for [[$iterm getInst] getName]."
   }
-  set feed [[[$best getInst] findITerm A] getNet]
+
+  # The buffer stands at the feed's pin nearest the SRAM and drives the rest of the way.
+  set spot ""
+  set spot_distance inf
+  foreach pin [$feed getITerms] {
+    lassign [pin_center $pin] pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$distance < $spot_distance} {
+      set spot [list $pin_x $pin_y]
+      set spot_distance $distance
+    }
+  }
   set name "clkbuf_sram_[regsub -all {\W+} [[$iterm getInst] getName] _]"
   set buffer [odb::dbInst_create $block $buffer_master $name]
   set net [odb::dbNet_create $block ${name}_net]
@@ -78,12 +99,15 @@ foreach {iterm net_name} $::sram_clock_pins {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation $x $y
+  $buffer setLocation {*}$spot
   $buffer setPlacementStatus PLACED
-  utl::info FLW 922 "[[$iterm getInst] getName] clocked from [$feed getName] through $name."
+  utl::info FLW 922 "[[$iterm getInst] getName] clocked from [$feed getName] through $name, [format %.1f [expr {$spot_distance / double($dbu)}]] um away."
 }
 global_connect
 detailed_placement
+
+# SCAN ORDER
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # CONSTRAINTS ON THE BUILT TREE
 # The port budgets now count from the mean clock arrival at the registers.

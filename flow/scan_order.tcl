@@ -1,0 +1,150 @@
+set block [ord::get_db_block]
+
+# FLOPS BY CLOCK
+# As in the stitch, a flop of both domains is listed under the smaller one.
+set domains {}
+foreach clock [all_clocks] {
+  set names [lmap cell [all_registers -clock $clock -cells] {[sta::sta_to_db_inst $cell] getName}]
+  lappend domains [list [llength $names] [get_name $clock] $names]
+}
+set clock_of {}
+foreach domain [lsort -integer -index 0 $domains] {
+  foreach name [lindex $domain 2] {
+    if {![dict exists $clock_of $name]} {
+      dict set clock_of $name [lindex $domain 1]
+    }
+  }
+}
+
+# CHAINS
+# Each chain is traced from its scan_in port along the SI pins, through lockup latches, to its
+# scan_out gate. Only the port's own buffer may stand between two links.
+proc scan_load {net} {
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI" || ($pin eq "D" && [string match scan_lockup_* $name])
+        || ($pin eq "A" && [string match scan_out_gate_* $name])} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set chains {}
+set starts {}
+for {set i 0} {[$block findBTerm "scan_in\[$i\]"] ne "NULL"} {incr i} {
+  set net [[$block findBTerm "scan_in\[$i\]"] getNet]
+  if {[scan_load $net] eq ""} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set net [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  lappend starts $net
+  set chain {}
+  while {1} {
+    set inst [scan_load $net]
+    if {$inst eq ""} {
+      utl::error FLW 925 "Scan chain $i breaks at net [$net getName]."
+    }
+    lappend chain $inst
+    if {[string match scan_out_gate_* [$inst getName]]} {
+      break
+    }
+    set net [[$inst findITerm [expr {[string match scan_lockup_* [$inst getName]] ? "Q" : "QN"}]] getNet]
+  }
+  lappend chains $chain
+}
+
+# ORDER BY CLOCK LEAF
+# Flops that share a leaf of the tree follow one another, so that few shift paths cross between
+# leaves and need hold buffers. The leaves keep the order in which the stitch first met them, and
+# the ends of each run between lockups stay where they are.
+proc leaf_order {run} {
+  set groups {}
+  foreach inst [lrange $run 1 end-1] {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  list [lindex $run 0] {*}[concat {*}[dict values $groups]] [lindex $run end]
+}
+
+proc leaf_changes {chain} {
+  set changes 0
+  set previous ""
+  foreach inst $chain {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      set previous ""
+      continue
+    }
+    set leaf [[$inst findITerm CLK] getNet]
+    incr changes [expr {$previous ne "" && $leaf ne $previous}]
+    set previous $leaf
+  }
+  return $changes
+}
+
+set before 0
+set after 0
+set ordered {}
+foreach chain $chains {
+  incr before [leaf_changes $chain]
+  set result {}
+  set run {}
+  foreach inst $chain {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend run $inst
+      continue
+    }
+    if {[llength $run] > 3} {
+      set run [leaf_order $run]
+    }
+    lappend result {*}$run $inst
+    set run {}
+  }
+  incr after [leaf_changes $result]
+  lappend ordered $result
+}
+
+# RESTITCH
+foreach chain $ordered {
+  foreach inst $chain {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      [$inst findITerm SI] disconnect
+    }
+  }
+}
+for {set i 0} {$i < [llength $ordered]} {incr i} {
+  set from [lindex $starts $i]
+  foreach inst [lindex $ordered $i] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      [$inst findITerm SI] connect $from
+      set from [[$inst findITerm QN] getNet]
+    } elseif {[string match scan_lockup_* [$inst getName]]} {
+      set from [[$inst findITerm Q] getNet]
+    }
+  }
+}
+
+# LISTING
+# The stitch's own listing stays, since it describes the placed layout.
+set listing [open $::env(SCAN_ORDER_FILE) w]
+puts $listing "# chain position cell kind (the clock of a flop)"
+for {set i 0} {$i < [llength $ordered]} {incr i} {
+  set position 0
+  puts $listing "$i [incr position] scan_in\[$i\] port"
+  foreach inst [lindex $ordered $i] {
+    set name [$inst getName]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      puts $listing "$i [incr position] [string map {\\ {}} $name] [dict get $clock_of $name]"
+    } elseif {[string match scan_lockup_* $name]} {
+      puts $listing "$i [incr position] $name lockup"
+    } else {
+      puts $listing "$i [incr position] $name and"
+    }
+  }
+  puts $listing "$i [incr position] scan_out\[$i\] port"
+}
+close $listing
+utl::info FLW 926 "Scan chains ordered by clock leaf: $after changes of leaf between neighbours, $before before."
