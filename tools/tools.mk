@@ -15,17 +15,22 @@ FLOW_CTS_ARGS := -max_skew 30
 
 # The platform sets DONT_USE_CELLS after the design's settings, so the full list goes on the command line.
 # DFFHQx4 has no scan twin, and the RVT buffer is read only as the ports' driver.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+# The platform's *xp* rule is spelt out by first letter so that the hold delay cells (HB*xp67) stay
+# free: one of them replaces two or three buffers on a hold path.
+FLOW_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* HAxp*_ASAP7* \
+  SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
   PNR_EXE=$(PNR_EXE) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_OUTLINE=$(FLOW_DIR)/outline.mk \
   FLOW_THREADS=$(FLOW_THREADS) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' 'CTS_EXTRA_ARGS=$(FLOW_CTS_ARGS)' \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-inputs floorplan place placed-def placed-report placed-picture floorplan-check layout routed-picture
+.PHONY: flow-inputs floorplan place placed-def placed-report placed-picture floorplan-check flow-check placed-netlist \
+  equiv-placed layout routed-picture
 
 # A new netlist or constraint file starts the layout over, and the outline follows the netlist.
-flow-inputs:
+# Synthesis runs first unless another netlist is given.
+flow-inputs: $(if $(filter $(CURDIR)/$(SYNTH_DIR)/aru.v,$(FLOW_NETLIST)),$(SYNTH_DIR)/aru.v)
 	mkdir -p $(FLOW_RESULTS)
 	if ! cmp -s $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v || ! cmp -s $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc; then \
 	  rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects && \
@@ -55,6 +60,20 @@ placed-report:
 placed-picture:
 	cd $(FLOW_DIR) && QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_DIR)/aru_placed.def FLOW_IMAGE=$(FLOW_DIR)/aru_placed.png \
 	  $(GUI_EXE) -gui -no_splash $(CURDIR)/flow/picture.tcl
+
+# Both modes' constraints read back with every lookup checked, then timing setup, placement,
+# macros and supplies of the placed database.
+flow-check:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
+	  'CHECK_SDC_FILES=$(CURDIR)/constraints/aru_func.sdc $(CURDIR)/constraints/aru_shift.sdc'
+
+# Tap cells have no function and no view in the checker's libraries.
+placed-netlist:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=write_netlist \
+	  FLOW_DB=3_place.odb FLOW_VERILOG=$(FLOW_DIR)/aru_placed.v 'FLOW_REMOVE_CELLS=TAPCELL_ASAP7_75t_*'
+
+equiv-placed: placed-netlist
+	$(MAKE) -f tools/tools.mk equiv EQUIV_NETLIST=$(FLOW_DIR)/aru_placed.v
 
 # Any other target of the flow, such as flow-cts.
 flow-%: flow-inputs
