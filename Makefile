@@ -4,6 +4,7 @@ LANES ?= 4
 include tools/tools.mk
 include tools/verify.mk
 include protocol/protocol.mk
+include tb/lanes2.mk
 
 SIGNOFF_CONFIG := signoff/aru.toml
 SIGNOFF_OUT := build/signoff
@@ -24,6 +25,8 @@ vectors-check:
 	python3 tests/cases/gen_vectors.py build/vectors
 	cmp build/vectors/heads_random.memh tests/cases/heads_random.memh
 	cmp build/vectors/heads_corner.memh tests/cases/heads_corner.memh
+	cmp build/vectors/heads_numeric_even.memh tests/cases/heads_numeric_even.memh
+	cmp build/vectors/heads_numeric_odd.memh tests/cases/heads_numeric_odd.memh
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci
@@ -33,6 +36,46 @@ bench:
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/aru_placed.def --out $(SIGNOFF_OUT)/early
+
+# HAND-OFF VIEWS
+# Each corner's timing model is written in an openroad session of its own, all three side by side.
+VIEWS_DIR := build/views
+VIEWS_DEF ?= $(FLOW_RESULTS)/6_final.def
+VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
+VIEWS_RUN = VIEWS_DEF=$(abspath $(VIEWS_DEF)) VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) VIEWS_SDC=$(CURDIR)/$(VIEWS_DIR)/aru_func_model.sdc \
+  timeout 1800 openroad -no_init -no_splash -threads 1 -exit flow/views.tcl
+
+views:
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' constraints/aru_func.sdc > $(VIEWS_DIR)/aru_func_model.sdc
+	status=0; \
+	VIEWS_CORNER=SS VIEWS_ABSTRACT=1 $(VIEWS_RUN) > $(VIEWS_DIR)/views_ss.log 2>&1 & ss=$$!; \
+	VIEWS_CORNER=TT $(VIEWS_RUN) > $(VIEWS_DIR)/views_tt.log 2>&1 & tt=$$!; \
+	VIEWS_CORNER=FF $(VIEWS_RUN) > $(VIEWS_DIR)/views_ff.log 2>&1 & ff=$$!; \
+	for job in $$ss $$tt $$ff; do wait $$job || status=1; done; \
+	grep -h -E '^\[ERROR|^Error' $(VIEWS_DIR)/views_*.log; exit $$status
+	cp constraints/aru_func.sdc constraints/aru_shift.sdc $(VIEWS_DIR)/
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/aru.gds
+	python3 flow/check_views.py $(VIEWS_DIR) --def $(VIEWS_DEF) > $(VIEWS_DIR)/check.txt; status=$$?; cat $(VIEWS_DIR)/check.txt; exit $$status
+
+# SIGN-OFF
+# Synthesis and the layout must finish. The views, the sign-off run and the checks of our own then
+# all run, so that one pass lists every miss, and the target fails if any of them failed.
+GRT_LOG := $(FLOW_DIR)/logs/asap7/aru/base/5_1_grt.log
+
+signoff:
+	$(MAKE) layout
+	failed=; \
+	$(MAKE) views || failed="$$failed views"; \
+	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	python3 flow/scan_shift_sim.py $(FLOW_RESULTS)/6_final.v $(FLOW_DIR)/scan_chains_final.txt --work build/verify/scan \
+	  || failed="$$failed scan-shift"; \
+	python3 flow/check_floorplan.py $(FLOW_RESULTS)/6_final.def --netlist $(FLOW_RESULTS)/1_2_yosys.v \
+	  --settings flow/config.mk $(FLOW_DIR)/outline.mk --chains $(FLOW_DIR)/scan_chains_final.txt || failed="$$failed floorplan"; \
+	python3 flow/check_targets.py $(FLOW_RESULTS)/6_final.def || failed="$$failed targets"; \
+	sed -n '/congestion_map.tcl/,$$p' $(GRT_LOG) | grep -x -E 'PASS|FAIL.*' | tail -1 | grep -qx PASS || failed="$$failed congestion"; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF FAIL:$$failed"; exit 1; fi; echo "SIGNOFF PASS"
 
 clean:
 	rm -rf build/*

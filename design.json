@@ -58,12 +58,14 @@
     "plusargs": [
       "+test=shuffle",
       "+test=corner",
+      "+test=numeric",
       "+test=backpressure",
       "+test=errors",
       "+test=window",
       "+test=enable",
       "+test=core_reset",
       "+test=fab_reset",
+      "+test=protocol",
       "+test=ahb",
       "+test=workload"
     ],

@@ -2,7 +2,6 @@
 module aru_tb;
 
   // SIZES AND REGISTER MAP
-  localparam int LANES = 4;
   localparam int HEADS = 64;
   localparam int HEAD_WORDS = 297;
   localparam int FILE_WORDS = HEADS * HEAD_WORDS;
@@ -19,7 +18,6 @@ module aru_tb;
   localparam logic [11:0] RANGE_COUNT = 12'h010;
   localparam logic [11:0] FRAME_COUNT = 12'h014;
   localparam logic [11:0] ID = 12'h018;
-  localparam logic [31:0] ID_VALUE = 32'h4152_0100 + LANES;
 
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
@@ -201,6 +199,11 @@ module aru_tb;
     return int'(value % limit);
   endfunction
 
+  // LANE COUNT
+  // The DUT keeps its own LANES, so a build of the two-lane variant names it here.
+  int lanes = 4;
+  logic [31:0] id_value = 32'h4152_0104;
+
   // FAILURES
   string test_name = "shuffle";
   int failures = 0;
@@ -220,7 +223,7 @@ module aru_tb;
   logic [63:0] random_words [FILE_WORDS];
   logic [63:0] corner_words [FILE_WORDS];
 
-  int file_heads = HEADS;
+  int file_heads [2] = '{HEADS, HEADS};
   int file_words = FILE_WORDS;   // a variable, so the simulator keeps the loops rolled
   int saturation_beats = 65540;
   int devices = 8;
@@ -230,34 +233,50 @@ module aru_tb;
 
   function automatic logic [63:0] vector_word(int file, int head, int index);
     int address;
-    address = (head % file_heads) * HEAD_WORDS + index;
+    address = (head % file_heads[file]) * HEAD_WORDS + index;
     return file == CORNER_FILE ? corner_words[address] : random_words[address];
   endfunction
 
-  task automatic load_vectors(int file);
-    string name;
+  task automatic load_file(int file, string name);
     int words;
-    for (int i = 0; i < file_words; i++) begin
-      random_words[i] = EMPTY_WORD;
-      corner_words[i] = EMPTY_WORD;
-    end
     if (file == CORNER_FILE) begin
-      name = "tests/cases/heads_corner.memh";
-      void'($value$plusargs("corner_vectors=%s", name));
       $readmemh(name, corner_words);
       words = 0;
       while (words < file_words && corner_words[words] !== EMPTY_WORD && !$isunknown(corner_words[words])) words++;
     end else begin
-      name = "tests/cases/heads_random.memh";
-      void'($value$plusargs("random_vectors=%s", name));
       $readmemh(name, random_words);
       words = 0;
       while (words < file_words && random_words[words] !== EMPTY_WORD && !$isunknown(random_words[words])) words++;
     end
-    file_heads = words / HEAD_WORDS;
-    if (words % HEAD_WORDS != 0 || file_heads < 16)
+    file_heads[file] = words / HEAD_WORDS;
+    if (words % HEAD_WORDS != 0 || file_heads[file] < 16)
       fail($sformatf("vector file %s missing or cut short: %0d words", name, words));
-    if (file_heads < 1) file_heads = 1;
+    if (file_heads[file] < 1) file_heads[file] = 1;
+  endtask
+
+  // the numeric run puts its two files where the random and corner files go
+  task automatic load_vectors(string test);
+    string name;
+    for (int i = 0; i < file_words; i++) begin
+      random_words[i] = EMPTY_WORD;
+      corner_words[i] = EMPTY_WORD;
+    end
+    if (test == "numeric") begin
+      name = "tests/cases/heads_numeric_even.memh";
+      void'($value$plusargs("even_vectors=%s", name));
+      load_file(RANDOM_FILE, name);
+      name = "tests/cases/heads_numeric_odd.memh";
+      void'($value$plusargs("odd_vectors=%s", name));
+      load_file(CORNER_FILE, name);
+    end else if (test == "corner") begin
+      name = "tests/cases/heads_corner.memh";
+      void'($value$plusargs("corner_vectors=%s", name));
+      load_file(CORNER_FILE, name);
+    end else begin
+      name = "tests/cases/heads_random.memh";
+      void'($value$plusargs("random_vectors=%s", name));
+      load_file(RANDOM_FILE, name);
+    end
   endtask
 
   // INGRESS DRIVER
@@ -270,6 +289,7 @@ module aru_tb;
   int hold_before_beat = -1;  // park the link before this beat index
   logic holding = 1'b0;
   logic forbid_first = 1'b0;  // no packet may be accepted
+  logic forbid_beats = 1'b0;  // no beat may be accepted
   int blocked_left = 0;
   int blocked_skip = 0;
   longint beats_in = 0;
@@ -308,6 +328,7 @@ module aru_tb;
     // transfer
     if (in_valid === 1'b1 && in_ready === 1'b1) begin
       beats_in++;
+      if (forbid_beats) fail($sformatf("beat %0d of tag %0d accepted before the restart", offered.index, offered.slot));
       if (in_first) begin
         packets_in++;
         if (forbid_first) fail($sformatf("packet (tag %0d device %0d) accepted while the ingress must refuse it", in_slot, in_device));
@@ -788,7 +809,187 @@ module aru_tb;
     gap_percent = 30;
     ready_mode = READY_RANDOM;
     ready_percent = 70;
-    send_heads(file, 0, file_heads, base, 7);
+    send_heads(file, 0, file_heads[file], base, 7);
+    finish_run();
+  endtask
+
+  // TEST: NUMERIC HEADS
+  // Both files in one stream, the odd seed indices after the even ones.
+  task automatic test_numeric();
+    logic [7:0] base;
+    base = 8'(below(test_random, 256));
+    release_resets();
+    enable_block(base);
+    gap_percent = 20;
+    ready_mode = READY_RANDOM;
+    ready_percent = 75;
+    send_heads(RANDOM_FILE, 0, file_heads[RANDOM_FILE], base, 7);
+    send_heads(CORNER_FILE, 0, file_heads[CORNER_FILE], base + 8'(file_heads[RANDOM_FILE]), 7);
+    finish_run();
+  endtask
+
+  // TEST: PROTOCOL MODEL CASES
+  // The counterexamples of the slot protocol models, in the order 6, 5, 1, 4, 2, 3.
+  task automatic status_watch(int reads, output logic seen_reset);
+    seen_reset = 1'b0;
+    @(posedge clk_fab);
+    next_ahb_hsel = 1'b1;
+    next_ahb_htrans = 2'b10;
+    next_ahb_haddr = STATUS;
+    next_ahb_hwrite = 1'b0;
+    next_ahb_hsize = 3'd2;
+    next_ahb_hready = 1'b1;
+    for (int k = 0; k < reads; k++) begin
+      @(posedge clk_fab);
+      if (k > 0 && ahb_hrdata[0] === 1'b1) seen_reset = 1'b1;
+    end
+    drive_idle_bus();
+    @(posedge clk_fab);
+    if (ahb_hrdata[0] === 1'b1) seen_reset = 1'b1;
+  endtask
+
+  task automatic pulse_core_reset(int cycles);
+    @(posedge clk_core);
+    next_rst_core_n = 1'b0;
+    repeat (cycles) @(posedge clk_core);
+    next_rst_core_n = 1'b1;
+    ctrl_enable = 1'b0;
+  endtask
+
+  // software restarts at tag base after a core reset
+  task automatic restart_block(logic [7:0] base);
+    ahb_expect(CTRL, 32'h0, "CTRL.ENABLE after a core reset");
+    ahb_write(BASE_TAG, {24'b0, base});
+    wait_core_ready();
+    expected_dup = 0;
+    expected_range = 0;
+    expected_frame = 0;
+    forbid_beats = 1'b0;
+    forbid_first = 1'b0;
+    forbid_out_valid = 1'b0;
+    ahb_write(CTRL, 32'h1);
+  endtask
+
+  task automatic test_protocol();
+    logic [7:0] base;
+    logic [7:0] tag;
+    logic seen_reset;
+    int ordinal;
+    int waited;
+    base = 8'(below(test_random, 256));
+    ready_mode = READY_LOW;
+    release_resets();
+    enable_block(base);
+
+    // case 6: out_ready low from reset, reads stop when the egress FIFO is full
+    send_heads(RANDOM_FILE, 0, 2, base, 1);
+    wait_ingress_empty();
+    wait_cycles(300);
+    if (out_valid !== 1'b1) fail("no egress beat offered after 300 cycles of out_ready low");
+    ahb_expect(STATUS, 32'h4, "STATUS with the egress FIFO full", 32'h6);
+    ready_mode = READY_HIGH;
+    wait_heads_out();
+
+    // case 5: nine heads back to back with out_ready low, tag base + 10 waits for slot base + 2
+    ready_mode = READY_LOW;
+    send_heads(RANDOM_FILE, 2, 9, base + 8'd2, 1);
+    waited = 0;
+    while (in_ready_low_run < 64 && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (in_ready_low_run < 64) fail("the ingress never waited with nine heads queued and out_ready low");
+    ahb_expect(STATUS, 32'h6, "STATUS with tag base + 10 waiting", 32'h7);
+    wait_cycles(200);
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    wait_heads_out();
+    wait_ingress_empty();
+
+    // case 1: tag + 8 waits until head tag has left, and is written after it
+    tag = base + 8'd11;
+    ready_mode = READY_LOW;
+    ordinal = next_ordinal;
+    expect_heads(RANDOM_FILE, 11, 9, tag, ordinal);
+    next_ordinal += 9;
+    send_packets_of(11, ordinal, tag);
+    queue_packet(RANDOM_FILE, 19, 0, tag + 8'd8, ordinal + 8);
+    beat_queue[beat_queue.size() - 4].wait_cycles = 200;
+    while (!(blocked_left > 0)) @(posedge clk_core);
+    repeat (5) @(posedge clk_fab);
+    ahb_expect(STATUS, 32'h6, "STATUS while tag + 8 waits", 32'h7);
+    while (blocked_left > 0) @(posedge clk_core);
+    check_counters("while tag + 8 waits");
+    ready_mode = READY_HIGH;
+    wait_heads(heads_out + 1);
+    for (int h = 1; h < 8; h++) send_packets_of(11 + h, ordinal + h, tag + 8'(h));
+    for (int d = 1; d < devices; d++) queue_packet(RANDOM_FILE, 19, d, tag + 8'd8, ordinal + 8);
+    wait_heads_out();
+    wait_ingress_empty();
+    settle();
+    check_counters("after tag + 8 was written");
+
+    // case 4: a stream that breaks the upstream rule stalls until a core reset
+    tag = tag + 8'd9;
+    queue_packet(RANDOM_FILE, 20, 0, tag + 8'd8, -1);
+    beat_queue[beat_queue.size() - 4].wait_cycles = 150;
+    forbid_out_valid = 1'b1;
+    while (!(blocked_left > 0)) @(posedge clk_core);
+    repeat (5) @(posedge clk_fab);
+    ahb_expect(STATUS, 32'h6, "STATUS of a stalled stream", 32'h0000_FF07);
+    while (blocked_left > 0) @(posedge clk_core);
+    pulse_core_reset(8);
+    flush_ingress();
+    forbid_beats = 1'b1;
+    wait_cycles(10);
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    restart_block(tag);
+    send_heads(RANDOM_FILE, 21, 2, tag, 2);
+    wait_heads_out();
+    wait_ingress_empty();
+
+    // case 2: a one-cycle core reset while the link sends a copy of the packet it cut
+    tag = tag + 8'd2;
+    queue_packet(RANDOM_FILE, 23, 0, tag, -1);
+    wait_ingress_empty();
+    ordinal = next_ordinal;
+    queue_packet(RANDOM_FILE, 23, 0, tag, ordinal);
+    beat_queue[beat_queue.size() - 4].gap = 3;
+    pulse_core_reset(1);
+    @(posedge clk_core);
+    forbid_beats = 1'b1;
+    status_watch(12, seen_reset);
+    if (!seen_reset) fail("STATUS.CORE_IN_RESET never read 1 after a one-cycle core reset");
+    wait_cycles(60);
+    expect_heads(RANDOM_FILE, 23, 1, tag, ordinal);
+    next_ordinal += 1;
+    restart_block(tag);
+    for (int d = 1; d < devices; d++) queue_packet(RANDOM_FILE, 23, d, tag, ordinal);
+    wait_heads_out();
+    wait_ingress_empty();
+
+    // case 3: the same reset while device 1 is at beat 1, then its tail and a copy of device 0
+    tag = tag + 8'd1;
+    queue_packet(RANDOM_FILE, 24, 0, tag, -1);
+    wait_ingress_empty();
+    hold_before_beat = 2;
+    queue_packet(RANDOM_FILE, 24, 1, tag, -1);
+    while (!holding) @(posedge clk_core);
+    pulse_core_reset(1);
+    @(posedge clk_core);
+    forbid_beats = 1'b1;
+    hold_before_beat = -1;
+    ordinal = next_ordinal;
+    queue_packet(RANDOM_FILE, 24, 0, tag, ordinal);
+    wait_cycles(60);
+    expect_heads(RANDOM_FILE, 24, 1, tag, ordinal);
+    next_ordinal += 1;
+    restart_block(tag);
+    for (int d = 1; d < devices; d++) queue_packet(RANDOM_FILE, 24, d, tag, ordinal);
+    wait_heads_out();
+    wait_ingress_empty();
+
     finish_run();
   endtask
 
@@ -1255,7 +1456,7 @@ module aru_tb;
     int ordinal;
     unmapped = '{12'h01C, 12'h020, 12'h040, 12'h080, 12'h100, 12'h200, 12'h400, 12'h800, 12'hFFC, 12'h804, 12'h818,
                  12'h408};
-    burst_values = '{32'h42, 32'h0, 32'h0, 32'h0, 32'h0, ID_VALUE};
+    burst_values = '{32'h42, 32'h0, 32'h0, 32'h0, 32'h0, id_value};
     release_resets();
     wait_core_ready();
 
@@ -1264,7 +1465,7 @@ module aru_tb;
     ahb_expect(BASE_TAG, 32'h0, "BASE_TAG reset value");
     ahb_expect(STATUS, 32'h0, "STATUS reset value");
     check_counters("reset values");
-    ahb_expect(ID, ID_VALUE, "ID");
+    ahb_expect(ID, id_value, "ID");
     foreach (unmapped[i]) ahb_expect(unmapped[i], 32'h0, "unmapped address");
 
     // read and write, every size taken as a word
@@ -1281,7 +1482,7 @@ module aru_tb;
     for (int a = 2; a < 7; a++) ahb_write(12'(4 * a), 32'hFFFF_FFFF);
     ahb_expect(STATUS, 32'h0, "STATUS after a write");
     check_counters("read-only counters after a write");
-    ahb_expect(ID, ID_VALUE, "ID after a write");
+    ahb_expect(ID, id_value, "ID after a write");
 
     // transfers the slave must ignore
     @(posedge clk_fab);
@@ -1321,7 +1522,7 @@ module aru_tb;
       if (k == 5) drive_idle_bus();
     end
     @(posedge clk_fab);
-    if (ahb_hrdata !== ID_VALUE) fail($sformatf("burst read of ID gives %h", ahb_hrdata));
+    if (ahb_hrdata !== id_value) fail($sformatf("burst read of ID gives %h", ahb_hrdata));
 
     // enable, occupancy
     ahb_write(CTRL, 32'h1);
@@ -1366,7 +1567,7 @@ module aru_tb;
     wait_heads_out();
     ahb_write(CTRL, 32'h0);
     ahb_expect(CTRL, 32'h0, "CTRL cleared");
-    ahb_expect(ID, ID_VALUE, "ID at the end");
+    ahb_expect(ID, id_value, "ID at the end");
     finish_run();
   endtask
 
@@ -1410,13 +1611,16 @@ module aru_tb;
   initial begin
     int seed;
     void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("lanes=%d", lanes)) id_value = 32'h4152_0100 + 32'(lanes);
     if ($value$plusargs("seed=%d", seed)) test_random = test_random ^ 64'(seed);
     for (int i = 0; i < test_name.len(); i++) test_random = test_random * 31 + 64'(test_name[i]);
     if (test_random == 0) test_random = 1;
-    load_vectors(test_name == "corner" ? CORNER_FILE : RANDOM_FILE);
+    load_vectors(test_name);
     case (test_name)
       "shuffle": test_shuffle(RANDOM_FILE);
       "corner": test_shuffle(CORNER_FILE);
+      "numeric": test_numeric();
+      "protocol": test_protocol();
       "backpressure": test_backpressure();
       "errors": test_errors();
       "window": test_window();

@@ -304,12 +304,201 @@ def corner_heads(rng):
     return heads
 
 
+# NUMERIC HEADS
+# The seed heads take one L for each seed index, chosen so that many one-bit
+# changes of the seed or of its index move 1/L, and then one element for each
+# such change that rounds differently to BF16. The other elements cancel to
+# every normalization shift of the lane sum.
+
+SEED_FILES = (("heads_numeric_even.memh", 0), ("heads_numeric_odd.memh", 1))
+NORMAL_HEADS = 3  # a file
+
+
+def newton(l_bits, seed):
+    _, sign, x, e_l = model.decode_fp32(l_bits)
+    big_x = x << 7
+    y = seed << 20
+    for _ in range(2):
+        p = (big_x * y) >> 30
+        y = (y * ((1 << 31) - p)) >> 30
+    return (False, sign, -24 - e_l, y >> 6)
+
+
+def seed_variants(index):
+    good = model.reciprocal_seed(index)
+    variants = [good ^ (1 << bit) for bit in range(10)]
+    variants += [model.reciprocal_seed(index ^ (1 << bit)) for bit in range(6)]
+    return variants
+
+
+def fixed_sum(scales, column):
+    # S_fx of the specification, for choosing elements only
+    products = []
+    for s, o in zip(scales, column):
+        s_kind, _, s_sig, s_exp = model.decode_bf16(s)
+        o_kind, o_sign, o_sig, o_exp = model.decode_bf16(o)
+        if s_kind == "normal" and o_kind == "normal":
+            products.append((o_sign, s_sig * o_sig, s_exp + o_exp))
+    if not products:
+        return 0
+    e_max = max(p[2] for p in products)
+    total = 0
+    for sign, sig16, exp in products:
+        shift = e_max - exp
+        aligned = (sig16 << 14) >> shift if shift < 30 else 0
+        total += -aligned if sign else aligned
+    return total
+
+
+def leading_zeros(total):
+    return 33 - abs(total).bit_length()
+
+
+def bf16_of(sign, integer, exp):
+    # integer below 256 times 2^exp
+    if integer == 0:
+        return 0
+    length = integer.bit_length()
+    return sign << 15 | (exp + length - 1 + 127) << 7 | ((integer << (8 - length)) & 0x7F)
+
+
+def exact_column(value, exp, sign):
+    # three BF16 elements whose sum is value * 2^exp exactly, value below 2^24
+    column = [0] * model.DEVICES
+    for d, part in enumerate((value >> 16, value >> 8 & 0xFF, value & 0xFF)):
+        column[d] = bf16_of(sign, part, exp + 16 - 8 * d)
+    return column
+
+
+def splitting_element(rng, scales, good, bad, e_l):
+    # an S, exact in FP32, whose product with 1/L rounds apart under the two reciprocals
+    low, high = sorted((good[3], bad[3]))
+    for _ in range(200):
+        start = rng.randrange(1 << 23, 1 << 24)
+        cut = (start * low).bit_length() - 8
+        # the BF16 rounding midpoint just above start * low, and the first S that reaches it
+        boundary = ((start * low >> cut) << 1 | 1) << (cut - 1)
+        value = -(-boundary // high)
+        if not (1 << 23) <= value < (1 << 24) or value * low >= boundary:
+            continue
+        column = exact_column(value, e_l - 23 + rng.randrange(-4, 5), rng.randrange(2))
+        if model.lane_element(scales, column, good) != model.lane_element(scales, column, bad):
+            return column
+    return None
+
+
+def seed_l(rng, index):
+    # the L of this index that the most seed changes move, sign and exponent random
+    best = None
+    variants = seed_variants(index)
+    for _ in range(300):
+        fraction = index << 17 | rng.randrange(1 << 17)
+        l_bits = rng.randrange(2) << 31 | (127 + rng.randrange(-12, 13)) << 23 | fraction
+        good = model.reciprocal(l_bits)
+        moved = [v for v in variants if newton(l_bits, v)[3] != good[3]]
+        score = len(set(newton(l_bits, v)[3] for v in moved))
+        # the neighbouring index must move it
+        if newton(l_bits, model.reciprocal_seed(index ^ 1))[3] != good[3]:
+            score += 100
+        if best is None or score > best[0]:
+            best = (score, l_bits)
+    return best[1]
+
+
+def cancel_column(rng, scales, target):
+    # a column whose S_fx has exactly target leading zeros (34 for zero), or None
+    devices = [d for d in range(model.DEVICES) if scales[d]]
+    top = rng.randrange(-8, 9)
+    for _ in range(400):
+        column = [0] * model.DEVICES
+        if target <= 3:
+            # eight, four or two aligned terms of one sign
+            for d in devices[:len(devices) >> max(target - 1, 0)]:
+                s_exp = model.decode_bf16(scales[d])[3]
+                column[d] = bf16_of(0, rng.randrange(128, 256), top - s_exp - 7)
+        else:
+            pair = rng.sample(devices, 2)
+            sig = rng.randrange(128, 256)
+            sign = rng.randrange(2)
+            for d, s in zip(pair, (sign, 1 - sign)):
+                column[d] = bf16_of(s, sig, top - model.decode_bf16(scales[d])[3] - 7)
+            if scales[pair[0]] != scales[pair[1]]:
+                continue
+            if target < 34:
+                rest = [d for d in devices if d not in pair]
+                shift = target - 4 + rng.randrange(-1, 2)
+                lead = rest[0]
+                column[lead] = bf16_of(rng.randrange(2), rng.randrange(128, 256),
+                                       top - shift - model.decode_bf16(scales[lead])[3] - 7)
+                for d in rest[1:]:
+                    if rng.random() < 0.6:
+                        column[d] = bf16_of(rng.randrange(2), rng.randrange(1, 256),
+                                            top - shift - rng.randrange(1, 30) - model.decode_bf16(scales[d])[3] - 7)
+        total = fixed_sum(scales, column)
+        found = 34 if total == 0 else leading_zeros(total)
+        if found == target:
+            return column
+    return None
+
+
+def fill_cancel(rng, scales, columns, first):
+    # elements first.. take every shift amount in turn, zero included
+    for e in range(first, model.ELEMENTS):
+        target = (e - first) % 35
+        column = cancel_column(rng, scales, target)
+        while column is None:
+            target = (target + 1) % 35
+            column = cancel_column(rng, scales, target)
+        for d in range(model.DEVICES):
+            columns[d][e] = column[d]
+
+
+def seed_head(rng, index):
+    l_bits = seed_l(rng, index)
+    scales = [0x3F80] * model.DEVICES
+    good = model.reciprocal(l_bits)
+    e_l = model.decode_fp32(l_bits)[3]
+    columns = [[0] * model.ELEMENTS for _ in range(model.DEVICES)]
+    used = 0
+    for seed in seed_variants(index):
+        bad = newton(l_bits, seed)
+        if bad[3] == good[3]:
+            continue
+        column = splitting_element(rng, scales, good, bad, e_l)
+        if column is None:
+            continue
+        for d in range(model.DEVICES):
+            columns[d][used] = column[d]
+        used += 1
+    fill_cancel(rng, scales, columns, used)
+    return build(equal_m(1.0), [l_bits] + [0] * 7, columns)
+
+
+def normal_head(rng, number):
+    # m spread so that some scale factors carry T[1] = 255, which LZ 0 needs
+    m_values = [2.0] + [2.0 - rng.choice((1, 2, 256, 257, 300)) / 256.0 for _ in range(7)]
+    m_list = [fp32(m) for m in m_values]
+    scales = model.scale_factors(m_list)[1]
+    columns = [[0] * model.ELEMENTS for _ in range(model.DEVICES)]
+    fill_cancel(rng, scales, columns, 0)
+    l_list = [fp32(1.0)] + [0] * 7 if number % 2 == 0 else [fp32(rng.uniform(-8, 8)) for _ in range(8)]
+    return build(m_list, l_list, columns)
+
+
+def numeric_heads(rng, parity):
+    heads = [seed_head(rng, index) for index in range(parity, 64, 2)]
+    heads += [normal_head(rng, number) for number in range(NORMAL_HEADS)]
+    return heads
+
+
 def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else HERE
     random_rng = random.Random(0x52A1)
     corner_rng = random.Random(0xC0DE)
     write_memh(folder, "heads_random.memh", [random_head(random_rng) for _ in range(HEADS)])
     write_memh(folder, "heads_corner.memh", corner_heads(corner_rng))
+    for name, parity in SEED_FILES:
+        write_memh(folder, name, numeric_heads(random.Random(0x5EED + parity), parity))
 
 
 if __name__ == "__main__":

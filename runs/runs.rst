@@ -1,0 +1,85 @@
+Runs
+====
+
+One row per run that decided something, failed ones included. Slacks are
+the flow's own figures at SS for setup and at FF for hold, in ps, unless the
+row says sign-off. Area is the standard-cell area without fill, taps and
+macros, in um². The records linked in the last column give the cause, the
+fix and the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 8 7 8 8 8 9 22
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - synth-1
+     - synthesis, LANES = 4 and 2
+     - +14 (estimate)
+     - 0
+     -
+     -
+     -
+     - 7,489
+     - :doc:`synth-1`
+   * - place-1
+     - detailed placement
+     - +33.3
+     - 0
+     - -5.7 (no tree)
+     -
+     -
+     - 8,419
+     - :doc:`place-1`
+   * - route-0
+     - GDS (earlier netlist)
+     - +28.7
+     - 0
+     - +2.9
+     - 0
+     - 0
+     -
+     - :doc:`layout-1`
+   * - layout-1
+     - clock tree (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`layout-1`
+   * - layout-2
+     - global route (stopped)
+     -
+     -
+     -
+     - 2
+     -
+     -
+     - :doc:`layout-1`
+   * - layout-3
+     - clock tree (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`layout-1`
+   * - layout-4
+     - GDS
+     - +27.7
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 8,810
+     - :doc:`layout-1`
