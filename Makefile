@@ -39,6 +39,8 @@ early:
 
 # HAND-OFF VIEWS
 # Each corner's timing model is written in an openroad session of its own, all three side by side.
+# The models leave out the port driver, which the tool would count into every arc, and our derates,
+# which the top applies itself.
 VIEWS_DIR := build/views
 VIEWS_DEF ?= $(FLOW_RESULTS)/6_final.def
 VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
@@ -48,7 +50,7 @@ VIEWS_RUN = VIEWS_DEF=$(abspath $(VIEWS_DEF)) VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) V
 views:
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
-	grep -v '^set_driving_cell' constraints/aru_func.sdc > $(VIEWS_DIR)/aru_func_model.sdc
+	grep -v -e '^set_driving_cell' -e '^set_timing_derate' constraints/aru_func.sdc > $(VIEWS_DIR)/aru_func_model.sdc
 	status=0; \
 	VIEWS_CORNER=SS VIEWS_ABSTRACT=1 $(VIEWS_RUN) > $(VIEWS_DIR)/views_ss.log 2>&1 & ss=$$!; \
 	VIEWS_CORNER=TT $(VIEWS_RUN) > $(VIEWS_DIR)/views_tt.log 2>&1 & tt=$$!; \

@@ -1,0 +1,154 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+CORNERS = ("ss", "tt", "ff")
+CLOCKS = ("clk_core", "clk_fab")
+SUPPLIES = {"VDD", "VSS"}
+
+
+def def_die(path):
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                dbu = int(line.split()[3])
+            match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if match:
+                x0, y0, x1, y1 = map(int, match.groups())
+                return (x1 - x0) / dbu, (y1 - y0) / dbu
+    raise SystemExit(f"{path}: no DIEAREA")
+
+
+def lef_macro(path):
+    text = open(path).read()
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
+    pins = re.findall(r"^\s*PIN\s+(\S+)", text, re.M)
+    pin_layers = {}
+    for name, body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        pin_layers[name] = set(re.findall(r"LAYER\s+(\S+)\s*;", body))
+    obs = re.search(r"^\s*OBS(.*?)^\s*END\s*$", text, re.M | re.S)
+    obs_layers = set(re.findall(r"LAYER\s+(M\d+)\s*;", obs.group(1))) if obs else set()
+    return (float(size.group(1)), float(size.group(2))), pins, pin_layers, obs_layers
+
+
+def netlist_ports(path, module):
+    text = open(path).read()
+    body = re.search(r"^module\s+" + re.escape(module) + r"\b(.*?)^endmodule", text, re.M | re.S)
+    if not body:
+        raise SystemExit(f"{path}: no module {module}")
+    ports = set()
+    for kind, msb, lsb, names in re.findall(
+            r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);", body.group(1), re.M):
+        for name in (item.strip() for item in names.split(",")):
+            name = name.lstrip("\\")
+            if msb:
+                low, high = sorted((int(msb), int(lsb)))
+                ports.update(f"{name}[{bit}]" for bit in range(low, high + 1))
+            else:
+                ports.add(name)
+    return ports
+
+
+def liberty_clock_pins(text):
+    return set(re.findall(r'pin\("([^"]+)"\)\s*\{\s*direction\s*:\s*input;\s*clock\s*:\s*true;', text))
+
+
+def clock_to_output(text):
+    """Largest cell_rise or cell_fall of any clock-to-output arc, in the library's time unit."""
+    worst = {}
+    for pin, body in re.findall(r'pin\("([^"]+)"\)\s*\{\s*direction\s*:\s*output;(.*?)\n    \}', text, re.S):
+        for timing in re.findall(r"timing\(\)\s*\{(.*?)\n        \}\n      \}", body, re.S):
+            related = re.search(r'related_pin\s*:\s*"([^"]+)"', timing)
+            if not related or related.group(1) not in CLOCKS or "rising_edge" not in timing:
+                continue
+            for table in re.findall(r"cell_(?:rise|fall)\(\w+\)\s*\{.*?values\(\"([^\"]+)\"\)", timing, re.S):
+                delay = max(float(value) for value in table.split(","))
+                worst[pin] = max(worst.get(pin, 0.0), delay)
+    return worst
+
+
+def sta_ports(path, library):
+    script = (f"read_liberty {path}\n"
+              f"puts \"PORTS [llength [get_lib_pins {library}/aru/*]]\"\n")
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
+        handle.write(script)
+    try:
+        result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", handle.name],
+                                capture_output=True, text=True, timeout=300)
+    finally:
+        os.unlink(handle.name)
+    match = re.search(r"^PORTS (\d+)$", result.stdout, re.M)
+    if result.returncode != 0 or not match or "Error" in result.stdout + result.stderr:
+        return None, (result.stdout + result.stderr).strip().splitlines()[-3:]
+    return int(match.group(1)), []
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check the hand-off views against the layout and each other.")
+    parser.add_argument("views", help="folder holding aru.lef, aru.v and aru_CORNER.lib")
+    parser.add_argument("--def", dest="def_file", required=True, help="the layout the views were written from")
+    args = parser.parse_args()
+
+    failures = []
+
+    def check(ok, message):
+        print(("PASS " if ok else "FAIL ") + message)
+        if not ok:
+            failures.append(message)
+
+    # ABSTRACT
+    die = def_die(args.def_file)
+    size, lef_pins, pin_layers, obs_layers = lef_macro(os.path.join(args.views, "aru.lef"))
+    check(all(abs(a - b) < 1e-3 for a, b in zip(size, die)),
+          f"LEF size {size[0]} x {size[1]} um equals the die {die[0]} x {die[1]} um")
+    ports = netlist_ports(os.path.join(args.views, "aru.v"), "aru")
+    signal_pins = set(lef_pins) - SUPPLIES
+    check(len(lef_pins) == len(set(lef_pins)), f"{len(lef_pins)} LEF pins, none repeated")
+    check(signal_pins == ports,
+          f"LEF signal pins match the netlist's {len(ports)} ports"
+          f" (only in LEF: {sorted(signal_pins - ports)[:5]}, only in netlist: {sorted(ports - signal_pins)[:5]})")
+    check(all(pin_layers.get(net) == {"M9"} for net in SUPPLIES),
+          f"supply pins on M9 ({', '.join(f'{net} {sorted(pin_layers.get(net, []))}' for net in sorted(SUPPLIES))})")
+    expected_obs = {f"M{layer}" for layer in range(1, 8)}
+    check(obs_layers == expected_obs, f"obstructions on {sorted(obs_layers)}, expected M1 to M7")
+
+    # TIMING MODELS
+    worst = {}
+    for corner in CORNERS:
+        path = os.path.join(args.views, f"aru_{corner}.lib")
+        if not os.path.exists(path):
+            check(False, f"{path} exists")
+            continue
+        text = open(path).read()
+        count, errors = sta_ports(path, f"aru_{corner}")
+        check(count is not None, f"aru_{corner}.lib reads in OpenSTA {' '.join(errors)}")
+        lib_pins = set(re.findall(r'pin\("([^"]+)"\)', text))
+        check(lib_pins == set(lef_pins),
+              f"aru_{corner}.lib has the LEF's {len(lef_pins)} pins"
+              f" (missing {sorted(set(lef_pins) - lib_pins)[:5]}, extra {sorted(lib_pins - set(lef_pins))[:5]})")
+        clocks = liberty_clock_pins(text)
+        check(clocks == set(CLOCKS), f"aru_{corner}.lib clock pins {sorted(clocks)}")
+        worst[corner] = clock_to_output(text)
+        check(bool(worst[corner]), f"aru_{corner}.lib has {len(worst[corner])} clock-to-output arcs")
+
+    # CORNERS
+    # Views written with several corners loaded all carry the slow delays, so every fast arc must be quicker.
+    if all(worst.get(corner) for corner in CORNERS):
+        for fast, slow in (("ff", "tt"), ("tt", "ss")):
+            common = set(worst[fast]) & set(worst[slow])
+            slower = sorted(pin for pin in common if worst[fast][pin] >= worst[slow][pin])
+            check(len(common) == len(worst[slow]) and not slower,
+                  f"{fast.upper()} clock-to-output below {slow.upper()} on all {len(common)} outputs"
+                  f" (worst {max(worst[fast].values()):.1f} against {max(worst[slow].values()):.1f} ps)"
+                  + (f", not on {slower[:5]}" if slower else ""))
+
+    print("VIEWS " + ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
