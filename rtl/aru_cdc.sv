@@ -35,6 +35,7 @@ module aru_cdc (
   logic [7:0] fab_base_tag_q;
   logic       fab_clear_req_q;
   logic       fab_clear_ack;
+  logic       fab_in_reset;
 
   always_ff @(posedge clk_fab) begin
     if (fab_rst) begin
@@ -62,8 +63,12 @@ module aru_cdc (
   // A fabric reset that drops a raised request can leave the core clearing with an
   // acknowledge too short to be seen here. Hold the clear busy for eight cycles after
   // such a reset, longer than the core takes to see the request low and its counts to arrive.
+  // While the core is in reset its counts are zero and masked anyway, so the hold is dropped:
+  // at power-up the request flop is random and would otherwise show a clear in progress.
   always_ff @(posedge clk_fab) begin
-    if (fab_rst) begin
+    if (fab_in_reset) begin
+      fab_clear_settle_q <= '0;
+    end else if (fab_rst) begin
       if (fab_clear_req_q || fab_clear_settle_q != '0) begin
         fab_clear_settle_q <= '1;
       end else begin
@@ -186,7 +191,6 @@ module aru_cdc (
   // FAB: RECEIVERS
   // The synchronizers into the fabric have no reset, so a fabric reset alone keeps
   // tracking the core's counters, status and acknowledge, and never sees a false idle.
-  logic                      fab_in_reset;
   logic [9:0]                fab_status;
   logic [COUNTERS-1:0][15:0] fab_gray;
   logic [COUNTERS-1:0][15:0] fab_count_q;
