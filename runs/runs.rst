@@ -83,3 +83,12 @@ fix and the figures before and after.
      - 0
      - 8,810
      - :doc:`layout-1`
+   * - signoff-1
+     - sign-off on layout-4
+     - +24.2 func, -1896 shift
+     - 0 func
+     - +5.5 func, -34.6 shift
+     - 0
+     - 0
+     - 8,810
+     - :doc:`signoff-1`
