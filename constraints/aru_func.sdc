@@ -49,11 +49,12 @@ set_input_delay {*}$outside -min 0 [get_ports out_ready]
 set_output_delay {*}$outside -max 425 $egress_outputs
 set_output_delay {*}$outside -min 0 $egress_outputs
 
-# CLK_CORE: TEST
-# scan_en = 0 deselects the scan pins and scan_mode = 0 holds scan_out low, but the timer still checks the
-# scan pins. scan_in therefore takes the ingress budget, and every chain must begin on a clk_core register.
-set_input_delay {*}$outside -max 376 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+# TEST
+# scan_en = 0 deselects every scan input, so scan_in carries no data in this mode and has no port
+# budget. The timer still checks the scan pins, so each scan_in is bounded like an asynchronous input.
+# scan_mode = 0 holds scan_out low.
+set_max_delay 941.176 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
 set_output_delay {*}$outside -max 376 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
@@ -80,21 +81,23 @@ set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
 # Every crossing ends at the first stage of a two-flop synchronizer (sync_meta).
 # Each is bounded by one clk_core period, so the settled value reaches the second stage
 # within a cycle of either clock, and hold is not checked between asynchronous clocks.
+# Each exception starts at its source register, so the scan enable's paths into the same
+# flops keep their own checks.
 # Fab to core: the enable and BASE_TAG are quasi-static levels.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fab] -to [get_cells {u_cdc.u_enable_sync.sync_meta* u_cdc.u_base_tag_sync.sync_meta*}]
-set_false_path -hold -from [get_clocks clk_fab] -to [get_cells {u_cdc.u_enable_sync.sync_meta* u_cdc.u_base_tag_sync.sync_meta*}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_cdc.fab_enable_q* u_cdc.fab_base_tag_q*}] -to [get_cells {u_cdc.u_enable_sync.sync_meta* u_cdc.u_base_tag_sync.sync_meta*}]
+set_false_path -hold -from [get_cells {u_cdc.fab_enable_q* u_cdc.fab_base_tag_q*}] -to [get_cells {u_cdc.u_enable_sync.sync_meta* u_cdc.u_base_tag_sync.sync_meta*}]
 # Fab to core: the counter clear request of the four-phase handshake.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fab] -to [get_cells u_cdc.u_clear_req_sync.sync_meta*]
-set_false_path -hold -from [get_clocks clk_fab] -to [get_cells u_cdc.u_clear_req_sync.sync_meta*]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_cdc.fab_clear_req_q*] -to [get_cells u_cdc.u_clear_req_sync.sync_meta*]
+set_false_path -hold -from [get_cells u_cdc.fab_clear_req_q*] -to [get_cells u_cdc.u_clear_req_sync.sync_meta*]
 # Core to fab: the clear acknowledge of the same handshake.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells u_cdc.u_clear_ack_sync.sync_meta*]
-set_false_path -hold -from [get_clocks clk_core] -to [get_cells u_cdc.u_clear_ack_sync.sync_meta*]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_cdc.core_clear_ack_q*] -to [get_cells u_cdc.u_clear_ack_sync.sync_meta*]
+set_false_path -hold -from [get_cells u_cdc.core_clear_ack_q*] -to [get_cells u_cdc.u_clear_ack_sync.sync_meta*]
 # Core to fab: the error counters, each a registered Gray count that changes one bit at a time.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells u_cdc.u_count_sync.sync_meta*]
-set_false_path -hold -from [get_clocks clk_core] -to [get_cells u_cdc.u_count_sync.sync_meta*]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_cdc.core_gray_q*] -to [get_cells u_cdc.u_count_sync.sync_meta*]
+set_false_path -hold -from [get_cells u_cdc.core_gray_q*] -to [get_cells u_cdc.u_count_sync.sync_meta*]
 # Core to fab: status levels (core in reset, occupied slots, ingress waiting, busy).
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells {u_cdc.u_in_reset_sync.sync_meta* u_cdc.u_status_sync.sync_meta*}]
-set_false_path -hold -from [get_clocks clk_core] -to [get_cells {u_cdc.u_in_reset_sync.sync_meta* u_cdc.u_status_sync.sync_meta*}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_cdc.core_in_reset_q* u_cdc.core_status_q*}] -to [get_cells {u_cdc.u_in_reset_sync.sync_meta* u_cdc.u_status_sync.sync_meta*}]
+set_false_path -hold -from [get_cells {u_cdc.core_in_reset_q* u_cdc.core_status_q*}] -to [get_cells {u_cdc.u_in_reset_sync.sync_meta* u_cdc.u_status_sync.sync_meta*}]
 
 # SCAN LOCKUPS
 # A chain that changes clock domain passes a lockup latch (DLLx1), whose output reaches the next

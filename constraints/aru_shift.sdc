@@ -70,19 +70,20 @@ set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
 
 # CROSSINGS
 # The functional crossings keep the bound of the functional mode, because capture cycles in this mode
-# pass them too, and the two clock trees are not balanced against each other.
+# pass them too, and the two clock trees are not balanced against each other. Each exception starts
+# at its source register, so the scan enable's paths into the same flops keep their own checks.
 # Fab to core: the enable and BASE_TAG are quasi-static levels.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fab] -to [get_cells {u_cdc.u_enable_sync.sync_meta* u_cdc.u_base_tag_sync.sync_meta*}]
-set_false_path -hold -from [get_clocks clk_fab] -to [get_cells {u_cdc.u_enable_sync.sync_meta* u_cdc.u_base_tag_sync.sync_meta*}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_cdc.fab_enable_q* u_cdc.fab_base_tag_q*}] -to [get_cells {u_cdc.u_enable_sync.sync_meta* u_cdc.u_base_tag_sync.sync_meta*}]
+set_false_path -hold -from [get_cells {u_cdc.fab_enable_q* u_cdc.fab_base_tag_q*}] -to [get_cells {u_cdc.u_enable_sync.sync_meta* u_cdc.u_base_tag_sync.sync_meta*}]
 # Fab to core: the counter clear request of the four-phase handshake.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fab] -to [get_cells u_cdc.u_clear_req_sync.sync_meta*]
-set_false_path -hold -from [get_clocks clk_fab] -to [get_cells u_cdc.u_clear_req_sync.sync_meta*]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_cdc.fab_clear_req_q*] -to [get_cells u_cdc.u_clear_req_sync.sync_meta*]
+set_false_path -hold -from [get_cells u_cdc.fab_clear_req_q*] -to [get_cells u_cdc.u_clear_req_sync.sync_meta*]
 # Core to fab: the clear acknowledge of the same handshake.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells u_cdc.u_clear_ack_sync.sync_meta*]
-set_false_path -hold -from [get_clocks clk_core] -to [get_cells u_cdc.u_clear_ack_sync.sync_meta*]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_cdc.core_clear_ack_q*] -to [get_cells u_cdc.u_clear_ack_sync.sync_meta*]
+set_false_path -hold -from [get_cells u_cdc.core_clear_ack_q*] -to [get_cells u_cdc.u_clear_ack_sync.sync_meta*]
 # Core to fab: the error counters, each a registered Gray count that changes one bit at a time.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells u_cdc.u_count_sync.sync_meta*]
-set_false_path -hold -from [get_clocks clk_core] -to [get_cells u_cdc.u_count_sync.sync_meta*]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_cdc.core_gray_q*] -to [get_cells u_cdc.u_count_sync.sync_meta*]
+set_false_path -hold -from [get_cells u_cdc.core_gray_q*] -to [get_cells u_cdc.u_count_sync.sync_meta*]
 # Core to fab: status levels (core in reset, occupied slots, ingress waiting, busy).
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells {u_cdc.u_in_reset_sync.sync_meta* u_cdc.u_status_sync.sync_meta*}]
-set_false_path -hold -from [get_clocks clk_core] -to [get_cells {u_cdc.u_in_reset_sync.sync_meta* u_cdc.u_status_sync.sync_meta*}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_cdc.core_in_reset_q* u_cdc.core_status_q*}] -to [get_cells {u_cdc.u_in_reset_sync.sync_meta* u_cdc.u_status_sync.sync_meta*}]
+set_false_path -hold -from [get_cells {u_cdc.core_in_reset_q* u_cdc.core_status_q*}] -to [get_cells {u_cdc.u_in_reset_sync.sync_meta* u_cdc.u_status_sync.sync_meta*}]

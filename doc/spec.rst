@@ -581,7 +581,16 @@ Verification
   specification, with the runs listed in ``tb/README.rst``. Expected results
   come from vectors that the model writes (``tests/cases/``). The ``workload``
   run measures ``head_cycles`` and gives the activity for power.
-- Sign-off as described in the README.
+- Sign-off as described in the README. The block is one flat level with no
+  hardened partition inside it, so sign-off's timing is already flat and a
+  separate flat timing run across a hierarchy has nothing to add.
+- Short scripts of our own cover what sign-off does not measure: the scan
+  shift simulation through every chain (``flow/scan_shift_sim.py``), the
+  four-state reset check, the floorplan check (utilization, outline ratio,
+  macro places, pin sides, layers, chains), the SLVT share, the track use
+  over the rotator and lane region, and the port-register skew after the
+  clock tree. The read latency of 15 cycles is held by assertions in the RTL
+  that every bench run carries.
 
 Protocol models
 ~~~~~~~~~~~~~~~

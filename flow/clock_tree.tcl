@@ -112,7 +112,7 @@ source [file join [file dirname [info script]] scan_order.tcl]
 # CONSTRAINTS ON THE BUILT TREE
 # The port budgets now count from the mean clock arrival at the registers.
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(LAYOUT_SDC)
 estimate_parasitics -placement
 
 set out [open $report_file w]

@@ -10,7 +10,9 @@ export OPENROAD_EXE = $(PNR_EXE)
 export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
 export SDC_FILE = $(FLOW_SDC)
 # The flow unsets SDC_FILE after synthesis, and the scan and tree steps read the file again.
-export FUNC_SDC = $(FLOW_SDC)
+export LAYOUT_SDC = $(FLOW_SDC)
+# The layout constraints source the functional ones from here.
+export FUNC_SDC = $(abspath $(FLOW_SCRIPTS)../constraints/aru_func.sdc)
 export NUM_CORES = $(FLOW_THREADS)
 export OR_SEED = 7
 export SKIP_REPORT_METRICS = 1

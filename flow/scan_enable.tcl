@@ -1,6 +1,6 @@
 # SCAN ENABLE TREE
-# The repair buffers scan_en although the functional constraints hold it at 0. Follow it through
-# its buffers and fail on a net that still drives too many pins.
+# Follow scan_en through the buffers and inverters of its tree, and fail on a net that still drives
+# too many pins.
 set nets [list [get_nets scan_en]]
 set widest 0
 set buffers 0
@@ -11,13 +11,14 @@ while {[llength $nets] > 0} {
   set widest [expr {max($widest, [llength $loads])}]
   foreach pin $loads {
     set cell [get_cells -of_objects $pin]
-    if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+    set lib_cell [get_lib_cells -of_objects $cell]
+    if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
       incr buffers
       lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
     }
   }
 }
-utl::info FLW 913 "scan_en tree: $buffers buffers, at most $widest loads on a net."
+utl::info FLW 913 "scan_en tree: $buffers buffers and inverters, at most $widest loads on a net."
 if {$widest > 128} {
   utl::error FLW 914 "scan_en has a net with $widest loads."
 }

@@ -18,7 +18,8 @@ foreach domain [lsort -integer -index 0 $domains] {
 
 # CHAINS
 # Each chain is traced from its scan_in port along the SI pins, through lockup latches, to its
-# scan_out gate. Only the port's own buffer may stand between two links.
+# scan_out gate. The repair may have buffered the nets from a port or a lockup latch, which keep
+# their place, but not those between two flops, which are reordered.
 proc scan_load {net} {
   foreach iterm [$net getITerms] {
     set name [[$iterm getInst] getName]
@@ -31,17 +32,23 @@ proc scan_load {net} {
   return ""
 }
 
-set chains {}
-set starts {}
-for {set i 0} {[$block findBTerm "scan_in\[$i\]"] ne "NULL"} {incr i} {
-  set net [[$block findBTerm "scan_in\[$i\]"] getNet]
-  if {[scan_load $net] eq ""} {
+proc past_buffers {net} {
+  for {set buffers 0} {[scan_load $net] eq "" && $buffers < 8} {incr buffers} {
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
         set net [[[$iterm getInst] findITerm Y] getNet]
+        break
       }
     }
   }
+  return $net
+}
+
+set chains {}
+set starts {}
+set lockup_nets {}
+for {set i 0} {[$block findBTerm "scan_in\[$i\]"] ne "NULL"} {incr i} {
+  set net [past_buffers [[$block findBTerm "scan_in\[$i\]"] getNet]]
   lappend starts $net
   set chain {}
   while {1} {
@@ -53,7 +60,19 @@ for {set i 0} {[$block findBTerm "scan_in\[$i\]"] ne "NULL"} {incr i} {
     if {[string match scan_out_gate_* [$inst getName]]} {
       break
     }
-    set net [[$inst findITerm [expr {[string match scan_lockup_* [$inst getName]] ? "Q" : "QN"}]] getNet]
+    if {[string match scan_lockup_* [$inst getName]]} {
+      set net [past_buffers [[$inst findITerm Q] getNet]]
+      dict set lockup_nets [$inst getName] $net
+    } else {
+      set net [[$inst findITerm QN] getNet]
+      if {[scan_load $net] eq ""} {
+        set net [past_buffers $net]
+        set next [scan_load $net]
+        if {$next ne "" && [string match SDFH* [[$next getMaster] getName]]} {
+          utl::error FLW 928 "Scan chain $i has a buffer between two flops after [$inst getName]."
+        }
+      }
+    }
   }
   lappend chains $chain
 }
@@ -68,6 +87,19 @@ proc leaf_order {run} {
     dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
   }
   list [lindex $run 0] {*}[concat {*}[dict values $groups]] [lindex $run end]
+}
+
+# A synchronizer's first stage may not end a run, where it would feed a lockup latch or scan_out. The
+# last other flop of the run takes its place.
+proc end_off_sync {run} {
+  set last [expr {[llength $run] - 1}]
+  while {$last >= 0 && [string match *sync_meta* [[lindex $run $last] getName]]} {
+    incr last -1
+  }
+  if {$last < 0} {
+    utl::error FLW 927 "A run of synchronizer first stages only ends at [[lindex $run end] getName]."
+  }
+  linsert [lreplace $run $last $last] end [lindex $run $last]
 }
 
 proc leaf_changes {chain} {
@@ -100,7 +132,7 @@ foreach chain $chains {
     if {[llength $run] > 3} {
       set run [leaf_order $run]
     }
-    lappend result {*}$run $inst
+    lappend result {*}[end_off_sync $run] $inst
     set run {}
   }
   incr after [leaf_changes $result]
@@ -122,7 +154,7 @@ for {set i 0} {$i < [llength $ordered]} {incr i} {
       [$inst findITerm SI] connect $from
       set from [[$inst findITerm QN] getNet]
     } elseif {[string match scan_lockup_* [$inst getName]]} {
-      set from [[$inst findITerm Q] getNet]
+      set from [dict get $lockup_nets [$inst getName]]
     }
   }
 }

@@ -40,4 +40,4 @@ foreach inst [$block getInsts] {
 utl::info FLW 910 "Scan flops: $swapped swapped, [llength $plain] reset synchronizer flops kept plain: $plain"
 
 # The timing exceptions on the replaced flops went with them, so the constraints are read again.
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(LAYOUT_SDC)

@@ -4,9 +4,11 @@ patience = 3
 
 [vars]
 layout = "build/flow/results/asap7/aru/base"
+netlist = "build/synth/aru.v"
+constraints = "constraints"
 
 [files]
-synth = "build/synth/aru.v"
+synth = "$netlist"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
@@ -20,11 +22,11 @@ model = ["sim/fakeram7_128x64.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/aru_func.sdc"]
+sdc = ["$constraints/aru_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/aru_shift.sdc"]
+sdc = ["$constraints/aru_shift.sdc"]
 
 [power]
 workload = "test=workload"
@@ -38,7 +40,7 @@ reason = "scan flops, chains, lockup latches and the scan_out gates are added by
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latch where a scan chain passes from clk_core to clk_fab"
+reason = "lockup latches where a scan chain passes between clk_core and clk_fab"
 
 [[allow]]
 what = "constant_output"
