@@ -8,7 +8,7 @@ GUI_EXE := $(shell command -v openroad)
 FLOW_DIR := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_DIR)/results/asap7/aru/base
 FLOW_NETLIST ?= $(CURDIR)/$(SYNTH_DIR)/aru.v
-FLOW_SDC ?= $(CURDIR)/constraints/aru_func.sdc
+FLOW_SDC ?= $(CURDIR)/constraints/aru_layout.sdc
 FLOW_THREADS ?= 8
 # The tree builder's own skew bound, which the flow has no variable for.
 FLOW_CTS_ARGS := -max_skew 30
