@@ -506,6 +506,32 @@ high, which holds for 4,450 um² of cells or more. Below that the banks are
 rearranged into three columns and the utilization is kept. The outline is
 fixed at RTL freeze from the frozen netlist.
 
+Frozen outline (RTL freeze, LANES = 4, synthesized netlist of 50,123 cells
+with 10,161 flops):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - cell area, synthesized
+     - 7,458.4 um²
+   * - added by scan flops (0.0729 um² a flop)
+     - 740.7 um²
+   * - macros
+     - 5,979.1 um²
+   * - core area, (7,458.4 + 740.7 + 5,979.1) / 0.48, snapped
+     - 150.768 x 196.020 um = 29,553.5 um² (47.97%)
+   * - height / width
+     - 1.3001
+   * - die, core plus 2.16 um on every side
+     - 155.088 x 200.340 um = 31,069.7 um²
+   * - bank column with halos
+     - 172.68 um, inside the 196.02 um core
+
+The width is snapped to eight sites (0.432 um) and the height to two rows
+(0.54 um), so the outline ends on a VSS rail and on the M5 track grid.
+
 Placement of the macros
 ~~~~~~~~~~~~~~~~~~~~~~~
 
