@@ -56,6 +56,62 @@ foreach command {get_cells get_pins get_ports get_nets get_clocks get_lib_cells 
   }]
 }
 
+# INPUTS BOUNDED WITHOUT AN INPUT DELAY
+# An input that carries no data in a mode, such as scan_in in func, may be bounded by set_max_delay
+# alone, like an asynchronous input. check_setup then lists the port as missing set_input_delay and the
+# pins it reaches as unconstrained endpoints, since no clocked arrival reaches them. Such a port or pin
+# is taken off the lists only where timing paths start (or end) there and every one of them is held by
+# a set_max_delay bound; one with an unconstrained path, or with no path at all, stays on the list.
+proc bounded {direction object} {
+  set ends [find_timing_paths $direction $object -path_delay max -unconstrained \
+    -group_path_count 100000 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return 0
+  }
+  foreach end $ends {
+    if {[$end is_unconstrained] || ![$end is_path_delay]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# check_setup's report: a heading line for each kind of problem, then its objects indented.
+proc unbounded_problems {lines} {
+  set kept {}
+  set section other
+  foreach line $lines {
+    if {![string match {[ \t]*} $line]} {
+      set heading $line
+      set heading_kept 0
+      if {[regexp {input ports missing set_input_delay} $line]} {
+        set section input
+      } elseif {[regexp {unconstrained endpoints} $line]} {
+        set section endpoint
+      } else {
+        set section other
+        lappend kept $line
+      }
+      continue
+    }
+    set name [string trim $line]
+    if {$section eq "input" && [bounded -from [get_ports $name]]} {
+      puts "bounded by set_max_delay alone: port $name"
+      continue
+    }
+    if {$section eq "endpoint" && [bounded -to [get_pins $name]]} {
+      puts "bounded by set_max_delay alone: endpoint $name"
+      continue
+    }
+    if {$section ne "other" && !$heading_kept} {
+      lappend kept $heading
+      set heading_kept 1
+    }
+    lappend kept $line
+  }
+  return $kept
+}
+
 # CONSTRAINTS, MODE BY MODE
 # The first file replaces the flow's constraints in the flow's scenes. A later mode has no scene
 # until it is given one for each corner, and the timer skips a mode without one.
@@ -82,7 +138,7 @@ foreach sdc $::env(CHECK_SDC_FILES) {
   set stream [open $setup_report]
   set lines [lsearch -all -inline -not [split [string trim [read $stream]] \n] {}]
   close $stream
-  report_check "$mode setup (unconstrained endpoints, unclocked registers)" $lines
+  report_check "$mode setup (unconstrained endpoints, unclocked registers)" [unbounded_problems $lines]
 }
 
 # STANDARD CELLS
