@@ -92,3 +92,21 @@ fix and the figures before and after.
      - 0
      - 8,810
      - :doc:`signoff-1`
+   * - layout-5
+     - GDS (frozen RTL)
+     - +38.5
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 8,840
+     - :doc:`signoff-2`
+   * - signoff-2
+     - sign-off on layout-5
+     - +38.5 func, +763.9 shift
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 8,840
+     - :doc:`signoff-2`
