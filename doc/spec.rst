@@ -265,7 +265,8 @@ Merge order and bank ports
   carries the bit that selects its set down the lane pipeline. A result is
   copied into a free set in the cycle it is done, and a set is freed 13
   cycles after the last read of its head, once that read has left the
-  lanes. Up to three heads can be past the scalar unit at once: the one
+  lanes. Each set has its own 13-cycle count: freeing one set delays
+  nothing in the other. Up to three heads can be past the scalar unit at once: the one
   merging, one in the other set and one held in the scalar unit.
 - Reads of the oldest slot start once its parameters are in a set.
 - In each cycle the banks take one write beat (all eight banks), one read of

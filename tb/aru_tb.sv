@@ -461,6 +461,7 @@ module aru_tb;
   longint heads_out = 0;
   longint beats_out = 0;
   longint first_cycles [$];
+  longint last_cycles [$];
   logic core_armed = 1'b0;
   logic forbid_out_valid = 1'b0;
   logic [2:0] core_reset_history = 3'b111;
@@ -550,6 +551,7 @@ module aru_tb;
           held_max = out_max;
           held_sum = out_sum;
           out_beat++;
+          if (out_beat == 32) last_cycles.push_back(core_cycle);
           if (out_beat == 32) begin
             out_beat = 0;
             heads_out++;
@@ -871,6 +873,7 @@ module aru_tb;
   endtask
 
   task automatic test_protocol();
+    longint scalar_spacing;
     logic [7:0] base;
     logic [7:0] tag;
     logic seen_reset;
@@ -989,6 +992,53 @@ module aru_tb;
     for (int d = 1; d < devices; d++) queue_packet(RANDOM_FILE, 24, d, tag, ordinal);
     wait_heads_out();
     wait_ingress_empty();
+
+    // case 7: a result done just after the other parameter set was freed is copied at once
+    // (Slots and scheduling, merge order and bank ports). Three complete heads A, B and C wait, so
+    // C's scalar work starts when B's result is copied and the scalar unit sets the spacing of B's
+    // and C's first egress beats. The first round measures that spacing with no other traffic.
+    // Then, from B's first egress beat on, packets of a fourth head D contend with B's reads, so that
+    // B's set is freed later, shortly before C's result is done. C's reads must then start once B's
+    // last read has issued and C's result is done: freeing B's set delays nothing in the other set.
+    // Each packet of D may refuse one read of the scalar unit, which adds one cycle to C's result.
+    // A fifth head in every other round alternates which set A takes, so both sets are tried.
+    ready_mode = READY_HIGH;
+    tag = tag + 8'd1;
+    for (int round = 0; round < 14; round++) begin
+      int packets;
+      int heads;
+      int first_head_out;
+      longint b_first;
+      longint b_last;
+      longint c_first;
+      longint bound;
+      packets = round / 2;
+      heads = round % 2 == 0 ? 5 : 4;
+      ordinal = next_ordinal;
+      expect_heads(RANDOM_FILE, 25, heads, tag, ordinal);
+      next_ordinal += heads;
+      first_head_out = first_cycles.size();
+      for (int h = 0; h < 3; h++) send_packets_of(25 + h, ordinal + h, tag + 8'(h));
+      while (first_cycles.size() < first_head_out + 2) @(posedge clk_core);
+      for (int d = 0; d < packets; d++) queue_packet(RANDOM_FILE, 28, d, tag + 8'd3, ordinal + 3);
+      while (first_cycles.size() < first_head_out + 3) @(posedge clk_core);
+      for (int d = packets; d < devices; d++) queue_packet(RANDOM_FILE, 28, d, tag + 8'd3, ordinal + 3);
+      if (heads == 5) send_packets_of(29, ordinal + 4, tag + 8'd4);
+      wait_heads_out();
+      wait_ingress_empty();
+      b_first = first_cycles[first_head_out + 1];
+      b_last = last_cycles[first_head_out + 1];
+      c_first = first_cycles[first_head_out + 2];
+      if (round == 0) scalar_spacing = c_first - b_first;
+      bound = b_first + scalar_spacing + packets;
+      if (b_last + 2 > bound) bound = b_last + 2;
+      $display("NOTE parameter sets: round %0d, %0d packets of D, B's beats %0d to %0d, C's first beat %0d, bound %0d",
+               round, packets, b_first, b_last, c_first, bound);
+      if (c_first > bound)
+        fail($sformatf("parameter sets: C's first egress beat %0d cycles after B's, more than %0d (B's last beat at %0d)",
+                       c_first - b_first, bound - b_first, b_last - b_first));
+      tag = tag + 8'(heads);
+    end
 
     finish_run();
   endtask
