@@ -12,9 +12,10 @@ SIGNOFF_OUT := build/signoff
 .PHONY: ci model-test vectors-check bench signoff-ci early flow-check signoff views clean
 
 # CONTINUOUS INTEGRATION
-# Every landing: model tests, the bench with mutants, the layout through placement, equivalence of
-# the placed netlist, the early sign-off of the placed design and the floorplan check.
-ci: model-test vectors-check signoff-ci place flow-check equiv-placed early floorplan-check xcheck
+# Every landing: model tests, the bench with mutants, the bench in the four-state simulator, the
+# layout through placement, equivalence of the placed netlist, the early sign-off of the placed
+# design and the floorplan check.
+ci: model-test vectors-check signoff-ci bench-sim place flow-check equiv-placed early floorplan-check xcheck
 
 model-test:
 	python3 model/test_aru_model.py
