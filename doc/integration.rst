@@ -15,9 +15,10 @@ Outline and pins
   AHB, scan, clocks and resets on M5 and M7 along the north edge. Nothing on
   the south edge.
 - Supply pins VDD and VSS on M9 only, 14 shapes each across the block. The
-  block's own grid uses M1 to M9, with straps on M8 at a 10.8 um pitch.
-  The abstract LEF shows obstructions on M1 to M7 and leaves the M8 straps
-  out, so the top must keep its own M8 clear of the block's area.
+  block's own grid uses M1 to M9, with horizontal straps on M8 at a 10.8 um
+  pitch. The abstract LEF obstructs M1 to M7 over the whole block and, on
+  M8, the 36 strap shapes themselves (1.6 um wide), so the top may route M8
+  between them. M9 is free over the block apart from the supply pins.
 - Signals are routed on M2 to M7 only.
 
 Clocks and resets

@@ -32,7 +32,23 @@ def lef_macro(path):
         pin_layers[name] = set(re.findall(r"LAYER\s+(\S+)\s*;", body))
     obs = re.search(r"^\s*OBS(.*?)^\s*END\s*$", text, re.M | re.S)
     obs_layers = set(re.findall(r"LAYER\s+(M\d+)\s*;", obs.group(1))) if obs else set()
-    return (float(size.group(1)), float(size.group(2))), pins, pin_layers, obs_layers
+    # rectangles under each LAYER statement of the obstructions
+    obs_rects = {}
+    if obs:
+        for layer, body in re.findall(r"LAYER\s+(M\d+)\s*;(.*?)(?=LAYER|\Z)", obs.group(1), re.S):
+            obs_rects.setdefault(layer, []).extend(
+                tuple(float(v) for v in rect) for rect in re.findall(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", body))
+    return (float(size.group(1)), float(size.group(2))), pins, pin_layers, obs_layers, obs_rects
+
+
+def def_special_wires(path, layer):
+    """Wire segments (two points, not vias) of the special nets on one layer."""
+    text = open(path).read()
+    section = re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text, re.M | re.S)
+    if not section:
+        raise SystemExit(f"{path}: no SPECIALNETS section")
+    return len(re.findall(r"(?:ROUTED|NEW)[ \t]+" + layer + r"[ \t]+[1-9]\d*[^;\n]*?\([ \t]*\S+[ \t]+\S+[ \t]*\)[ \t]*"
+                          r"\([ \t]*\S+[ \t]+\S+[ \t]*\)", section.group(0)))
 
 
 def netlist_ports(path, module):
@@ -102,7 +118,7 @@ def main():
 
     # ABSTRACT
     die = def_die(args.def_file)
-    size, lef_pins, pin_layers, obs_layers = lef_macro(os.path.join(args.views, "aru.lef"))
+    size, lef_pins, pin_layers, obs_layers, obs_rects = lef_macro(os.path.join(args.views, "aru.lef"))
     check(all(abs(a - b) < 1e-3 for a, b in zip(size, die)),
           f"LEF size {size[0]} x {size[1]} um equals the die {die[0]} x {die[1]} um")
     ports = netlist_ports(os.path.join(args.views, "aru.v"), "aru")
@@ -113,8 +129,13 @@ def main():
           f" (only in LEF: {sorted(signal_pins - ports)[:5]}, only in netlist: {sorted(ports - signal_pins)[:5]})")
     check(all(pin_layers.get(net) == {"M9"} for net in SUPPLIES),
           f"supply pins on M9 ({', '.join(f'{net} {sorted(pin_layers.get(net, []))}' for net in sorted(SUPPLIES))})")
-    expected_obs = {f"M{layer}" for layer in range(1, 8)}
-    check(obs_layers == expected_obs, f"obstructions on {sorted(obs_layers)}, expected M1 to M7")
+    expected_obs = {f"M{layer}" for layer in range(1, 9)}
+    check(obs_layers == expected_obs, f"obstructions on {sorted(obs_layers)}, expected M1 to M8")
+    straps = def_special_wires(args.def_file, "M8")
+    m8 = obs_rects.get("M8", [])
+    inside = all(0 <= x1 < x2 <= size[0] and 0 <= y1 < y2 <= size[1] for x1, y1, x2, y2 in m8)
+    check(straps > 0 and len(m8) == straps and inside,
+          f"M8 obstructions: {len(m8)} rectangles inside the block for the layout's {straps} M8 strap segments")
 
     # TIMING MODELS
     worst = {}

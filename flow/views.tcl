@@ -44,8 +44,11 @@ if {[info exists ::env(VIEWS_ABSTRACT)] && $::env(VIEWS_ABSTRACT)} {
   write_verilog -include_pwr_gnd $out/aru_physical.v
 
   # The supply straps on M8 and M9 are taken out of this session's copy before the abstract, so that
-  # only M1 to M7 are obstructed and the top's grid can cross the block. The M9 straps stay as the
-  # supply pins. The M8 straps are in no view: the top must keep its own M8 over the block clear of them.
+  # the abstract obstructs M1 to M7 over the whole block and the top's grid can cross it. The M9 straps
+  # stay as the supply pins. The M8 straps are added back to the abstract as obstructions of their own
+  # shapes, so that the top can use M8 between them.
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set m8_rects {}
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial]} continue
     foreach swire [$net getSWires] {
@@ -56,10 +59,43 @@ if {[info exists ::env(VIEWS_ABSTRACT)] && $::env(VIEWS_ABSTRACT)} {
           set layer [[$via getTopLayer] getName]
         } else {
           set layer [[$wire getTechLayer] getName]
+          if {$layer eq "M8"} {
+            lappend m8_rects [format "%.4f %.4f %.4f %.4f" \
+              [expr {double([$wire xMin]) / $dbu}] [expr {double([$wire yMin]) / $dbu}] \
+              [expr {double([$wire xMax]) / $dbu}] [expr {double([$wire yMax]) / $dbu}]]
+          }
         }
         if {$layer in {M8 M9}} { odb::dbSBox_destroy $wire }
       }
     }
   }
   write_abstract_lef -bloat_occupied_layers $out/aru.lef
+
+  # The M8 obstructions go at the end of the macro's OBS section.
+  set stream [open $out/aru.lef]
+  set lines [split [read $stream] \n]
+  close $stream
+  set in_obs 0
+  set written {}
+  set added 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      lappend written "    LAYER M8 ;"
+      foreach rect [lsort -unique $m8_rects] {
+        lappend written "      RECT $rect ;"
+        incr added
+      }
+      set in_obs 0
+    }
+    lappend written $line
+  }
+  if {$added == 0} {
+    error "no M8 strap written into the abstract's obstructions"
+  }
+  set stream [open $out/aru.lef w]
+  puts -nonewline $stream [join $written \n]
+  close $stream
+  puts "abstract: $added M8 strap shapes added as obstructions"
 }
