@@ -110,3 +110,30 @@ fix and the figures before and after.
      - 0
      - 8,840
      - :doc:`signoff-2`
+   * - ci-1
+     - CI, placed-design check failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`ci-1`
+   * - ci-2
+     - CI, green (placement at four threads)
+     - -8.5
+     - -15.8
+     -
+     -
+     -
+     - 8,582 (taps incl.)
+     - :doc:`ci-1`
+   * - signoff-3
+     - make signoff from a clean checkout (layout-6, equal to layout-5)
+     - +38.5 func, +763.9 shift
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 8,840
+     - :doc:`signoff-3`

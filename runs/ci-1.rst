@@ -1,0 +1,45 @@
+ci-1 and ci-2: the CI command on a clean clone
+==============================================
+
+Both runs cloned the repository into a fresh folder and ran ``.ci/run``
+with an empty HOME, pinned to five cores with four layout threads.
+
+ci-1: placed-design check failed (commit 335ff2d)
+-------------------------------------------------
+
+The run stopped at the placed-design check after about four minutes::
+
+   CHECK FAIL aru_func setup (unconstrained endpoints, unclocked registers): 34:
+     Warning: There are 16 input ports missing set_input_delay.;   scan_in[0]; ...
+
+Cause: since a4fcfd9 the functional constraints bound ``scan_in`` like an
+asynchronous input (``set_max_delay`` of one period with ``set_false_path
+-hold``) and give it no input delay, because ``scan_en`` = 0 deselects every
+scan input in that mode. The timer's setup check lists such ports as missing
+``set_input_delay``, and the first scan flops' SI pins as unconstrained
+endpoints (no clocked arrival reaches them), although every path through
+them is bounded. Sign-off's constrained and sdc checks passed on the same
+constraints.
+
+Fix (f5a8a32): our check takes a port or pin off those two lists only where
+timing paths start or end there and every one of them is held by a
+``set_max_delay`` bound; a port or pin with an unconstrained path, or with
+no path at all, stays on. With the bound removed from a copy of the
+functional SDC the check fails again on all 16 ports and 16 endpoints.
+
+ci-2: green (commit 9b7af8a)
+----------------------------
+
+Every step passed in about seven minutes: model tests, vector check,
+sign-off's lock, design, bench and mutants (29 of 30, 18 of 20), the bench
+in the four-state simulator (12 of 12), synthesis and placement, the
+placed-design check, equivalence of the placed netlist with the RTL,
+sign-off's early check of the placed DEF, the floorplan check (20 items)
+and the four-state reset check. At four threads the placed design's
+functional setup slack at SS is -8.5 ps (TNS -15.8 ps), within the 47 ps
+that placement may miss by::
+
+   bench in the simulator: 12 of 12 passed
+   CHECK PASSED
+   SIGNOFF PARTIAL aru (not signed off): 5 passed; ...
+   XCHECK PASS (200 clk_core cycles after reset)
