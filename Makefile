@@ -47,16 +47,22 @@ VIEWS_DEF ?= $(FLOW_RESULTS)/6_final.def
 VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
 VIEWS_RUN = VIEWS_DEF=$(abspath $(VIEWS_DEF)) VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) VIEWS_SDC=$(CURDIR)/$(VIEWS_DIR)/aru_func_model.sdc \
   timeout 1800 openroad -no_init -no_splash -threads 1 -exit flow/views.tcl
+VIEWS_RUN_SHIFT = VIEWS_DEF=$(abspath $(VIEWS_DEF)) VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) VIEWS_SDC=$(CURDIR)/$(VIEWS_DIR)/aru_shift_model.sdc \
+  VIEWS_MODE=shift timeout 1800 openroad -no_init -no_splash -threads 1 -exit flow/views.tcl
 
 views:
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
 	grep -v -e '^set_driving_cell' -e '^set_timing_derate' constraints/aru_func.sdc > $(VIEWS_DIR)/aru_func_model.sdc
+	grep -v -e '^set_driving_cell' -e '^set_timing_derate' constraints/aru_shift.sdc > $(VIEWS_DIR)/aru_shift_model.sdc
 	status=0; \
 	VIEWS_CORNER=SS VIEWS_ABSTRACT=1 $(VIEWS_RUN) > $(VIEWS_DIR)/views_ss.log 2>&1 & ss=$$!; \
 	VIEWS_CORNER=TT $(VIEWS_RUN) > $(VIEWS_DIR)/views_tt.log 2>&1 & tt=$$!; \
 	VIEWS_CORNER=FF $(VIEWS_RUN) > $(VIEWS_DIR)/views_ff.log 2>&1 & ff=$$!; \
-	for job in $$ss $$tt $$ff; do wait $$job || status=1; done; \
+	VIEWS_CORNER=SS $(VIEWS_RUN_SHIFT) > $(VIEWS_DIR)/views_shift_ss.log 2>&1 & sss=$$!; \
+	VIEWS_CORNER=TT $(VIEWS_RUN_SHIFT) > $(VIEWS_DIR)/views_shift_tt.log 2>&1 & stt=$$!; \
+	VIEWS_CORNER=FF $(VIEWS_RUN_SHIFT) > $(VIEWS_DIR)/views_shift_ff.log 2>&1 & sff=$$!; \
+	for job in $$ss $$tt $$ff $$sss $$stt $$sff; do wait $$job || status=1; done; \
 	grep -h -E '^\[ERROR|^Error' $(VIEWS_DIR)/views_*.log; exit $$status
 	cp constraints/aru_func.sdc constraints/aru_shift.sdc $(VIEWS_DIR)/
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/aru.gds

@@ -42,8 +42,11 @@ The Liberty models at SS, TT and FF are written from the routed layout
 with extracted parasitics, one corner per session. They leave out the port
 driver and our 5% and 10% derates, which the top applies itself. The
 SRAMs have a typical view only, used at every corner, so every arc through
-them is an estimate. Only functional mode is modelled (``scan_en`` and
-``scan_mode`` at 0); shift mode is timed inside the block by sign-off.
+them is an estimate. Each mode has its own set: ``aru_ss.lib``,
+``aru_tt.lib`` and ``aru_ff.lib`` for functional mode (``scan_en`` and
+``scan_mode`` at 0), and ``aru_shift_ss.lib``, ``aru_shift_tt.lib`` and
+``aru_shift_ff.lib`` for shift mode at 200 MHz, with ``scan_in`` setup and
+``scan_out`` clock-to-output arcs on all 16 chains.
 
 Power
 -----

@@ -7,6 +7,8 @@ import sys
 import tempfile
 
 CORNERS = ("ss", "tt", "ff")
+MODES = ("", "shift_")    # file name prefix of each mode's timing models: func, shift
+SCAN_CHAINS = 16
 CLOCKS = ("clk_core", "clk_fab")
 SUPPLIES = {"VDD", "VSS"}
 
@@ -137,35 +139,41 @@ def main():
     check(straps > 0 and len(m8) == straps and inside,
           f"M8 obstructions: {len(m8)} rectangles inside the block for the layout's {straps} M8 strap segments")
 
-    # TIMING MODELS
-    worst = {}
-    for corner in CORNERS:
-        path = os.path.join(args.views, f"aru_{corner}.lib")
-        if not os.path.exists(path):
-            check(False, f"{path} exists")
-            continue
-        text = open(path).read()
-        count, errors = sta_ports(path, f"aru_{corner}")
-        check(count is not None, f"aru_{corner}.lib reads in OpenSTA {' '.join(errors)}")
-        lib_pins = set(re.findall(r'pin\("([^"]+)"\)', text))
-        check(lib_pins == set(lef_pins),
-              f"aru_{corner}.lib has the LEF's {len(lef_pins)} pins"
-              f" (missing {sorted(set(lef_pins) - lib_pins)[:5]}, extra {sorted(lib_pins - set(lef_pins))[:5]})")
-        clocks = liberty_clock_pins(text)
-        check(clocks == set(CLOCKS), f"aru_{corner}.lib clock pins {sorted(clocks)}")
-        worst[corner] = clock_to_output(text)
-        check(bool(worst[corner]), f"aru_{corner}.lib has {len(worst[corner])} clock-to-output arcs")
+    # TIMING MODELS, ONE SET FOR EACH MODE
+    for prefix in MODES:
+        worst = {}
+        for corner in CORNERS:
+            name = f"aru_{prefix}{corner}"
+            path = os.path.join(args.views, f"{name}.lib")
+            if not os.path.exists(path):
+                check(False, f"{path} exists")
+                continue
+            text = open(path).read()
+            count, errors = sta_ports(path, name)
+            check(count is not None, f"{name}.lib reads in OpenSTA {' '.join(errors)}")
+            lib_pins = set(re.findall(r'pin\("([^"]+)"\)', text))
+            check(lib_pins == set(lef_pins),
+                  f"{name}.lib has the LEF's {len(lef_pins)} pins"
+                  f" (missing {sorted(set(lef_pins) - lib_pins)[:5]}, extra {sorted(lib_pins - set(lef_pins))[:5]})")
+            clocks = liberty_clock_pins(text)
+            check(clocks == set(CLOCKS), f"{name}.lib clock pins {sorted(clocks)}")
+            worst[corner] = clock_to_output(text)
+            check(bool(worst[corner]), f"{name}.lib has {len(worst[corner])} clock-to-output arcs")
+            if prefix:
+                scan_outs = {pin for pin in worst[corner] if pin.startswith("scan_out")}
+                check(len(scan_outs) == SCAN_CHAINS,
+                      f"{name}.lib has clock-to-output arcs on {len(scan_outs)} of {SCAN_CHAINS} scan outputs")
 
-    # CORNERS
-    # Views written with several corners loaded all carry the slow delays, so every fast arc must be quicker.
-    if all(worst.get(corner) for corner in CORNERS):
-        for fast, slow in (("ff", "tt"), ("tt", "ss")):
-            common = set(worst[fast]) & set(worst[slow])
-            slower = sorted(pin for pin in common if worst[fast][pin] >= worst[slow][pin])
-            check(len(common) == len(worst[slow]) and not slower,
-                  f"{fast.upper()} clock-to-output below {slow.upper()} on all {len(common)} outputs"
-                  f" (worst {max(worst[fast].values()):.1f} against {max(worst[slow].values()):.1f} ps)"
-                  + (f", not on {slower[:5]}" if slower else ""))
+        # CORNERS
+        # Views written with several corners loaded all carry the slow delays, so every fast arc must be quicker.
+        if all(worst.get(corner) for corner in CORNERS):
+            for fast, slow in (("ff", "tt"), ("tt", "ss")):
+                common = set(worst[fast]) & set(worst[slow])
+                slower = sorted(pin for pin in common if worst[fast][pin] >= worst[slow][pin])
+                check(len(common) == len(worst[slow]) and not slower,
+                      f"{prefix}{fast.upper()} clock-to-output below {slow.upper()} on all {len(common)} outputs"
+                      f" (worst {max(worst[fast].values()):.1f} against {max(worst[slow].values()):.1f} ps)"
+                      + (f", not on {slower[:5]}" if slower else ""))
 
     print("VIEWS " + ("FAIL" if failures else "PASS"))
     return 1 if failures else 0

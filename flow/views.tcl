@@ -1,6 +1,8 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(VIEWS_CORNER)
-set suffix [string tolower $corner]
+# The functional models are aru_CORNER, the shift-mode ones aru_shift_CORNER.
+set mode [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : "func"}]
+set suffix [expr {$mode eq "func" ? "" : "${mode}_"}][string tolower $corner]
 set out $::env(VIEWS_DIR)
 
 # LIBRARIES
