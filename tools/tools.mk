@@ -92,3 +92,25 @@ layout: place
 routed-picture:
 	cd $(FLOW_DIR) && QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_IMAGE=$(FLOW_DIR)/aru_routed.png \
 	  $(GUI_EXE) -gui -no_splash $(CURDIR)/flow/layout_picture.tcl
+
+# ECO
+# One ECO round on the routed layout of the base variant, in a variant of its own: laypnr's
+# repair_routed_timing (tools/eco.tcl) on parasitics extracted from the wires, then the flow's own
+# final report and GDS steps for that variant. Margins in ps.
+ECO_VARIANT ?= eco
+ECO_HOLD_MARGIN ?= 5
+ECO_SETUP_MARGIN ?= 0
+ECO_ROUNDS ?= 3
+ECO_RESULTS = $(FLOW_DIR)/results/asap7/aru/$(ECO_VARIANT)
+
+.PHONY: eco
+eco:
+	rm -rf $(ECO_RESULTS) $(FLOW_DIR)/logs/asap7/aru/$(ECO_VARIANT) $(FLOW_DIR)/objects/asap7/aru/$(ECO_VARIANT) \
+	  $(FLOW_DIR)/reports/asap7/aru/$(ECO_VARIANT)
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_eco_in.odb
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_0_eco_in.sdc
+	$(FLOW) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/tools/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS)
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
