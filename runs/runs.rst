@@ -137,3 +137,12 @@ fix and the figures before and after.
      - 0
      - 8,840
      - :doc:`signoff-3`
+   * - eco-1
+     - ECO stage, hold margin 15 ps (exercise)
+     - +38.3 sign-off
+     -
+     - +14.6 sign-off
+     - 0
+     - 0
+     - 9,010
+     - :doc:`eco-1`
