@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time against the
-requirements and the plan alone. Every finding below came with a concrete
-failing case. The plan in :doc:`spec` carries each fix, and the last column
+Two reviews of the plan, each made by reading the requirements and the
+plan alone, with nothing run, found the cases below. Every finding came
+with a concrete failing case. The plan in :doc:`spec` carries each fix, and the last column
 names the test or run that shows it. Test names are the runs of the
 top-level testbench (``+test=NAME``).
 
