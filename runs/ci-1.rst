@@ -43,3 +43,10 @@ that placement may miss by::
    CHECK PASSED
    SIGNOFF PARTIAL aru (not signed off): 5 passed; ...
    XCHECK PASS (200 clk_core cycles after reset)
+
+ci-3: green (commit 67d8e65)
+----------------------------
+
+The same steps passed again on commit 67d8e65 (shift-mode timing models and
+the ECO target added), in about eight minutes, with ``make signoff``
+running on the other cores.

@@ -146,3 +146,21 @@ fix and the figures before and after.
      - 0
      - 9,010
      - :doc:`eco-1`
+   * - ci-3
+     - CI, green (commit 67d8e65)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`ci-1`
+   * - signoff-4
+     - make signoff from a clean checkout (commit 67d8e65)
+     - +38.5 func, +763.9 shift
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 8,840
+     - :doc:`signoff-3`

@@ -41,3 +41,18 @@ Sign-off's rtl check notes that 930 of its 31,332 compare points rest on
 20,000 random cycles rather than a proof (the lanes' product registers);
 the equivalence checker proves the placed netlist equal to the RTL in every
 CI run.
+
+signoff-4: the same on commit 67d8e65
+-------------------------------------
+
+``make signoff`` ran again on a fresh clone of commit 67d8e65, which adds
+the shift-mode timing models and the ECO target, while CI ran on the other
+cores. It ended the same way (``SIGNOFF PASS aru: 29 passed``, every own
+check passed, all six timing models written and checked, the record check
+equal on all 16 figures); the excerpt is in
+``runs/reports/signoff-4.txt``. One figure moved: mutant 11 (an inverted
+comparison in the ingress's duplicate candidate) was set aside in every
+earlier run, by sign-off's analysis that it changes only reads no output
+uses, but here that analysis did not finish and the mutant counts as a
+survivor, so mutants read 28 of 30 (bar 26). The verdict on that mutant
+thus depends on the machine's load; it is listed as a weakness.
