@@ -62,9 +62,10 @@ time show which one the mutant hits. For the beat arriving straight from
 the link, the backpressure run fails (head 47's data is overwritten by a
 copy); for the held beat, most runs hang; for the second (skid) register,
 every run passes. By reasoning, that value is never used: the skid register
-hands its beat on only in a cycle where the held beat is consumed, and the
-held beat that stalled the cycle before needs a write, which a cycle that
-frees a slot (a read) cannot grant, so the two never meet. A directed try
+hands its beat on only in a cycle where the held beat is consumed, and a
+held beat that stalled the cycle before either needs a write, which a
+cycle that frees a slot (a read) cannot grant, or waits ahead of the
+window, which it still does in that cycle, so the two never meet. A directed try
 (the first packet of the next tag held ahead of the window in front of the
 copy storm) passed on that copy too, and was not kept. This is argued, not
 proved.
