@@ -63,3 +63,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_head_cycles"
 max = 64
+
+[[goal]]
+figure = "die_area_um2"
+min = 31070.2
+max = 31070.4
