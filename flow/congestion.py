@@ -56,10 +56,12 @@ def regions(data):
     if len(banks) != 8:
         sys.exit(f"congestion: expected 8 banks, found {len(banks)}")
     inner_x = max(box[0] for box, _ in banks)
+    outer_x = min(box[0] for box, _ in banks)
     blocked = set.intersection(*[layers for box, layers in banks if box[0] == inner_x])
     inner = [box for box, _ in banks if box[0] == inner_x]
-    if len(inner) != 4:
-        sys.exit(f"congestion: expected 4 banks in the inner column, found {len(inner)}")
+    outer = [box for box, _ in banks if box[0] == outer_x]
+    if len(inner) != 4 or len(outer) != 4:
+        sys.exit(f"congestion: expected two columns of 4 banks, found {len(outer)} and {len(inner)}")
     column = [min(box[0] for box in inner), min(box[1] for box in inner),
               max(box[2] for box in inner), max(box[3] for box in inner)]
 
@@ -73,13 +75,25 @@ def regions(data):
     lanes = [column[2], core[1], egress_x, core[3]]
     if lanes[2] <= lanes[0]:
         sys.exit("congestion: the egress area starts west of the inner bank column")
+
+    # The channel runs between the pin edges of the two columns over the full core height. It is
+    # judged on every layer that no macro's obstruction covers inside it.
+    channel = [max(box[2] for box in outer), core[1], min(box[0] for box in inner), core[3]]
+    if channel[2] <= channel[0]:
+        sys.exit("congestion: the bank columns leave no channel")
+    channel_blocked = set()
+    for _, _, box, layers in data["macros"]:
+        if box[0] < channel[2] and box[2] > channel[0] and box[1] < channel[3] and box[3] > channel[1]:
+            channel_blocked |= layers
+
     # Over the banks, the layers of their obstructions are full by construction and are not judged.
-    return {"rotator and lane region": (lanes, set()), "inner bank column": (column, blocked)}
+    return {"rotator and lane region": (lanes, set()), "bank channel": (channel, channel_blocked),
+            "inner bank column": (column, blocked)}
 
 
 # The router counts its reserve on each layer (the global route adjustments) and the blockages as
 # used tracks, so these figures are higher than the wires alone would give.
-def layer_use(data, box):
+def layer_use(data, box, hot_limit):
     grid_x = data["grid_x"]
     grid_y = data["grid_y"]
     step_x = grid_x[1] - grid_x[0]
@@ -89,7 +103,7 @@ def layer_use(data, box):
     figures = {}
     for layer in LAYERS:
         capacity = usage = 0.0
-        full = 0
+        full = hot = 0
         for row in rows:
             cells = data["rows"].get((layer, row))
             if cells is None or len(cells) != len(grid_x):
@@ -99,7 +113,8 @@ def layer_use(data, box):
                 capacity += cell_capacity
                 usage += cell_usage
                 full += cell_usage > cell_capacity
-        figures[layer] = (capacity, usage, full)
+                hot += cell_usage > hot_limit / 100.0 * cell_capacity
+        figures[layer] = (capacity, usage, full, hot)
     return len(columns) * len(rows), figures
 
 
@@ -117,17 +132,19 @@ def main():
     lines = []
     failures = []
     for name, (box, blocked) in regions(data).items():
-        count, figures = layer_use(data, box)
+        count, figures = layer_use(data, box, args.limit)
         if count == 0:
             sys.exit(f"congestion: the {name} holds no gcells")
         corners = " ".join(f"{value / dbu:.2f}" for value in box)
         lines.append(f"{name}: {corners} um, {count} gcells")
-        lines.append(f"  {'layer':6s} {'tracks':>10s} {'used':>10s} {'use %':>7s} {'full gcells':>12s}")
+        lines.append(f"  {'layer':6s} {'tracks':>10s} {'used':>10s} {'use %':>7s} {'full gcells':>12s} "
+                     f"{'gcells over ' + format(args.limit, 'g') + '%':>16s}")
         for layer in LAYERS:
-            capacity, usage, full = figures[layer]
+            capacity, usage, full, hot = figures[layer]
             percent = 100.0 * usage / capacity if capacity else 0.0
             note = "  under the macros' obstruction" if layer in blocked else ""
-            lines.append(f"  {layer:6s} {capacity:10.0f} {usage:10.0f} {percent:7.2f} {full:12d}{note}")
+            lines.append(f"  {layer:6s} {capacity:10.0f} {usage:10.0f} {percent:7.2f} {full:12d} "
+                         f"{100.0 * hot / count:15.1f}%{note}")
             if percent > args.limit and layer not in blocked:
                 failures.append(f"{layer} at {percent:.2f}% over the {name} (limit {args.limit:g}%)")
     lines.append(f"global route overflow: {overflow}")
