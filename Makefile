@@ -83,6 +83,7 @@ signoff:
 	python3 flow/check_floorplan.py $(FLOW_RESULTS)/6_final.def --netlist $(FLOW_RESULTS)/1_2_yosys.v \
 	  --settings flow/config.mk $(FLOW_DIR)/outline.mk --chains $(FLOW_DIR)/scan_chains_final.txt || failed="$$failed floorplan"; \
 	python3 flow/check_targets.py $(FLOW_RESULTS)/6_final.def || failed="$$failed targets"; \
+	$(MAKE) xcheck || failed="$$failed xcheck"; \
 	sed -n '/congestion_map.tcl/,$$p' $(GRT_LOG) | grep -x -E 'PASS|FAIL.*' | tail -1 | grep -qx PASS || failed="$$failed congestion"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step ran and passed; the sign-off verdict is the command's own line above"
