@@ -40,15 +40,20 @@ early:
 
 # HAND-OFF VIEWS
 # Each corner's timing model is written in an openroad session of its own, all three side by side.
-# The models leave out the port driver, which the tool would count into every arc, and our derates,
-# which the top applies itself.
-VIEWS_DIR := build/views
+# The models leave out the port driver, which the tool would count into every arc. They also leave out
+# our derates, since write_timing_model sets an SDC's derates aside.
+# The hand-off SDC is written for each mode and corner, from the constraints as sign-off reads them,
+# with the port budgets resolved to numbers, so that it stands alone.
+VIEWS_DIR ?= build/views
 VIEWS_DEF ?= $(FLOW_RESULTS)/6_final.def
 VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
-VIEWS_RUN = VIEWS_DEF=$(abspath $(VIEWS_DEF)) VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) VIEWS_SDC=$(CURDIR)/$(VIEWS_DIR)/aru_func_model.sdc \
+VIEWS_OUT = $(abspath $(VIEWS_DIR))
+VIEWS_RUN = VIEWS_DEF=$(abspath $(VIEWS_DEF)) VIEWS_DIR=$(VIEWS_OUT) VIEWS_SDC=$(VIEWS_OUT)/aru_func_model.sdc \
   timeout 1800 openroad -no_init -no_splash -threads 1 -exit flow/views.tcl
-VIEWS_RUN_SHIFT = VIEWS_DEF=$(abspath $(VIEWS_DEF)) VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) VIEWS_SDC=$(CURDIR)/$(VIEWS_DIR)/aru_shift_model.sdc \
+VIEWS_RUN_SHIFT = VIEWS_DEF=$(abspath $(VIEWS_DEF)) VIEWS_DIR=$(VIEWS_OUT) VIEWS_SDC=$(VIEWS_OUT)/aru_shift_model.sdc \
   VIEWS_MODE=shift timeout 1800 openroad -no_init -no_splash -threads 1 -exit flow/views.tcl
+VIEWS_HANDOFF = VIEWS_DEF=$(abspath $(VIEWS_DEF)) VIEWS_DIR=$(VIEWS_OUT) \
+  timeout 1800 openroad -no_init -no_splash -threads 1 -exit flow/handoff_sdc.tcl
 
 views:
 	rm -rf $(VIEWS_DIR)
@@ -64,9 +69,40 @@ views:
 	VIEWS_CORNER=FF $(VIEWS_RUN_SHIFT) > $(VIEWS_DIR)/views_shift_ff.log 2>&1 & sff=$$!; \
 	for job in $$ss $$tt $$ff $$sss $$stt $$sff; do wait $$job || status=1; done; \
 	grep -h -E '^\[ERROR|^Error' $(VIEWS_DIR)/views_*.log; exit $$status
-	cp constraints/aru_func.sdc constraints/aru_shift.sdc $(VIEWS_DIR)/
+	for mode in func shift; do \
+	  status=0; jobs=; \
+	  for corner in SS TT FF; do \
+	    lower=`echo $$corner | tr A-Z a-z`; \
+	    VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_SPEF=$(VIEWS_OUT)/aru_$$lower.spef \
+	      VIEWS_CONSTRAINTS=$(CURDIR)/constraints/aru_$$mode.sdc \
+	      $(VIEWS_HANDOFF) > $(VIEWS_DIR)/handoff_$${mode}_$$lower.log 2>&1 & jobs="$$jobs $$!"; \
+	  done; \
+	  for job in $$jobs; do wait $$job || status=1; done; \
+	  grep -h -E '^\[ERROR|^Error' $(VIEWS_DIR)/handoff_$${mode}_*.log; \
+	  [ $$status = 0 ] || exit 1; \
+	done
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/aru.gds
 	python3 flow/check_views.py $(VIEWS_DIR) --def $(VIEWS_DEF) > $(VIEWS_DIR)/check.txt; status=$$?; cat $(VIEWS_DIR)/check.txt; exit $$status
+
+# The hand-off SDC against sign-off: a fresh session with the hand-off views alone must give sign-off's
+# worst setup and hold slack, within 1 ps, in each mode at SS and FF. It needs sign-off's report, so
+# make signoff runs it after sign-off. The sessions are sta's, because openroad reads a netlist only
+# with the LEFs, which the hand-off views don't need.
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/aru/report.json
+VIEWS_CHECK = VIEWS_DIR=$(VIEWS_OUT) HANDOFF_REPORT=$(abspath $(SIGNOFF_REPORT)) \
+  timeout 1800 sta -no_init -no_splash -threads 1 -exit flow/check_handoff.tcl
+
+.PHONY: views-check
+views-check:
+	test -f $(SIGNOFF_REPORT)
+	status=0; jobs=; \
+	for mode in func shift; do for corner in SS FF; do \
+	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(VIEWS_CHECK) > $(VIEWS_DIR)/handoff_check_$${mode}_$$corner.log 2>&1 & jobs="$$jobs $$!"; \
+	done; done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	cat $(VIEWS_DIR)/handoff_check_*.log | grep -E '^(PASS|FAIL|Error)' | tee $(VIEWS_DIR)/handoff_check.txt; \
+	test `grep -c '^PASS' $(VIEWS_DIR)/handoff_check.txt` = 8 || status=1; \
+	if [ $$status = 0 ]; then echo "HANDOFF SDC PASS"; else echo "HANDOFF SDC FAIL"; fi; exit $$status
 
 # SIGN-OFF
 # Synthesis and the layout must finish. The views, the sign-off run and the checks of our own then

@@ -175,6 +175,27 @@ def main():
                       f" (worst {max(worst[fast].values()):.1f} against {max(worst[slow].values()):.1f} ps)"
                       + (f", not on {slower[:5]}" if slower else ""))
 
+    # HAND-OFF SDC, ONE FOR EACH MODE AND CORNER
+    # Each must stand alone: no helper sourced, no reference pin, and the arrival it counts from stated.
+    for mode in ("func", "shift"):
+        for corner in CORNERS:
+            path = os.path.join(args.views, f"aru_{mode}_{corner}.sdc")
+            if not os.path.exists(path):
+                check(False, f"{path} exists")
+                continue
+            lines = open(path).read().splitlines()
+            commands = [line for line in lines if line.strip() and not line.lstrip().startswith("#")]
+            foreign = [line for line in commands
+                       if re.search(r"-reference_pin|^\s*source\b|at_mean_arrival|mean_clock_arrival|\$", line)
+                       and not re.search(r"get_(pins|cells|ports|nets) \{[^}]*\$", line)]
+            inputs = sum(line.startswith("set_input_delay ") for line in commands)
+            outputs = sum(line.startswith("set_output_delay ") for line in commands)
+            stated = {clock for clock in CLOCKS
+                      if any(re.match(rf"#\s+{clock} at \S+: early [\d.]+, late [\d.]+", line) for line in lines)}
+            check(not foreign and inputs > 0 and outputs > 0 and stated == set(CLOCKS),
+                  f"aru_{mode}_{corner}.sdc stands alone: {inputs} input and {outputs} output delays, arrivals stated"
+                  f" for {sorted(stated)}" + (f", not plain: {foreign[:2]}" if foreign else ""))
+
     print("VIEWS " + ("FAIL" if failures else "PASS"))
     return 1 if failures else 0
 

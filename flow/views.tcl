@@ -26,6 +26,11 @@ read_def $::env(VIEWS_DEF)
 
 # PARASITICS
 # ASAP7 has one set of extraction rules, so every corner gets the same RC.
+# The technology LEF gives the cuts no resistance. Sign-off extracts with the platform's via
+# resistances (V9 as V8), so we do too, or port paths come out 3 to 5 ps apart.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/aru_$suffix.spef
