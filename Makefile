@@ -114,6 +114,7 @@ signoff:
 	failed=; \
 	$(MAKE) views || failed="$$failed views"; \
 	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	$(MAKE) views-check || failed="$$failed views-check"; \
 	python3 flow/scan_shift_sim.py $(FLOW_RESULTS)/6_final.v $(FLOW_DIR)/scan_chains_final.txt --work build/verify/scan \
 	  || failed="$$failed scan-shift"; \
 	python3 flow/check_floorplan.py $(FLOW_RESULTS)/6_final.def --netlist $(FLOW_RESULTS)/1_2_yosys.v \
