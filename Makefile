@@ -3,6 +3,7 @@ LANES ?= 4
 
 include tools/tools.mk
 include tools/verify.mk
+include tools/mutants.mk
 include protocol/protocol.mk
 include tb/lanes2.mk
 
