@@ -90,7 +90,8 @@ First review
        the AHB slave, with the lanes below it. About 440 ps of the period is
        left for the transfer at SS.
      - placed timing of SRAM output register to lane input register paths
-       at SS; per-layer track use over the inner column and the lane region
+       at SS; per-layer track use over the inner column, the bank channel
+       and the lane region (runs/congestion-1)
 
 Second review
 -------------
@@ -173,3 +174,44 @@ Protocol models
        any packet of tag t + 128. No hardware change.
      - message model with 5 heads modulo 8 (documented in
        ``protocol/README.rst``)
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check leaves four mutants that no run of the bench
+catches. We wrote each as a patch to a copy of the frozen RTL and checked
+it from reset with the formal tools (runs/mutants-1). The equivalence
+checker gave no answer on them, so the open formal tools stand in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 16 42
+
+   * - Mutant
+     - Change
+     - Status
+     - Evidence
+   * - 11
+     - the slot comparison of the skid beat's duplicate check inverted
+       (ingress)
+     - proven unobservable
+     - the mutated value never differs at an edge that reads it, from
+       reset, with the ingress, scoreboard and bank scheduler wired as in
+       the top and every other input free; the same check fails on the
+       arriving beat's comparison, which the backpressure run catches
+   * - 111
+     - the scalar unit's ``addend_zero`` inverted, hold path included
+     - proven unobservable
+     - the same kind of proof on the scalar unit with every input free;
+       it fails on a copy whose hold path does not invert
+   * - 17
+     - lane 3's ``product_valid`` resets to 1
+     - argued, proof undecided
+     - lanes 1 to 3 use their valid bits only to gate their own stage
+       clocks; the induction on two copies of lane 3 stopped undecided at
+       1,200 s
+   * - 92
+     - lane 3's ``shift_valid`` stuck at 1
+     - argued, proof undecided
+     - as for 17
+
