@@ -105,6 +105,43 @@ views-check:
 	test `grep -c '^PASS' $(VIEWS_DIR)/handoff_check.txt` = 8 || status=1; \
 	if [ $$status = 0 ]; then echo "HANDOFF SDC PASS"; else echo "HANDOFF SDC FAIL"; fi; exit $$status
 
+# DERATED TIMING MODELS
+# Our own models with the block's derates built in, written from the views' SPEF for each mode at SS
+# and FF, and compared in a top of one instance with the block's own port slacks and with sign-off's
+# at one port of each interface. They still miss by up to 7 ps at the clk_core ports (runs/handoff-1),
+# so the hand-off keeps the timer's models and this target stays outside make signoff.
+MODELS_DIR ?= build/models
+MODELS_SIGNOFF_TIMING ?= $(SIGNOFF_OUT)/aru/timing
+MODELS_PORTS_FUNC = in_first setup in_first hold out_valid setup out_valid hold ahb_hrdata[0] setup ahb_hrdata[0] hold
+MODELS_PORTS_SHIFT = scan_in[0] setup scan_in[0] hold scan_out[0] setup scan_out[0] hold
+MODELS_OUT = $(abspath $(MODELS_DIR))
+
+.PHONY: models
+models:
+	test -f $(VIEWS_DIR)/aru.v -a -d $(MODELS_SIGNOFF_TIMING)
+	rm -rf $(MODELS_DIR)
+	mkdir -p $(MODELS_DIR)
+	status=0; jobs=; \
+	for mode in func shift; do for corner in SS FF; do \
+	  lower=`echo $$corner | tr A-Z a-z`; \
+	  VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_DEF=$(abspath $(VIEWS_DEF)) VIEWS_SPEF=$(VIEWS_OUT)/aru_$$lower.spef \
+	    VIEWS_CONSTRAINTS=$(CURDIR)/constraints/aru_$$mode.sdc MODELS_DIR=$(MODELS_OUT) \
+	    timeout 1800 openroad -no_init -no_splash -threads 1 -exit flow/models.tcl > $(MODELS_DIR)/write_$${mode}_$$lower.log 2>&1 & jobs="$$jobs $$!"; \
+	done; done; \
+	for job in $$jobs; do wait $$job || status=1; done; exit $$status
+	status=0; jobs=; \
+	for mode in func shift; do for corner in SS FF; do \
+	  suffix=`[ $$mode = func ] || echo $${mode}_``echo $$corner | tr A-Z a-z`; \
+	  MODEL_MODE=$$mode MODEL_CORNER=$$corner VIEWS_DIR=$(VIEWS_OUT) MODEL_WORK=$(MODELS_OUT)/check_$$suffix \
+	    MODEL_LIB=$(MODELS_OUT)/aru_$$suffix.lib MODEL_EARLY_LIB=$(MODELS_OUT)/aru_$${suffix}_early.lib \
+	    SIGNOFF_TIMING=$(abspath $(MODELS_SIGNOFF_TIMING)) SIGNOFF_PORTS_FUNC='$(MODELS_PORTS_FUNC)' \
+	    SIGNOFF_PORTS_SHIFT='$(MODELS_PORTS_SHIFT)' \
+	    timeout 1800 sta -no_init -no_splash -threads 1 -exit flow/check_models.tcl > $(MODELS_DIR)/check_$$suffix.log 2>&1 & jobs="$$jobs $$!"; \
+	done; done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	grep -h -E '^(PASS|FAIL) .*(against sign-off|models against)|^Error' $(MODELS_DIR)/check_*.log | tee $(MODELS_DIR)/check.txt; \
+	if [ $$status = 0 ]; then echo "MODELS PASS"; else echo "MODELS FAIL"; fi; exit $$status
+
 # SIGN-OFF
 # Synthesis and the layout must finish. The views, the sign-off run and the checks of our own then
 # all run, so that one pass lists every miss, and the target fails if any of them failed.

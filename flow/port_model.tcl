@@ -1,0 +1,321 @@
+# Sourced by flow/models.tcl once the layout and its SPEF are loaded, with mode, corner, suffix, out and
+# the SPEF's path in spef. Writes aru_SUFFIX.lib (late), aru_SUFFIX_early.lib and aru_SUFFIX.ports.tsv.
+
+# CONSTRAINTS
+# The mode's constraint file as sign-off reads it, derates and port electricals included. The SPEF is
+# read again because the budgets' reference arrivals were asked for before the loads were set.
+set ::clock_tree_built 1
+source $::env(VIEWS_CONSTRAINTS)
+foreach clock [all_clocks] { set_propagated_clock $clock }
+read_spef $spef
+
+# PORT BUDGETS
+# Each budget becomes a zero delay from its clock's edge, so that a port's slack is the block's alone.
+set written $out/aru_$suffix.budgets.sdc
+write_sdc -no_timestamp -digits 4 $written
+set stream [open $written]
+set lines [split [read $stream] \n]
+close $stream
+file delete $written
+
+set uncertainty {}
+set budgets {}
+foreach line $lines {
+  if {[regexp {^set_clock_uncertainty -(setup|hold) (\S+) (\S+)$} $line -> side value clock]} {
+    dict set uncertainty $clock $side $value
+  } elseif {[regexp {^set_(input|output)_delay \S+ -clock \[get_clocks \{(\S+)\}\] .*-reference_pin .*\[get_ports \{(\S+)\}\]$} \
+               $line -> kind clock port]} {
+    if {[dict exists $budgets $port] && [dict get $budgets $port] ne [list $kind $clock]} {
+      error "$port has budgets on more than one clock"
+    }
+    dict set budgets $port [list $kind $clock]
+  } elseif {[string match {*-reference_pin*} $line]} {
+    error "a budget not understood: $line"
+  }
+}
+if {![dict size $budgets]} { error "no port budget with a reference pin in $::env(VIEWS_CONSTRAINTS)" }
+foreach clock [all_clocks] {
+  foreach side {setup hold} {
+    if {![dict exists $uncertainty [get_name $clock] $side]} { error "no $side uncertainty on [get_name $clock]" }
+  }
+}
+
+dict for {port budget} $budgets {
+  lassign $budget kind clock
+  unset_${kind}_delay [get_ports $port]
+  set_${kind}_delay 0 -clock [get_clocks $clock] [get_ports $port]
+}
+read_spef $spef
+puts [format "port_model: %d port budgets set to 0, worst setup %.3f, hold %.3f" [dict size $budgets] \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# PORT CAPACITANCE
+# The whole net at each port, pins and wire, at its largest, as the top's driver sees it. The layout
+# names each port's net after the port.
+proc port_capacitance {port} {
+  sta::redirect_string_begin
+  report_net -digits 4 $port
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance: (?:\S+-)?([0-9.]+)} $text -> capacitance]} {
+    error "no capacitance in report_net of $port"
+  }
+  return $capacitance
+}
+
+# CLOCK PORT ARRIVALS
+# The timer counts a port driver's delay, with the port net's wire, into the edge from the port to its
+# loads. The top times its own driver into the model's pin, so the values below leave that edge out:
+# the clock's arrival at the clock net's loads, and each input's arrival at its first load.
+proc clock_arrival_at_loads {port clock side} {
+  set found {}
+  foreach load [get_pins -of_objects [get_nets $port]] {
+    if {[get_property $load direction] ne "input"} continue
+    set paths [[lindex [$load vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> name] || $name ne $clock} continue
+      set time [sta::time_sta_ui [$path arrival]]
+      if {$found eq "" || [tcl::mathfunc::$side $time $found] == $time} { set found $time }
+    }
+    $paths finish
+  }
+  if {$found eq ""} { error "no $side arrival of $clock at the loads of $port" }
+  return $found
+}
+
+set clock_ports {}
+set clock_arrival {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set sources [get_property $clock sources]
+  if {[llength $sources] != 1} { error "clock $name has [llength $sources] sources" }
+  set port [get_full_name [lindex $sources 0]]
+  dict set clock_ports $name $port
+  foreach side {min max} {
+    dict set clock_arrival $name $side [expr {[clock_arrival_at_loads $port $name $side] - [sta::time_sta_ui [$clock time rise]]}]
+  }
+  dict set period $name [sta::time_sta_ui [$clock period]]
+}
+
+dict for {name port} $clock_ports {
+  puts [format "port_model: %s at the loads of %s, early %.3f, late %.3f" $name $port \
+    [dict get $clock_arrival $name min] [dict get $clock_arrival $name max]]
+}
+
+# The setup value counts to the capture edge that the top pairs with the launch at 0. Clocks of
+# another period or edge would need that edge worked out, which this block does not need.
+proc capture_edge {launch capture role} {
+  global period
+  if {[dict get $period $launch] != [dict get $period $capture]} {
+    error "a port path from $launch to $capture, clocks of different periods"
+  }
+  return [expr {$role in {setup recovery} ? [dict get $period $capture] : 0.0}]
+}
+
+# PORT PATHS
+# For each port and transition, the worst path of each path group (one per capture clock), early and
+# late. Paths under set_max_delay (resets, scan_in in func) give no arc.
+set records {}
+set bounded {}
+set unconstrained {}
+set inputs [lsort -dictionary [lmap port [all_inputs] { get_full_name $port }]]
+set outputs [lsort -dictionary [lmap port [all_outputs] { get_full_name $port }]]
+set clock_names [dict keys $clock_ports]
+foreach port [concat $inputs $outputs] {
+  if {$port in [dict values $clock_ports]} continue
+  set direction [expr {$port in $inputs ? "from" : "to"}]
+  set timed 0
+  foreach transition {rise fall} {
+    set ends [find_timing_paths -${transition}_$direction [get_ports $port] -path_delay min_max \
+                -group_path_count 1 -endpoint_path_count 1]
+    foreach end $ends {
+      if {[$end is_path_delay]} {
+        if {$port ni $bounded} { lappend bounded $port }
+        continue
+      }
+      if {[$end is_unconstrained]} continue
+      set side [$end min_max]
+      set slack [sta::time_sta_ui [$end slack]]
+      set points [get_property $end points]
+      if {$direction eq "from"} {
+        if {![$end is_check]} { error "$port: a path to [get_full_name [$end pin]] that ends at no register check" }
+        set role [$end check_role]
+        set clock [get_name [$end target_clk]]
+        set launch [lindex [dict get $budgets $port] 1]
+        set driver [get_property [lindex $points 1] arrival]
+        set edge [capture_edge $launch $clock $role]
+        set key [expr {$role in {setup recovery} ? "setup" : "hold"}]
+        set margin [dict get $uncertainty $clock $key]
+        if {$key eq "setup"} {
+          set value [expr {$edge - $margin - $slack + [dict get $clock_arrival $clock min] - $driver}]
+        } else {
+          set value [expr {$driver - [dict get $clock_arrival $clock max] - $margin - $edge - $slack}]
+        }
+      } else {
+        if {![$end is_output_delay]} { error "$port: a path that ends at no output delay" }
+        set role [expr {$side eq "max" ? "setup" : "hold"}]
+        set clock [get_name [get_property $end startpoint_clock]]
+        if {[get_property [get_property $end startpoint] direction] eq "input"} {
+          error "$port: a path from the input [get_full_name [get_property $end startpoint]], which the model has no arc for"
+        }
+        set value [expr {[sta::time_sta_ui [$end data_arrival_time]] - [dict get $clock_arrival $clock $side]}]
+      }
+      set slew [get_property [get_ports $port] slew_${side}_$transition]
+      lappend records [list $port $clock $role $transition $value $slack $slew]
+      incr timed
+    }
+  }
+  if {!$timed && $port ni $bounded} { lappend unconstrained $port }
+}
+puts "port_model: [llength $records] port checks, [llength $bounded] ports under set_max_delay only:\
+  [lsort -dictionary $bounded], [llength $unconstrained] without a timed path: [lsort -dictionary $unconstrained]"
+
+# RECORDS
+# aru_SUFFIX.ports.tsv holds, for each arc, the block's slack with the port delay at 0 that it came from.
+set stream [open $out/aru_$suffix.ports.tsv w]
+puts $stream "port\tclock\tcheck\ttransition\tvalue_ps\tslack_ps"
+foreach record $records {
+  lassign $record port clock role transition value slack
+  puts $stream [format "%s\t%s\t%s\t%s\t%.4f\t%.4f" $port $clock $role $transition $value $slack]
+}
+close $stream
+
+# WORST VALUE OF EACH ARC
+# Setup and late clock-to-output values take the largest, hold and early ones the smallest, and the
+# same clock's worst path sets the value when a port has several.
+set arcs {}
+set slews {}
+foreach record $records {
+  lassign $record port clock role transition value slack slew
+  set key [list $port $clock $role $transition]
+  set worse [expr {$port in $outputs && $role eq "hold" ? "min" : "max"}]
+  if {![dict exists $arcs $key] || [tcl::mathfunc::$worse $value [dict get $arcs $key]] == $value} {
+    dict set arcs $key $value
+    dict set slews $key $slew
+  }
+}
+
+# LIBERTY
+proc liberty_number {value} { return [format "%.4f" $value] }
+
+proc write_model {path library arcs slews outputs_side} {
+  global inputs outputs clock_ports suffix mode corner
+  set die [ord::get_die_area]
+  set area [expr {([lindex $die 2] - [lindex $die 0]) * ([lindex $die 3] - [lindex $die 1])}]
+  set stream [open $path w]
+  puts $stream "/* Rethel-ARU $mode mode, $corner corner, [expr {$outputs_side eq "max" ? "late" : "early"}] model."
+  puts $stream "   Written from the routed block's own timing with its 5% and SRAM 10% derates, so the top applies"
+  puts $stream "   no derate to this instance. Setup and hold values count from the rising edge at the clock pin,"
+  puts $stream "   clock-to-output delays from the same pin, the port drivers' delays left to the top. The values"
+  puts $stream "   hold for inputs driven by BUFx4_ASAP7_75t_R and outputs loaded by 5 fF, as the constraints time"
+  puts $stream "   them. Read the late model for max analysis and aru_${suffix}_early.lib for min analysis. */"
+  puts $stream "library ($library) {"
+  foreach line {
+    {delay_model : table_lookup;}
+    {time_unit : "1ps";}
+    {capacitive_load_unit (1,fF);}
+    {voltage_unit : "1V";}
+    {current_unit : "1mA";}
+    {pulling_resistance_unit : "1kohm";}
+    {leakage_power_unit : "1pW";}
+    {input_threshold_pct_rise : 50;}
+    {input_threshold_pct_fall : 50;}
+    {output_threshold_pct_rise : 50;}
+    {output_threshold_pct_fall : 50;}
+    {slew_lower_threshold_pct_rise : 10;}
+    {slew_lower_threshold_pct_fall : 10;}
+    {slew_upper_threshold_pct_rise : 90;}
+    {slew_upper_threshold_pct_fall : 90;}
+    {slew_derate_from_library : 1.0;}
+  } {
+    puts $stream "  $line"
+  }
+
+  # Buses as in the netlist, so that a top's bus connections link.
+  set buses {}
+  foreach port [concat $inputs $outputs] {
+    if {[regexp {^(.*)\[(\d+)\]$} $port -> base bit]} { dict lappend buses $base $bit }
+  }
+  dict for {base bits} $buses {
+    set high [tcl::mathfunc::max {*}$bits]
+    set low [tcl::mathfunc::min {*}$bits]
+    puts $stream "  type (\"$base\") {"
+    puts $stream "    base_type : array;\n    data_type : bit;"
+    puts $stream "    bit_width : [expr {$high - $low + 1}];\n    bit_from : $high;\n    bit_to : $low;\n  }"
+  }
+
+  puts $stream "  cell (\"aru\") {"
+  puts $stream "    area : [format %.3f $area];"
+  puts $stream "    is_macro_cell : true;"
+  puts $stream "    dont_use : true;"
+  puts $stream "    pin(\"VDD\") {\n      direction : input;\n      capacitance : 0.0000;\n    }"
+  puts $stream "    pin(\"VSS\") {\n      direction : input;\n      capacitance : 0.0000;\n    }"
+
+  set done {}
+  foreach port [concat $inputs $outputs] {
+    if {[regexp {^(.*)\[(\d+)\]$} $port -> base bit]} {
+      if {$base in $done} continue
+      lappend done $base
+      set direction [expr {$port in $inputs ? "input" : "output"}]
+      puts $stream "    bus(\"$base\") {\n      bus_type : $base;\n      direction : $direction;"
+      foreach member [lsort -dictionary [lmap bit [dict get $buses $base] { format "%s\[%d\]" $base $bit }]] {
+        write_pin $stream $member $arcs $slews $outputs_side
+      }
+      puts $stream "    }"
+    } else {
+      write_pin $stream $port $arcs $slews $outputs_side
+    }
+  }
+  puts $stream "  }\n}"
+  close $stream
+}
+
+proc write_pin {stream port arcs slews outputs_side} {
+  set indent ""
+  global inputs clock_ports
+  set direction [expr {$port in $inputs ? "input" : "output"}]
+  puts $stream "$indent    pin(\"$port\") {"
+  puts $stream "$indent      direction : $direction;"
+  if {$port in [dict values $clock_ports]} { puts $stream "$indent      clock : true;" }
+  puts $stream "$indent      capacitance : [liberty_number [port_capacitance $port]];"
+  set groups {}
+  dict for {key value} $arcs {
+    lassign $key name clock role transition
+    if {$name ne $port} continue
+    if {$direction eq "output" && $role ne [expr {$outputs_side eq "max" ? "setup" : "hold"}]} continue
+    dict set groups [list $clock $role] $transition $value
+    dict set groups [list $clock $role] ${transition}_slew [dict get $slews $key]
+  }
+  dict for {group values} $groups {
+    lassign $group clock role
+    foreach transition {rise fall} {
+      if {![dict exists $values $transition]} { error "$port has a $role arc for $clock on one transition only" }
+    }
+    puts $stream "$indent      timing() {"
+    puts $stream "$indent        related_pin : \"[dict get $clock_ports $clock]\";"
+    if {$direction eq "input"} {
+      puts $stream "$indent        timing_type : ${role}_rising;"
+      foreach transition {rise fall} {
+        puts $stream "$indent        ${transition}_constraint(scalar) {"
+        puts $stream "$indent          values(\"[liberty_number [dict get $values $transition]]\");"
+        puts $stream "$indent        }"
+      }
+    } else {
+      puts $stream "$indent        timing_type : rising_edge;"
+      foreach transition {rise fall} {
+        puts $stream "$indent        cell_$transition\(scalar) {"
+        puts $stream "$indent          values(\"[liberty_number [dict get $values $transition]]\");"
+        puts $stream "$indent        }"
+        puts $stream "$indent        ${transition}_transition(scalar) {"
+        puts $stream "$indent          values(\"[liberty_number [dict get $values ${transition}_slew]]\");"
+        puts $stream "$indent        }"
+      }
+    }
+    puts $stream "$indent      }"
+  }
+  puts $stream "$indent    }"
+}
+
+write_model $out/aru_$suffix.lib aru_$suffix $arcs $slews max
+write_model $out/aru_${suffix}_early.lib aru_${suffix}_early $arcs $slews min
+puts "port_model: wrote aru_$suffix.lib and aru_${suffix}_early.lib"
