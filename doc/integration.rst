@@ -4,6 +4,19 @@ Integration notes
 The block is delivered as a hard macro with the views that ``make views``
 writes. The die carries eight copies, one per scale-up link group.
 
+Lane count and throughput
+-------------------------
+
+- LANES = 4. The specification sets LANES to the value whose first
+  synthesis comes nearest the planned 50,000 cells: 50,553 cells at
+  LANES = 4 and 34,868 at LANES = 2 (run synth-1). The released netlist has
+  50,123 cells after synthesis and 58,178 placed, with the clock tree,
+  repair buffers and scan cells (signoff-5).
+- The sustained workload (128 heads back to back, ``out_ready`` high)
+  measures 64 cycles a head over heads 32 to 96 (``FIGURE head_cycles 64``
+  in sign-off's bench check, signoff-5). At 1.0625 GHz that is one head
+  every 60.2 ns, or 16.6 million heads a second for each copy of the block.
+
 Outline and pins
 ----------------
 
@@ -26,34 +39,101 @@ Clocks and resets
 
 - ``clk_core`` 1.0625 GHz and ``clk_fab`` 400 MHz, asynchronous, each a
   single port on the north edge with its own tree inside the block. The
-  ``clk_core`` insertion delay is about 262 ps at SS, 192 ps at TT and 152 ps
-  at FF (mean over the registers, signoff-1).
+  ``clk_core`` insertion delay is 253.7 ps at SS, 182.4 ps at TT and 142.8 ps
+  at FF, and the ``clk_fab`` one 73.8, 54.1 and 43.0 ps (mean over the
+  registers, run signoff-5).
 - ``rst_core_n`` and ``rst_fab_n`` are asynchronous, active low, and
   synchronized inside in assertion and release. A reset must last at least
   two cycles of its clock to be seen, and the clocks must run during it.
 - Port budgets count from the mean clock arrival at the block's registers:
   376 ps for the ingress, 425 ps for the egress and 1.25 ns for AHB in
-  functional mode, 2 ns in shift mode at 5 ns.
+  functional mode, 2 ns in shift mode at 5 ns. Each hand-off SDC gives them
+  as plain numbers from the clock's edge for its corner, and states in its
+  head the arrival they count from.
+
+Views
+-----
+
+``make views`` writes every view from the routed layout into
+``build/views``. The release's views come from run signoff-5 and are
+rebuilt exactly by ``make views`` on the release commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - File
+     - Modes, corners
+     - Contents
+   * - ``aru.gds``
+     - all
+     - layout, SRAMs as black boxes (their abstracts only)
+   * - ``aru.lef``
+     - all
+     - abstract: pins, M1 to M7 obstructed, the 36 M8 straps obstructed
+   * - ``aru.v``, ``aru_physical.v``
+     - all
+     - netlist without and with physical cells and supplies
+   * - ``aru_ss.spef``, ``aru_tt.spef``, ``aru_ff.spef`` (and ``aru_shift_*``)
+     - one RC set for every corner
+     - parasitics, extracted as sign-off extracts
+   * - ``aru_ss.lib``, ``aru_tt.lib``, ``aru_ff.lib``
+     - func at SS, TT, FF
+     - timing models, ``scan_en`` and ``scan_mode`` at 0
+   * - ``aru_shift_ss.lib``, ``aru_shift_tt.lib``, ``aru_shift_ff.lib``
+     - shift at SS, TT, FF
+     - timing models with ``scan_in`` setup and ``scan_out`` arcs on all
+       16 chains
+   * - ``aru_func_ss.sdc`` to ``aru_shift_ff.sdc``
+     - func and shift at SS, TT, FF
+     - constraints, plain SDC in ps and fF
+
+Constraints
+-----------
+
+The hand-off SDCs stand alone, one for each mode and corner. Each is the
+timer's copy of our constraints with every port budget resolved to a
+number from the clock's edge, because the budgets count from the mean
+clock arrival and that arrival differs between corners. The file's head
+names the reference register and its arrivals. Read with ``aru.v``, the
+SPEF and the ASAP7 Liberty of that corner (LVT, SLVT and RVT, for the
+BUFx4 driving cell) with the two SRAMs, each SDC gives sign-off's worst
+setup and hold slack at SS and FF to the picosecond (``make views-check``,
+run signoff-5). Output budgets count from the reference register's late
+arrival in a setup check, as the timer counts them.
 
 Timing models
 -------------
 
-The Liberty models at SS, TT and FF are written from the routed layout
-with extracted parasitics, one corner per session. They leave out the port
-driver and our 5% and 10% derates, which the top applies itself. The
-SRAMs have a typical view only, used at every corner, so every arc through
-them is an estimate. Each mode has its own set: ``aru_ss.lib``,
-``aru_tt.lib`` and ``aru_ff.lib`` for functional mode (``scan_en`` and
-``scan_mode`` at 0), and ``aru_shift_ss.lib``, ``aru_shift_tt.lib`` and
-``aru_shift_ff.lib`` for shift mode at 200 MHz, with ``scan_in`` setup and
-``scan_out`` clock-to-output arcs on all 16 chains.
+The Liberty models are written by the timer's model writer from the
+routed layout with extracted parasitics, one corner per session. They
+leave out the port driver. They also leave out our 5% and 10% derates,
+because the model writer sets an SDC's derates aside, and no derate that
+the top applies to the instance restores them. Compared with sign-off at
+SS (runs/handoff-1):
+
+- input setup and hold values are 9 to 30 ps optimistic
+- each clock-to-output arc is the longest path and serves hold too, so
+  hold at the outputs reads up to 135 ps optimistic at SS (89 ps at FF)
+
+Until the models carry the block's own derated timing, the top must check
+hold at the block's outputs with the netlist, SPEF and hand-off SDC (flat,
+or with the block's port slacks from sign-off), and keep at least 30 ps of
+setup and hold margin at its inputs when it times against the models.
+These bounds rest on a few ports of each interface. Our own derated models
+(``make models``) come within 0.5 ps at the ``clk_fab`` ports but miss by
+up to 7 ps at the ``clk_core`` ports, and are not part of the hand-off.
+The SRAMs have a typical view only, used at every corner, so every arc
+through them is an estimate.
 
 Power
 -----
 
-Sign-off gives 82.4 mW at TT on the sustained workload, with 4 mW for
-each 256x64 SRAM and 2 mW for the 128x64 added. The block's own static IR
-drop is 1.0% at most with ideal supplies on its M9 pins. The 3% limit is
+Sign-off gives 82.4 mW at TT on the sustained workload (run signoff-5),
+61.3 mW of it the SRAMs' stated 4 mW for each 256x64 and 2 mW for the
+128x64, so the figure is an estimate. The block's own static IR drop is
+0.70% on VDD and 0.87% on VSS with ideal supplies on its M9 pins
+(signoff-5). The 3% limit is
 shared with the chip grid above it, since the drops add: the chip's share
 is what is left after the block's figure.
 

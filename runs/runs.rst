@@ -164,3 +164,39 @@ fix and the figures before and after.
      - 0
      - 8,840
      - :doc:`signoff-3`
+   * - congestion-1
+     - bank channel judged as a region (signoff-4 and signoff-5 layout)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - :doc:`congestion-1`
+   * - mutants-1
+     - formal checks of the four surviving mutants (11, 111 proven; 17, 92 undecided)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants-1`
+   * - handoff-1
+     - stand-alone hand-off SDCs (pass); timing models against sign-off (miss)
+     - +38.5 func, +763.9 shift (sign-off)
+     -
+     - +7.1 (sign-off)
+     -
+     -
+     -
+     - :doc:`handoff-1`
+   * - signoff-5
+     - make signoff from a clean checkout (commit 689b431), SIGNOFF PASS
+     - +38.5 func, +763.9 shift
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 8,840
+     - :doc:`signoff-5`
