@@ -615,8 +615,9 @@ Verification
   shift simulation through every chain (``flow/scan_shift_sim.py``), the
   four-state reset check, the floorplan check (utilization, outline ratio,
   macro places, pin sides, layers, chains), the SLVT share, the track use
-  over the rotator and lane region, and the port-register skew after the
-  clock tree. The read latency of 15 cycles is held by assertions in the RTL
+  over the rotator and lane region, the bank channel and the inner bank
+  column, the hand-off SDCs against sign-off, and the port-register skew
+  after the clock tree. The read latency of 15 cycles is held by assertions in the RTL
   that every bench run carries.
 
 Protocol models

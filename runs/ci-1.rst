@@ -50,3 +50,20 @@ ci-3: green (commit 67d8e65)
 The same steps passed again on commit 67d8e65 (shift-mode timing models and
 the ECO target added), in about eight minutes, with ``make signoff``
 running on the other cores.
+
+ci-4: green (commit 428f208)
+----------------------------
+
+The same steps passed on commit 428f208, the last commit before the
+release that changed what CI runs (the copied lock with the outline goal,
+the congestion check with the bank channel, the mutant and model targets,
+which CI does not run), in about five minutes with four layout threads::
+
+   PASS  mutants      2 of 2 items passed, 128 s
+   bench in the simulator: 12 of 12 passed
+   CHECK PASSED
+   Verdict: EQUIVALENT (exit 0)
+   XCHECK PASS (200 clk_core cycles after reset)
+
+An earlier CI run on commit 247e6e8, between the lock copy and the
+hand-off SDCs, passed as well.

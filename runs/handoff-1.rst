@@ -1,5 +1,5 @@
 handoff-1: stand-alone hand-off SDC, and the timing models against sign-off
-==========================================================================
+===========================================================================
 
 The hand-off SDCs were copies of the constraint files, which source sign-off's
 helper for ``at_mean_arrival``. An integration team has no such file. The

@@ -200,3 +200,12 @@ fix and the figures before and after.
      - 0
      - 8,840
      - :doc:`signoff-5`
+   * - ci-4
+     - CI, green (commit 428f208)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`ci-1`
