@@ -209,3 +209,12 @@ fix and the figures before and after.
      -
      -
      - :doc:`ci-1`
+   * - signoff-6
+     - make signoff on the release commit 209d348 (v1.0), SIGNOFF PASS
+     - +38.5 func, +763.9 shift
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 8,840
+     - :doc:`signoff-5`

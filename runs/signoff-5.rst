@@ -91,3 +91,16 @@ Not run here
 ``make models`` and ``make mutant-proofs`` are outside ``make signoff``
 and both fail today. They stand in ``signoff/pending`` (runs/handoff-1,
 runs/mutants-1).
+
+signoff-6: the release commit
+-----------------------------
+
+``make signoff`` ran again on a fresh clone of the release commit 209d348
+(tag v1.0), with ``make models`` running beside it for a while. It ended
+the same way in about 25 minutes: ``VIEWS PASS``, ``SIGNOFF PASS aru: 29
+passed``, ``HANDOFF SDC PASS``, ``SCAN PASS 16 chains``, the floorplan
+checks, the SLVT share (10.5%), ``XCHECK PASS``, and ``make signoff: every
+step ran and passed``. The routed DEF is again byte-identical, the goals
+check passed on the outline, the record check found all 16 figures equal,
+and every figure of the excerpt (``runs/reports/signoff-6.txt``) equals
+signoff-5's, mutants 29 of 30 and 18 of 20 included.
