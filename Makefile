@@ -108,8 +108,8 @@ views-check:
 # DERATED TIMING MODELS
 # Our own models with the block's derates built in, written from the views' SPEF for each mode at SS
 # and FF, and compared in a top of one instance with the block's own port slacks and with sign-off's
-# at one port of each interface. They still miss by up to 7 ps at the clk_core ports (runs/handoff-1),
-# so the hand-off keeps the timer's models and this target stays outside make signoff.
+# at one port of each interface. They still miss the block by up to 4 ps on a few long input nets
+# (runs/handoff-1), so the hand-off keeps the timer's models and this target stays outside make signoff.
 MODELS_DIR ?= build/models
 MODELS_SIGNOFF_TIMING ?= $(SIGNOFF_OUT)/aru/timing
 MODELS_PORTS_FUNC = in_first setup in_first hold out_valid setup out_valid hold ahb_hrdata[0] setup ahb_hrdata[0] hold

@@ -121,8 +121,10 @@ hold at the block's outputs with the netlist, SPEF and hand-off SDC (flat,
 or with the block's port slacks from sign-off), and keep at least 30 ps of
 setup and hold margin at its inputs when it times against the models.
 These bounds rest on a few ports of each interface. Our own derated models
-(``make models``) come within 0.5 ps at the ``clk_fab`` ports but miss by
-up to 7 ps at the ``clk_core`` ports, and are not part of the hand-off.
+(``make models``, a late and an early file for each mode and corner) match
+sign-off within 0.12 ps at one port of each interface, but miss the block's
+own port slack by up to 4.0 ps on a few long input nets, and are not yet
+part of the hand-off.
 The SRAMs have a typical view only, used at every corner, so every arc
 through them is an estimate.
 

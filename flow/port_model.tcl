@@ -4,8 +4,19 @@
 # CONSTRAINTS
 # The mode's constraint file as sign-off reads it, derates and port electricals included. The SPEF is
 # read again because the budgets' reference arrivals were asked for before the loads were set.
+# The port drivers come last, once each input wire's own delay has been taken with an ideal driver.
 set ::clock_tree_built 1
-source $::env(VIEWS_CONSTRAINTS)
+set stream [open $::env(VIEWS_CONSTRAINTS)]
+set constraint_lines [split [read $stream] \n]
+close $stream
+set drivers [lsearch -all -inline -regexp $constraint_lines {^set_driving_cell }]
+if {![llength $drivers]} { error "no set_driving_cell in $::env(VIEWS_CONSTRAINTS)" }
+set undriven $out/aru_$suffix.undriven.sdc
+set stream [open $undriven w]
+puts $stream [join [lsearch -all -inline -not -regexp $constraint_lines {^set_driving_cell }] \n]
+close $stream
+source $undriven
+file delete $undriven
 foreach clock [all_clocks] { set_propagated_clock $clock }
 read_spef $spef
 
@@ -62,10 +73,43 @@ proc port_capacitance {port} {
   return $capacitance
 }
 
+# INPUT WIRES
+# {port {rise|fall {min|max ps}}}: the delay from each input port to its loads with an ideal driver,
+# which the values keep, since the top counts only its driver into the model's pin.
+proc extreme_arrival {pin transition side} {
+  set found {}
+  set paths [[lindex [$pin vertices] 0] path_iterator $transition $side]
+  while {[$paths has_next]} {
+    set time [sta::time_sta_ui [[$paths next] arrival]]
+    if {$found eq "" || [tcl::mathfunc::$side $time $found] == $time} { set found $time }
+  }
+  $paths finish
+  return $found
+}
+
+set input_wire {}
+dict for {port budget} $budgets {
+  if {[lindex $budget 0] ne "input"} continue
+  set source [sta::get_port_pin [get_ports $port]]
+  foreach transition {rise fall} {
+    foreach side {min max} {
+      set start [extreme_arrival $source $transition $side]
+      set wire 0.0
+      foreach load [get_pins -of_objects [get_nets $port]] {
+        if {[get_property $load direction] ne "input" || $start eq ""} continue
+        set end [extreme_arrival $load $transition $side]
+        if {$end ne ""} { set wire [expr {max($wire, $end - $start)}] }
+      }
+      dict set input_wire $port $transition $side $wire
+    }
+  }
+}
+foreach line $drivers { eval $line }
+
 # CLOCK PORT ARRIVALS
-# The timer counts a port driver's delay, with the port net's wire, into the edge from the port to its
-# loads. The top times its own driver into the model's pin, so the values below leave that edge out:
-# the clock's arrival at the clock net's loads, and each input's arrival at its first load.
+# The values count each clock from an ideal edge at its pin, with the constraints' driver and the pin's
+# wire included, as sign-off times the block. The printed arrivals are taken before the drivers are
+# timed, so they give the wire alone.
 proc clock_arrival_at_loads {port clock side} {
   set found {}
   foreach load [get_pins -of_objects [get_nets $port]] {
@@ -98,7 +142,7 @@ foreach clock [all_clocks] {
 }
 
 dict for {name port} $clock_ports {
-  puts [format "port_model: %s at the loads of %s, early %.3f, late %.3f" $name $port \
+  puts [format "port_model: %s wire from %s to its loads, early %.3f, late %.3f" $name $port \
     [dict get $clock_arrival $name min] [dict get $clock_arrival $name max]]
 }
 
@@ -142,14 +186,14 @@ foreach port [concat $inputs $outputs] {
         set role [$end check_role]
         set clock [get_name [$end target_clk]]
         set launch [lindex [dict get $budgets $port] 1]
-        set driver [get_property [lindex $points 1] arrival]
+        set driver [expr {[get_property [lindex $points 1] arrival] - [dict get $input_wire $port $transition $side]}]
         set edge [capture_edge $launch $clock $role]
         set key [expr {$role in {setup recovery} ? "setup" : "hold"}]
         set margin [dict get $uncertainty $clock $key]
         if {$key eq "setup"} {
-          set value [expr {$edge - $margin - $slack + [dict get $clock_arrival $clock min] - $driver}]
+          set value [expr {$edge - $margin - $slack - $driver}]
         } else {
-          set value [expr {$driver - [dict get $clock_arrival $clock max] - $margin - $edge - $slack}]
+          set value [expr {$driver - $margin - $edge - $slack}]
         }
       } else {
         if {![$end is_output_delay]} { error "$port: a path that ends at no output delay" }
@@ -158,7 +202,7 @@ foreach port [concat $inputs $outputs] {
         if {[get_property [get_property $end startpoint] direction] eq "input"} {
           error "$port: a path from the input [get_full_name [get_property $end startpoint]], which the model has no arc for"
         }
-        set value [expr {[sta::time_sta_ui [$end data_arrival_time]] - [dict get $clock_arrival $clock $side]}]
+        set value [sta::time_sta_ui [$end data_arrival_time]]
       }
       set slew [get_property [get_ports $port] slew_${side}_$transition]
       lappend records [list $port $clock $role $transition $value $slack $slew]

@@ -275,8 +275,8 @@ Open points
   openroad sessions to ``make views``, three at a time, about 3 minutes in
   all.
 
-Timing models from the block's own derated timing (unfinished)
---------------------------------------------------------------
+Timing models from the block's own derated timing
+-------------------------------------------------
 
 The comparison above is the "before". We wrote our own model writer,
 ``flow/port_model.tcl``, which times the block with the constraints as
@@ -346,22 +346,11 @@ records of signoff-4::
      - 120.4
      - -5.3
 
-Output hold, 135 ps optimistic with the timer's models, is now within
-5.3 ps. The ``clk_fab`` ports agree within 0.5 ps. Every ``clk_core`` port
-is off by 5 to 7 ps, with the same sign at every port of a check, at SS and
-FF and in both modes (largest difference against the block 6.7 ps at SS).
-
-The cause lies at the clock pin. In the block, the timer counts no driver
-on a clock source: with ``set_drive 0`` on ``clk_core`` the arrival at the
-root buffer is the same as with the BUFx4 driver, 28.1 ps early and 31.7 ps
-late at SS, all of it the 100 um of wire from the pin. The writer takes
-that arrival out of the values. In the top, the timer does count the
-driving cell on the model's clock pin, into the pin's lumped capacitance,
-and that comes to about 22 to 25 ps. At ``clk_fab`` the wire (3.7 and
-4.7 ps) and that driver delay happen to match. We tried keeping the wire in
-the values and giving the top's clock ports no driver, which is the
-physically right split, but the differences then grew to about 25 ps, and
-we have not found why within this run. The fix stays open.
+Output hold, 135 ps optimistic with the timer's models, is within 5.3 ps
+with ours. The ``clk_fab`` ports agree within 0.5 ps. Every ``clk_core``
+port is off by 5 to 7 ps, with the same sign at every port of a check, at
+SS and FF and in both modes (largest difference against the block 6.7 ps
+at SS). That was the state of the release, v1.0.
 
 To see the check fail on a bad input, we raised the clock-to-output rise
 value of ``ahb_hrdata[0]``, a port that passes, by 5 ps in a copy of the SS
@@ -370,5 +359,73 @@ model::
    FAIL func SS ahb_hrdata[0] setup rise: model 1080.586 ps, block 1085.339 ps, difference -4.753
    FAIL func SS ahb_hrdata[0] setup against sign-off: model 1080.586 ps, sign-off 1085.340 ps, difference -4.754
 
-Open: the clock-pin split above, and ``make models`` reads sign-off's
-endpoint records, so it runs only after a full sign-off run.
+The clock pin, and a second run
+-------------------------------
+
+The writer took each clock's arrival at the root buffer out of the values,
+about 28 ps early and 32 ps late at SS for ``clk_core``, and left the top
+to time its own driver into the model's clock pin. That arrival holds the
+constraints' BUFx4 driver and the 100 um of wire from the pin, and the top
+times the driver into the pin's lumped capacitance without the wire, so
+5 to 7 ps went missing. A first attempt to take the wire alone with
+``set_drive 0`` changed nothing, because the timer keeps the driving cell
+and, read without a new timing update, the arrivals were stale.
+
+After the release, the writer keeps each clock's whole arrival in the
+values, which count from an ideal edge at the clock pin as sign-off
+times the block, and the check gives the top's clock ports no driver. For
+the data inputs, the writer first times the block without drivers and
+takes each input's wire delay to its loads (``clk_core``'s own wire is
+6.7 ps early and 7.8 ps late at SS), then adds the drivers and leaves only
+the driver's share out of the values, since the top times its driver into
+the model's pin. ``make models`` on the signoff-5 layout, against
+signoff-5's endpoint records::
+
+   PASS func SS in_first setup against sign-off: model 38.614 ps, sign-off 38.549 ps, difference 0.065
+   PASS func FF in_first hold against sign-off: model 17.867 ps, sign-off 17.865 ps, difference 0.002
+   FAIL func SS models against the block: 3136 port checks, largest difference -4.033 ps (tolerance 2.0)
+   FAIL func FF in_data[57] hold fall: model 10.152 ps, block 7.075 ps, difference 3.077
+
+.. list-table:: The second run: differences in ps, model less the reference
+   :header-rows: 1
+
+   * - Mode, corner
+     - Against sign-off, 6 or 4 port checks
+     - Against the block, every port
+     - Ports over 2 ps
+   * - func SS
+     - within 0.10
+     - 3,136 checks, largest -4.03
+     - in_data[56], [57], [60]
+   * - func FF
+     - within 0.07
+     - 3,136 checks, largest -3.72
+     - in_data[56], [57], [60], [62], [126]
+   * - shift SS
+     - within 0.12
+     - 3,268 checks, largest -4.03
+     - the same in_data, scan_in[10], [14]
+   * - shift FF
+     - within 0.05
+     - 3,268 checks, largest -3.72
+     - the same in_data, scan_in[10], [14]
+
+Every comparison with sign-off now passes, at one port of each interface
+in both modes and at both corners. The check against the block still
+fails on a few inputs with long nets, by up to 4.0 ps: the top times the
+BUFx4 into the pin's whole capacitance, where the block's timing sees the
+net's resistance shield part of it. On those ports the model reads setup
+up to 4.0 ps pessimistic and hold up to 3.7 ps optimistic, and
+``in_data[57]`` carries the block's worst hold path (+7.1 ps at FF, 10.2 ps
+in the model). ``make models`` therefore still fails and stays outside
+``make signoff``, and the hand-off views keep the timer's models; our
+models are not part of the v1.0 hand-off.
+
+With the same 5 ps raise of ``ahb_hrdata[0]``'s clock-to-output value in
+a copy of the new SS model, the check fails at that port against the
+block (-5.000 ps) and against sign-off (-5.001 ps).
+
+Open: the driver's share on long input nets (a pin capacitance nearer the
+driver's effective load, or a correction at the characterized driver), the
+delivery of these models in the hand-off views, and ``make models`` reads
+sign-off's endpoint records, so it runs only after a full sign-off run.
