@@ -67,3 +67,9 @@ which CI does not run), in about five minutes with four layout threads::
 
 An earlier CI run on commit 247e6e8, between the lock copy and the
 hand-off SDCs, passed as well.
+
+ci-5: green (commit d49536a)
+----------------------------
+
+The same steps passed on commit d49536a, the derated-model change after the
+release, in about five minutes with four layout threads.

@@ -218,3 +218,12 @@ fix and the figures before and after.
      - 0
      - 8,840
      - :doc:`signoff-5`
+   * - ci-5
+     - CI, green (commit d49536a)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`ci-1`
