@@ -24,7 +24,7 @@ check_bad_92 := lane
 golden_bad_92 := lane_probe.patch
 mutant_bad_92 := observable_92_stuck0.patch lane_probe.patch
 
-.PHONY: mutant-proofs mutant-proofs-bad mutant-bench mutant-eqcheck
+.PHONY: mutant-proofs mutant-proofs-bad mutant-bench mutant-equiv
 
 define mutant_proof
 	dir=$(MUTANTS_DIR)/proofs/$(1); check=$(check_$(1)); \
@@ -76,7 +76,7 @@ mutant-bench:
 MUTANT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MUTANT_SCALAR_FILES := rtl/aru_pkg.sv rtl/aru_scalar.sv rtl/aru_clock_gate.sv rtl/aru_exp2_table.sv rtl/aru_recip_seed.sv
 
-mutant-eqcheck:
+mutant-equiv:
 	rm -rf $(MUTANTS_DIR)/eqcheck_111
 	mkdir -p $(MUTANTS_DIR)/eqcheck_111/unit $(MUTANTS_DIR)/eqcheck_111/golden
 	cp -r rtl $(MUTANTS_DIR)/eqcheck_111/rtl
