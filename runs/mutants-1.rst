@@ -86,7 +86,7 @@ and the checker searches for plain ones::
      - Result
    * - 111
      - scalar unit, 7,930 cells, scan_en free
-     - inconclusive at 946 s (15 min 47 s wall), ``make mutant-eqcheck``
+     - inconclusive at 946 s (15 min 47 s wall), ``make mutant-equiv``
    * - 92
      - whole block, 49,134 cells, scan_en free
      - inconclusive at 888 s
