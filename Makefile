@@ -40,107 +40,96 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/aru_placed.def --out $(SIGNOFF_OUT)/early
 
 # HAND-OFF VIEWS
-# Each corner's timing model is written in an openroad session of its own, all three side by side.
-# The models leave out the port driver, which the tool would count into every arc. They also leave out
-# our derates, since write_timing_model sets an SDC's derates aside.
-# The hand-off SDC is written for each mode and corner, from the constraints as sign-off reads them,
-# with the port budgets resolved to numbers, so that it stands alone.
+# The parasitics, netlists and abstract come from one openroad session a corner (flow/views.tcl), all
+# three side by side. The timing models are our own (flow/models.tcl), one session for each mode and
+# corner: written from the routed block's timing under its constraints, derates included, a late file
+# for max and an early one for min analysis. Each is checked in a top of one instance against the
+# block's own slack at every port (flow/check_models.tcl, 2 ps); views-check compares them with
+# sign-off as well. The hand-off SDC is written for each mode and corner, from the constraints as
+# sign-off reads them, with the port budgets resolved to numbers, so that it stands alone.
 VIEWS_DIR ?= build/views
 VIEWS_DEF ?= $(FLOW_RESULTS)/6_final.def
 VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
 VIEWS_OUT = $(abspath $(VIEWS_DIR))
-VIEWS_RUN = VIEWS_DEF=$(abspath $(VIEWS_DEF)) VIEWS_DIR=$(VIEWS_OUT) VIEWS_SDC=$(VIEWS_OUT)/aru_func_model.sdc \
+VIEWS_RUN = VIEWS_DEF=$(abspath $(VIEWS_DEF)) VIEWS_DIR=$(VIEWS_OUT) \
   timeout 1800 openroad -no_init -no_splash -threads 1 -exit flow/views.tcl
-VIEWS_RUN_SHIFT = VIEWS_DEF=$(abspath $(VIEWS_DEF)) VIEWS_DIR=$(VIEWS_OUT) VIEWS_SDC=$(VIEWS_OUT)/aru_shift_model.sdc \
-  VIEWS_MODE=shift timeout 1800 openroad -no_init -no_splash -threads 1 -exit flow/views.tcl
+VIEWS_MODELS = VIEWS_DEF=$(abspath $(VIEWS_DEF)) MODELS_DIR=$(VIEWS_OUT) \
+  timeout 3600 openroad -no_init -no_splash -threads 1 -exit flow/models.tcl
 VIEWS_HANDOFF = VIEWS_DEF=$(abspath $(VIEWS_DEF)) VIEWS_DIR=$(VIEWS_OUT) \
   timeout 1800 openroad -no_init -no_splash -threads 1 -exit flow/handoff_sdc.tcl
+VIEWS_MODEL_CHECK = VIEWS_DIR=$(VIEWS_OUT) timeout 1800 sta -no_init -no_splash -threads 1 -exit flow/check_models.tcl
+VIEWS_SUFFIX = `[ $$mode = func ] || echo $${mode}_``echo $$corner | tr A-Z a-z`
 
 views:
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
-	grep -v -e '^set_driving_cell' -e '^set_timing_derate' constraints/aru_func.sdc > $(VIEWS_DIR)/aru_func_model.sdc
-	grep -v -e '^set_driving_cell' -e '^set_timing_derate' constraints/aru_shift.sdc > $(VIEWS_DIR)/aru_shift_model.sdc
 	status=0; \
 	VIEWS_CORNER=SS VIEWS_ABSTRACT=1 $(VIEWS_RUN) > $(VIEWS_DIR)/views_ss.log 2>&1 & ss=$$!; \
 	VIEWS_CORNER=TT $(VIEWS_RUN) > $(VIEWS_DIR)/views_tt.log 2>&1 & tt=$$!; \
 	VIEWS_CORNER=FF $(VIEWS_RUN) > $(VIEWS_DIR)/views_ff.log 2>&1 & ff=$$!; \
-	VIEWS_CORNER=SS $(VIEWS_RUN_SHIFT) > $(VIEWS_DIR)/views_shift_ss.log 2>&1 & sss=$$!; \
-	VIEWS_CORNER=TT $(VIEWS_RUN_SHIFT) > $(VIEWS_DIR)/views_shift_tt.log 2>&1 & stt=$$!; \
-	VIEWS_CORNER=FF $(VIEWS_RUN_SHIFT) > $(VIEWS_DIR)/views_shift_ff.log 2>&1 & sff=$$!; \
-	for job in $$ss $$tt $$ff $$sss $$stt $$sff; do wait $$job || status=1; done; \
+	for job in $$ss $$tt $$ff; do wait $$job || status=1; done; \
 	grep -h -E '^\[ERROR|^Error' $(VIEWS_DIR)/views_*.log; exit $$status
-	for mode in func shift; do \
-	  status=0; jobs=; \
-	  for corner in SS TT FF; do \
-	    lower=`echo $$corner | tr A-Z a-z`; \
-	    VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_SPEF=$(VIEWS_OUT)/aru_$$lower.spef \
-	      VIEWS_CONSTRAINTS=$(CURDIR)/constraints/aru_$$mode.sdc \
-	      $(VIEWS_HANDOFF) > $(VIEWS_DIR)/handoff_$${mode}_$$lower.log 2>&1 & jobs="$$jobs $$!"; \
-	  done; \
-	  for job in $$jobs; do wait $$job || status=1; done; \
-	  grep -h -E '^\[ERROR|^Error' $(VIEWS_DIR)/handoff_$${mode}_*.log; \
-	  [ $$status = 0 ] || exit 1; \
-	done
+	status=0; jobs=; \
+	for mode in func shift; do for corner in SS TT FF; do \
+	  lower=`echo $$corner | tr A-Z a-z`; \
+	  VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_SPEF=$(VIEWS_OUT)/aru_$$lower.spef \
+	    VIEWS_CONSTRAINTS=$(CURDIR)/constraints/aru_$$mode.sdc \
+	    $(VIEWS_MODELS) > $(VIEWS_DIR)/models_$${mode}_$$lower.log 2>&1 & jobs="$$jobs $$!"; \
+	  VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_SPEF=$(VIEWS_OUT)/aru_$$lower.spef \
+	    VIEWS_CONSTRAINTS=$(CURDIR)/constraints/aru_$$mode.sdc \
+	    $(VIEWS_HANDOFF) > $(VIEWS_DIR)/handoff_$${mode}_$$lower.log 2>&1 & jobs="$$jobs $$!"; \
+	done; done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	grep -h -E '^\[ERROR|^Error' $(VIEWS_DIR)/models_*.log $(VIEWS_DIR)/handoff_*.log; exit $$status
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/aru.gds
-	python3 flow/check_views.py $(VIEWS_DIR) --def $(VIEWS_DEF) > $(VIEWS_DIR)/check.txt; status=$$?; cat $(VIEWS_DIR)/check.txt; exit $$status
+	mkdir -p $(VIEWS_DIR)/check
+	status=0; jobs=; \
+	for mode in func shift; do for corner in SS TT FF; do \
+	  suffix=$(VIEWS_SUFFIX); \
+	  MODEL_MODE=$$mode MODEL_CORNER=$$corner MODEL_WORK=$(VIEWS_OUT)/check/$$suffix \
+	    $(VIEWS_MODEL_CHECK) > $(VIEWS_DIR)/check/models_$$suffix.log 2>&1 & jobs="$$jobs $$!"; \
+	done; done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	grep -h -E '^(PASS|FAIL) .*models against|^Error' $(VIEWS_DIR)/check/models_*.log; \
+	python3 flow/check_views.py $(VIEWS_DIR) --def $(VIEWS_DEF) > $(VIEWS_DIR)/check.txt || status=1; \
+	cat $(VIEWS_DIR)/check.txt; exit $$status
 
-# The hand-off SDC against sign-off: a fresh session with the hand-off views alone must give sign-off's
-# worst setup and hold slack, within 1 ps, in each mode at SS and FF. It needs sign-off's report, so
-# make signoff runs it after sign-off. The sessions are sta's, because openroad reads a netlist only
-# with the LEFs, which the hand-off views don't need.
+# The hand-off views against sign-off, in fresh sessions that read the hand-off views alone. Each
+# hand-off SDC, with the netlist and SPEF, must give sign-off's worst setup and hold slack within 1 ps,
+# in each mode at SS and FF (flow/check_handoff.tcl). The timing models, in a top of one instance,
+# must give sign-off's port slack within 2 ps at one port of each interface, in each mode at SS, TT
+# and FF (flow/check_models.tcl). Both need sign-off's report, so make signoff runs this after
+# sign-off. The sessions are sta's, because openroad reads a netlist only with the LEFs, which the
+# hand-off views don't need.
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/aru/report.json
+SIGNOFF_TIMING ?= $(dir $(SIGNOFF_REPORT))timing
 VIEWS_CHECK = VIEWS_DIR=$(VIEWS_OUT) HANDOFF_REPORT=$(abspath $(SIGNOFF_REPORT)) \
   timeout 1800 sta -no_init -no_splash -threads 1 -exit flow/check_handoff.tcl
+MODELS_PORTS_FUNC = in_first setup in_first hold out_valid setup out_valid hold ahb_hrdata[0] setup ahb_hrdata[0] hold
+MODELS_PORTS_SHIFT = scan_in[0] setup scan_in[0] hold scan_out[0] setup scan_out[0] hold
 
 .PHONY: views-check
 views-check:
-	test -f $(SIGNOFF_REPORT)
+	test -f $(SIGNOFF_REPORT) -a -d $(SIGNOFF_TIMING)
+	mkdir -p $(VIEWS_DIR)/check
 	status=0; jobs=; \
 	for mode in func shift; do for corner in SS FF; do \
 	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(VIEWS_CHECK) > $(VIEWS_DIR)/handoff_check_$${mode}_$$corner.log 2>&1 & jobs="$$jobs $$!"; \
 	done; done; \
+	for mode in func shift; do for corner in SS TT FF; do \
+	  suffix=$(VIEWS_SUFFIX); \
+	  MODEL_MODE=$$mode MODEL_CORNER=$$corner MODEL_WORK=$(VIEWS_OUT)/check/signoff_$$suffix \
+	    SIGNOFF_TIMING=$(abspath $(SIGNOFF_TIMING)) SIGNOFF_PORTS_FUNC='$(MODELS_PORTS_FUNC)' \
+	    SIGNOFF_PORTS_SHIFT='$(MODELS_PORTS_SHIFT)' \
+	    $(VIEWS_MODEL_CHECK) > $(VIEWS_DIR)/check/signoff_$$suffix.log 2>&1 & jobs="$$jobs $$!"; \
+	done; done; \
 	for job in $$jobs; do wait $$job || status=1; done; \
 	cat $(VIEWS_DIR)/handoff_check_*.log | grep -E '^(PASS|FAIL|Error)' | tee $(VIEWS_DIR)/handoff_check.txt; \
 	test `grep -c '^PASS' $(VIEWS_DIR)/handoff_check.txt` = 8 || status=1; \
-	if [ $$status = 0 ]; then echo "HANDOFF SDC PASS"; else echo "HANDOFF SDC FAIL"; fi; exit $$status
-
-# DERATED TIMING MODELS
-# Our own models with the block's derates built in, written from the views' SPEF for each mode at SS
-# and FF, and compared in a top of one instance with the block's own port slacks and with sign-off's
-# at one port of each interface. They still miss the block by up to 4 ps on a few long input nets
-# (runs/handoff-1), so the hand-off keeps the timer's models and this target stays outside make signoff.
-MODELS_DIR ?= build/models
-MODELS_SIGNOFF_TIMING ?= $(SIGNOFF_OUT)/aru/timing
-MODELS_PORTS_FUNC = in_first setup in_first hold out_valid setup out_valid hold ahb_hrdata[0] setup ahb_hrdata[0] hold
-MODELS_PORTS_SHIFT = scan_in[0] setup scan_in[0] hold scan_out[0] setup scan_out[0] hold
-MODELS_OUT = $(abspath $(MODELS_DIR))
-
-.PHONY: models
-models:
-	test -f $(VIEWS_DIR)/aru.v -a -d $(MODELS_SIGNOFF_TIMING)
-	rm -rf $(MODELS_DIR)
-	mkdir -p $(MODELS_DIR)
-	status=0; jobs=; \
-	for mode in func shift; do for corner in SS FF; do \
-	  lower=`echo $$corner | tr A-Z a-z`; \
-	  VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_DEF=$(abspath $(VIEWS_DEF)) VIEWS_SPEF=$(VIEWS_OUT)/aru_$$lower.spef \
-	    VIEWS_CONSTRAINTS=$(CURDIR)/constraints/aru_$$mode.sdc MODELS_DIR=$(MODELS_OUT) \
-	    timeout 1800 openroad -no_init -no_splash -threads 1 -exit flow/models.tcl > $(MODELS_DIR)/write_$${mode}_$$lower.log 2>&1 & jobs="$$jobs $$!"; \
-	done; done; \
-	for job in $$jobs; do wait $$job || status=1; done; exit $$status
-	status=0; jobs=; \
-	for mode in func shift; do for corner in SS FF; do \
-	  suffix=`[ $$mode = func ] || echo $${mode}_``echo $$corner | tr A-Z a-z`; \
-	  MODEL_MODE=$$mode MODEL_CORNER=$$corner VIEWS_DIR=$(VIEWS_OUT) MODEL_WORK=$(MODELS_OUT)/check_$$suffix \
-	    MODEL_LIB=$(MODELS_OUT)/aru_$$suffix.lib MODEL_EARLY_LIB=$(MODELS_OUT)/aru_$${suffix}_early.lib \
-	    SIGNOFF_TIMING=$(abspath $(MODELS_SIGNOFF_TIMING)) SIGNOFF_PORTS_FUNC='$(MODELS_PORTS_FUNC)' \
-	    SIGNOFF_PORTS_SHIFT='$(MODELS_PORTS_SHIFT)' \
-	    timeout 1800 sta -no_init -no_splash -threads 1 -exit flow/check_models.tcl > $(MODELS_DIR)/check_$$suffix.log 2>&1 & jobs="$$jobs $$!"; \
-	done; done; \
-	for job in $$jobs; do wait $$job || status=1; done; \
-	grep -h -E '^(PASS|FAIL) .*(against sign-off|models against)|^Error' $(MODELS_DIR)/check_*.log | tee $(MODELS_DIR)/check.txt; \
-	if [ $$status = 0 ]; then echo "MODELS PASS"; else echo "MODELS FAIL"; fi; exit $$status
+	grep -h -E '^(PASS|FAIL) .*(against sign-off|models against)|^Error' $(VIEWS_DIR)/check/signoff_*.log \
+	  | tee $(VIEWS_DIR)/models_check.txt; \
+	test `grep -c '^PASS .*against sign-off' $(VIEWS_DIR)/models_check.txt` = 30 || status=1; \
+	if [ $$status = 0 ]; then echo "HANDOFF PASS"; else echo "HANDOFF FAIL"; fi; exit $$status
 
 # SIGN-OFF
 # Synthesis and the layout must finish. The views, the sign-off run and the checks of our own then

@@ -107,7 +107,7 @@ def sta_ports(path, library):
 
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views against the layout and each other.")
-    parser.add_argument("views", help="folder holding aru.lef, aru.v and aru_CORNER.lib")
+    parser.add_argument("views", help="folder holding aru.lef, aru.v, aru_CORNER.lib and aru_CORNER_early.lib")
     parser.add_argument("--def", dest="def_file", required=True, help="the layout the views were written from")
     args = parser.parse_args()
 
@@ -163,6 +163,21 @@ def main():
                 scan_outs = {pin for pin in worst[corner] if pin.startswith("scan_out")}
                 check(len(scan_outs) == SCAN_CHAINS,
                       f"{name}.lib has clock-to-output arcs on {len(scan_outs)} of {SCAN_CHAINS} scan outputs")
+
+            # The early model, for min analysis, has the same pins and no clock-to-output arc above the late one.
+            early_path = os.path.join(args.views, f"{name}_early.lib")
+            if not os.path.exists(early_path):
+                check(False, f"{early_path} exists")
+                continue
+            early_text = open(early_path).read()
+            count, errors = sta_ports(early_path, f"{name}_early")
+            check(count is not None, f"{name}_early.lib reads in OpenSTA {' '.join(errors)}")
+            early_pins = set(re.findall(r'pin\("([^"]+)"\)', early_text))
+            early = clock_to_output(early_text)
+            later = sorted(pin for pin in set(early) & set(worst[corner]) if early[pin] > worst[corner][pin])
+            check(early_pins == lib_pins and set(early) == set(worst[corner]) and not later,
+                  f"{name}_early.lib has the late model's pins and {len(early)} clock-to-output arcs, none above"
+                  f" the late ones" + (f" (above on {later[:5]})" if later else ""))
 
         # CORNERS
         # Views written with several corners loaded all carry the slow delays, so every fast arc must be quicker.

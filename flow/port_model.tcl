@@ -4,7 +4,7 @@
 # CONSTRAINTS
 # The mode's constraint file as sign-off reads it, derates and port electricals included. The SPEF is
 # read again because the budgets' reference arrivals were asked for before the loads were set.
-# The port drivers come last, once each input wire's own delay has been taken with an ideal driver.
+# The port drivers come last, once the clock ports' wires have been timed without them.
 set ::clock_tree_built 1
 set stream [open $::env(VIEWS_CONSTRAINTS)]
 set constraint_lines [split [read $stream] \n]
@@ -60,6 +60,8 @@ read_spef $spef
 puts [format "port_model: %d port budgets set to 0, worst setup %.3f, hold %.3f" [dict size $budgets] \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
+proc liberty_number {value} { return [format "%.4f" $value] }
+
 # PORT CAPACITANCE
 # The whole net at each port, pins and wire, at its largest, as the top's driver sees it. The layout
 # names each port's net after the port.
@@ -73,37 +75,6 @@ proc port_capacitance {port} {
   return $capacitance
 }
 
-# INPUT WIRES
-# {port {rise|fall {min|max ps}}}: the delay from each input port to its loads with an ideal driver,
-# which the values keep, since the top counts only its driver into the model's pin.
-proc extreme_arrival {pin transition side} {
-  set found {}
-  set paths [[lindex [$pin vertices] 0] path_iterator $transition $side]
-  while {[$paths has_next]} {
-    set time [sta::time_sta_ui [[$paths next] arrival]]
-    if {$found eq "" || [tcl::mathfunc::$side $time $found] == $time} { set found $time }
-  }
-  $paths finish
-  return $found
-}
-
-set input_wire {}
-dict for {port budget} $budgets {
-  if {[lindex $budget 0] ne "input"} continue
-  set source [sta::get_port_pin [get_ports $port]]
-  foreach transition {rise fall} {
-    foreach side {min max} {
-      set start [extreme_arrival $source $transition $side]
-      set wire 0.0
-      foreach load [get_pins -of_objects [get_nets $port]] {
-        if {[get_property $load direction] ne "input" || $start eq ""} continue
-        set end [extreme_arrival $load $transition $side]
-        if {$end ne ""} { set wire [expr {max($wire, $end - $start)}] }
-      }
-      dict set input_wire $port $transition $side $wire
-    }
-  }
-}
 foreach line $drivers { eval $line }
 
 # CLOCK PORT ARRIVALS
@@ -186,14 +157,14 @@ foreach port [concat $inputs $outputs] {
         set role [$end check_role]
         set clock [get_name [$end target_clk]]
         set launch [lindex [dict get $budgets $port] 1]
-        set driver [expr {[get_property [lindex $points 1] arrival] - [dict get $input_wire $port $transition $side]}]
         set edge [capture_edge $launch $clock $role]
         set key [expr {$role in {setup recovery} ? "setup" : "hold"}]
         set margin [dict get $uncertainty $clock $key]
+        # The driver's delay as the top times it is taken off below.
         if {$key eq "setup"} {
-          set value [expr {$edge - $margin - $slack - $driver}]
+          set value [expr {$edge - $margin - $slack}]
         } else {
-          set value [expr {$driver - $margin - $edge - $slack}]
+          set value [expr {-$margin - $edge - $slack}]
         }
       } else {
         if {![$end is_output_delay]} { error "$port: a path that ends at no output delay" }
@@ -213,6 +184,98 @@ foreach port [concat $inputs $outputs] {
 }
 puts "port_model: [llength $records] port checks, [llength $bounded] ports under set_max_delay only:\
   [lsort -dictionary $bounded], [llength $unconstrained] without a timed path: [lsort -dictionary $unconstrained]"
+
+# OUTPUT LOADS
+# Each clock-to-output arc is a table over the load outside the block, the constraints' load among its
+# points, so that the top reads the delay and slew at its own load and gets the block's slack at the
+# constraints' load.
+set loads {1.0 2.5 5.0 10.0 20.0}
+set given [lsearch -all -inline -regexp $constraint_lines {^set_load }]
+if {[llength $given] != 1 || ![regexp {^set_load (\S+) \[all_outputs\]$} [lindex $given 0] -> constraint_load]} {
+  error "expected one set_load on all outputs in $::env(VIEWS_CONSTRAINTS), found: $given"
+}
+set constraint_index -1
+foreach load $loads {
+  if {$load == $constraint_load} { set constraint_index [lsearch -exact $loads $load] }
+}
+if {$constraint_index < 0} { error "the constraints' load $constraint_load is not among $loads" }
+# The arcs' values at the constraints' load come from the records below. At the other loads each value
+# moves by the change of the port's worst arrival, which only the last stage makes, and the slew is the
+# port's own. The timer folds a port's load into the parasitics as it reads them, so the SPEF is read
+# again after each load is set; and its arrivals are current only after a search.
+proc update_timing {} {
+  find_timing_paths -path_delay min_max -group_path_count 1 -endpoint_path_count 1
+}
+set port_arrival {}
+foreach load $loads {
+  set_load $load [all_outputs]
+  read_spef $spef
+  update_timing
+  foreach port $outputs {
+    if {$port in [dict values $clock_ports]} continue
+    set vertex [lindex [[sta::get_port_pin [get_ports $port]] vertices] 0]
+    foreach transition {rise fall} {
+      foreach side {min max} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex $transition $side]
+        if {$path eq "NULL"} continue
+        dict set port_arrival $port $transition $side $load \
+          [list [sta::time_sta_ui [$path arrival]] [get_property [get_ports $port] slew_${side}_$transition]]
+      }
+    }
+  }
+}
+set_load $constraint_load [all_outputs]
+read_spef $spef
+update_timing
+
+# PORT DRIVERS AS THE TOP TIMES THEM
+# The top sees the model's pin as one lumped capacitance, the whole net's, and times its driver into it.
+# In the block the same driver sees the net's resistance as well, and for a long net the two delays
+# differ by several ps. So each input value counts from the driver's delay into the lumped load: the
+# setup value is the block's required time less that delay, the hold value the block's arrival less
+# it, and the top, timing its driver as written, gets the block's own slack back. The capacitances
+# are those the model writes, and the lumped loads go in after every slack above has been taken.
+set capacitance {}
+foreach port [concat $inputs $outputs] {
+  dict set capacitance $port [liberty_number [port_capacitance $port]]
+}
+dict for {port budget} $budgets {
+  if {[lindex $budget 0] ne "input"} continue
+  sta::set_pi_model $port 0 0 [dict get $capacitance $port]
+}
+update_timing
+set lumped {}
+foreach port $inputs {
+  if {![dict exists $budgets $port] || [lindex [dict get $budgets $port] 0] ne "input"} continue
+  set source [lindex [[sta::get_port_pin [get_ports $port]] vertices] 0]
+  set load [lindex [lsearch -all -inline -not [lmap pin [get_pins -of_objects [get_nets $port]] {
+    expr {[get_property $pin direction] eq "input" ? $pin : ""} }] {}] 0]
+  # A port that drives nothing has no path and no record.
+  if {$load eq ""} continue
+  set sink [lindex [$load vertices] 0]
+  foreach transition {rise fall} {
+    foreach side {min max} {
+      # The lumped load gives the wire no delay, so the step from the port to a load is the driver's.
+      set from [sta::vertex_worst_arrival_path_rf $source $transition $side]
+      set to [sta::vertex_worst_arrival_path_rf $sink $transition $side]
+      # A port held by case analysis has no arrival, and no record either.
+      if {$from eq "NULL" || $to eq "NULL"} continue
+      dict set lumped $port $transition $side [expr {[sta::time_sta_ui [$to arrival]] - [sta::time_sta_ui [$from arrival]]}]
+    }
+  }
+}
+set adjusted {}
+foreach record $records {
+  lassign $record port clock role transition value slack slew
+  if {$port in $inputs} {
+    set side [expr {$role in {setup recovery} ? "max" : "min"}]
+    if {![dict exists $lumped $port $transition $side]} { error "no $side $transition driver delay for $port" }
+    set driver [dict get $lumped $port $transition $side]
+    set value [expr {$role in {setup recovery} ? $value - $driver : $value + $driver}]
+  }
+  lappend adjusted [list $port $clock $role $transition $value $slack $slew]
+}
+set records $adjusted
 
 # RECORDS
 # aru_SUFFIX.ports.tsv holds, for each arc, the block's slack with the port delay at 0 that it came from.
@@ -239,8 +302,21 @@ foreach record $records {
   }
 }
 
+# Each output arc's table: its value at the constraints' load, moved at the other loads as above.
+set output_table {}
+dict for {key value} $arcs {
+  lassign $key port clock role transition
+  if {$port ni $outputs} continue
+  set side [expr {$role eq "setup" ? "max" : "min"}]
+  if {![dict exists $port_arrival $port $transition $side]} { error "no $side $transition arrival at $port" }
+  set reference [lindex [dict get $port_arrival $port $transition $side [lindex $loads $constraint_index]] 0]
+  foreach load $loads {
+    lassign [dict get $port_arrival $port $transition $side $load] arrival slew
+    dict set output_table $key $load [list [expr {$value + $arrival - $reference}] $slew]
+  }
+}
+
 # LIBERTY
-proc liberty_number {value} { return [format "%.4f" $value] }
 
 proc write_model {path library arcs slews outputs_side} {
   global inputs outputs clock_ports suffix mode corner
@@ -250,9 +326,12 @@ proc write_model {path library arcs slews outputs_side} {
   puts $stream "/* Rethel-ARU $mode mode, $corner corner, [expr {$outputs_side eq "max" ? "late" : "early"}] model."
   puts $stream "   Written from the routed block's own timing with its 5% and SRAM 10% derates, so the top applies"
   puts $stream "   no derate to this instance. Setup and hold values count from the rising edge at the clock pin,"
-  puts $stream "   clock-to-output delays from the same pin, the port drivers' delays left to the top. The values"
-  puts $stream "   hold for inputs driven by BUFx4_ASAP7_75t_R and outputs loaded by 5 fF, as the constraints time"
-  puts $stream "   them. Read the late model for max analysis and aru_${suffix}_early.lib for min analysis. */"
+  puts $stream "   clock-to-output delays from the same pin. The top times its input drivers into each pin's"
+  puts $stream "   capacitance, the whole net's; the values are set so that a BUFx4_ASAP7_75t_R driver so timed"
+  puts $stream "   gives the block's own slack. Clock-to-output delays and slews are tables over the load outside"
+  global constraint_load
+  puts $stream "   the block; at the constraints' [format %g $constraint_load] fF they give the block's own slack."
+  puts $stream "   Read the late model for max analysis and aru_${suffix}_early.lib for min analysis. */"
   puts $stream "library ($library) {"
   foreach line {
     {delay_model : table_lookup;}
@@ -274,6 +353,9 @@ proc write_model {path library arcs slews outputs_side} {
   } {
     puts $stream "  $line"
   }
+  global loads
+  puts $stream "  lu_table_template (aru_load) {\n    variable_1 : total_output_net_capacitance;"
+  puts $stream "    index_1 (\"[join $loads {, }]\");\n  }"
 
   # Buses as in the netlist, so that a top's bus connections link.
   set buses {}
@@ -321,7 +403,9 @@ proc write_pin {stream port arcs slews outputs_side} {
   puts $stream "$indent    pin(\"$port\") {"
   puts $stream "$indent      direction : $direction;"
   if {$port in [dict values $clock_ports]} { puts $stream "$indent      clock : true;" }
-  puts $stream "$indent      capacitance : [liberty_number [port_capacitance $port]];"
+  global capacitance
+  # An output's own net is in its values, and the table's index is the load outside the block.
+  puts $stream "$indent      capacitance : [expr {$direction eq "input" ? [dict get $capacitance $port] : "0.0000"}];"
   set groups {}
   dict for {key value} $arcs {
     lassign $key name clock role transition
@@ -346,12 +430,16 @@ proc write_pin {stream port arcs slews outputs_side} {
       }
     } else {
       puts $stream "$indent        timing_type : rising_edge;"
+      global loads output_table
       foreach transition {rise fall} {
-        puts $stream "$indent        cell_$transition\(scalar) {"
-        puts $stream "$indent          values(\"[liberty_number [dict get $values $transition]]\");"
+        set points [lmap load $loads { dict get $output_table [list $port $clock $role $transition] $load }]
+        puts $stream "$indent        cell_$transition\(aru_load) {"
+        puts $stream "$indent          index_1(\"[join $loads {, }]\");"
+        puts $stream "$indent          values(\"[join [lmap point $points { liberty_number [lindex $point 0] }] {, }]\");"
         puts $stream "$indent        }"
-        puts $stream "$indent        ${transition}_transition(scalar) {"
-        puts $stream "$indent          values(\"[liberty_number [dict get $values ${transition}_slew]]\");"
+        puts $stream "$indent        ${transition}_transition(aru_load) {"
+        puts $stream "$indent          index_1(\"[join $loads {, }]\");"
+        puts $stream "$indent          values(\"[join [lmap point $points { liberty_number [lindex $point 1] }] {, }]\");"
         puts $stream "$indent        }"
       }
     }

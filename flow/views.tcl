@@ -1,13 +1,9 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(VIEWS_CORNER)
-# The functional models are aru_CORNER, the shift-mode ones aru_shift_CORNER.
-set mode [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : "func"}]
-set suffix [expr {$mode eq "func" ? "" : "${mode}_"}][string tolower $corner]
 set out $::env(VIEWS_DIR)
 
 # LIBRARIES
-# One corner a session: with several loaded, write_timing_model gives every view the slow delays.
-# The SRAMs have a typical view only, which serves at every corner under the constraints' own derate.
+# One corner a session. The SRAMs have a typical view only.
 foreach vt {LVT SLVT} {
   foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
     read_liberty $lib
@@ -33,17 +29,7 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/aru_$suffix.spef
-read_spef $out/aru_$suffix.spef
-
-# CONSTRAINTS
-# The copy has no set_driving_cell, because the model would count the port driver into every arc.
-set ::clock_tree_built 1
-read_sdc $::env(VIEWS_SDC)
-set_clock_latency -source 0 [all_clocks]
-
-# TIMING MODEL
-write_timing_model -library_name aru_$suffix -cell_name aru $out/aru_$suffix.lib
+write_spef $out/aru_[string tolower $corner].spef
 
 # ABSTRACT AND NETLISTS
 if {[info exists ::env(VIEWS_ABSTRACT)] && $::env(VIEWS_ABSTRACT)} {
