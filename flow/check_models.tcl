@@ -62,9 +62,6 @@ set delays {}
 foreach command [split $text \n] {
   if {![regexp {^(\S+)} $command -> word]} continue
   if {$word eq "set_timing_derate" && [string match {*\[get_*} $command]} continue
-  # The block's timing starts each clock at its pin with no driver, as the timer treats a clock
-  # source, so the top's clock ports get none either.
-  if {$word eq "set_driving_cell" && [regexp {\[get_ports \{(clk_core|clk_fab)\}\]$} $command]} continue
   if {$word in {set_units create_clock set_clock_uncertainty set_propagated_clock set_input_delay set_output_delay
                 set_driving_cell set_load set_case_analysis set_timing_derate}} {
     eval $command

@@ -4,7 +4,7 @@
 # CONSTRAINTS
 # The mode's constraint file as sign-off reads it, derates and port electricals included. The SPEF is
 # read again because the budgets' reference arrivals were asked for before the loads were set.
-# The port drivers come last, once the clock ports' wires have been timed without them.
+# The port drivers come last, once the budgets have been set to 0.
 set ::clock_tree_built 1
 set stream [open $::env(VIEWS_CONSTRAINTS)]
 set constraint_lines [split [read $stream] \n]
@@ -77,44 +77,14 @@ proc port_capacitance {port} {
 
 foreach line $drivers { eval $line }
 
-# CLOCK PORT ARRIVALS
-# The values count each clock from an ideal edge at its pin, with the constraints' driver and the pin's
-# wire included, as sign-off times the block. The printed arrivals are taken before the drivers are
-# timed, so they give the wire alone.
-proc clock_arrival_at_loads {port clock side} {
-  set found {}
-  foreach load [get_pins -of_objects [get_nets $port]] {
-    if {[get_property $load direction] ne "input"} continue
-    set paths [[lindex [$load vertices] 0] path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> name] || $name ne $clock} continue
-      set time [sta::time_sta_ui [$path arrival]]
-      if {$found eq "" || [tcl::mathfunc::$side $time $found] == $time} { set found $time }
-    }
-    $paths finish
-  }
-  if {$found eq ""} { error "no $side arrival of $clock at the loads of $port" }
-  return $found
-}
-
+# CLOCKS
 set clock_ports {}
-set clock_arrival {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set sources [get_property $clock sources]
   if {[llength $sources] != 1} { error "clock $name has [llength $sources] sources" }
-  set port [get_full_name [lindex $sources 0]]
-  dict set clock_ports $name $port
-  foreach side {min max} {
-    dict set clock_arrival $name $side [expr {[clock_arrival_at_loads $port $name $side] - [sta::time_sta_ui [$clock time rise]]}]
-  }
+  dict set clock_ports $name [get_full_name [lindex $sources 0]]
   dict set period $name [sta::time_sta_ui [$clock period]]
-}
-
-dict for {name port} $clock_ports {
-  puts [format "port_model: %s wire from %s to its loads, early %.3f, late %.3f" $name $port \
-    [dict get $clock_arrival $name min] [dict get $clock_arrival $name max]]
 }
 
 # The setup value counts to the capture edge that the top pairs with the launch at 0. Clocks of
@@ -231,22 +201,26 @@ update_timing
 # PORT DRIVERS AS THE TOP TIMES THEM
 # The top sees the model's pin as one lumped capacitance, the whole net's, and times its driver into it.
 # In the block the same driver sees the net's resistance as well, and for a long net the two delays
-# differ by several ps. So each input value counts from the driver's delay into the lumped load: the
-# setup value is the block's required time less that delay, the hold value the block's arrival less
-# it, and the top, timing its driver as written, gets the block's own slack back. The capacitances
-# are those the model writes, and the lumped loads go in after every slack above has been taken.
+# differ by several ps. So every value counts from the drivers' delays into the lumped loads, the
+# clock pins' included: an input's setup value is the block's required time less its driver's delay
+# and plus the capture clock's, its hold value the block's arrival less the driver's and less the
+# clock's, and a clock-to-output delay the block's less its clock's. The top, timing the drivers as
+# written, gets the block's own slack back. The capacitances are those the model writes, and the
+# lumped loads go in after every slack above has been taken.
 set capacitance {}
 foreach port [concat $inputs $outputs] {
   dict set capacitance $port [liberty_number [port_capacitance $port]]
 }
+set driven [dict values $clock_ports]
 dict for {port budget} $budgets {
-  if {[lindex $budget 0] ne "input"} continue
+  if {[lindex $budget 0] eq "input"} { lappend driven $port }
+}
+foreach port $driven {
   sta::set_pi_model $port 0 0 [dict get $capacitance $port]
 }
 update_timing
 set lumped {}
-foreach port $inputs {
-  if {![dict exists $budgets $port] || [lindex [dict get $budgets $port] 0] ne "input"} continue
+foreach port $driven {
   set source [lindex [[sta::get_port_pin [get_ports $port]] vertices] 0]
   set load [lindex [lsearch -all -inline -not [lmap pin [get_pins -of_objects [get_nets $port]] {
     expr {[get_property $pin direction] eq "input" ? $pin : ""} }] {}] 0]
@@ -264,14 +238,28 @@ foreach port $inputs {
     }
   }
 }
+dict for {name port} $clock_ports {
+  foreach side {min max} {
+    if {![dict exists $lumped $port rise $side]} { error "no $side driver delay at the clock pin $port" }
+  }
+}
 set adjusted {}
 foreach record $records {
   lassign $record port clock role transition value slack slew
+  set clock_pin [dict get $clock_ports $clock]
   if {$port in $inputs} {
     set side [expr {$role in {setup recovery} ? "max" : "min"}]
     if {![dict exists $lumped $port $transition $side]} { error "no $side $transition driver delay for $port" }
     set driver [dict get $lumped $port $transition $side]
-    set value [expr {$role in {setup recovery} ? $value - $driver : $value + $driver}]
+    # A setup check captures on the early clock, a hold check on the late one.
+    if {$role in {setup recovery}} {
+      set value [expr {$value - $driver + [dict get $lumped $clock_pin rise min]}]
+    } else {
+      set value [expr {$value + $driver - [dict get $lumped $clock_pin rise max]}]
+    }
+  } else {
+    # The late clock-to-output delay launches on the late clock, the early one on the early clock.
+    set value [expr {$value - [dict get $lumped $clock_pin rise [expr {$role eq "setup" ? "max" : "min"}]]}]
   }
   lappend adjusted [list $port $clock $role $transition $value $slack $slew]
 }
@@ -326,9 +314,9 @@ proc write_model {path library arcs slews outputs_side} {
   puts $stream "/* Rethel-ARU $mode mode, $corner corner, [expr {$outputs_side eq "max" ? "late" : "early"}] model."
   puts $stream "   Written from the routed block's own timing with its 5% and SRAM 10% derates, so the top applies"
   puts $stream "   no derate to this instance. Setup and hold values count from the rising edge at the clock pin,"
-  puts $stream "   clock-to-output delays from the same pin. The top times its input drivers into each pin's"
-  puts $stream "   capacitance, the whole net's; the values are set so that a BUFx4_ASAP7_75t_R driver so timed"
-  puts $stream "   gives the block's own slack. Clock-to-output delays and slews are tables over the load outside"
+  puts $stream "   clock-to-output delays from the same pin. The top times its drivers, the clocks' included, into"
+  puts $stream "   each input pin's capacitance, the whole net's; the values are set so that BUFx4_ASAP7_75t_R"
+  puts $stream "   drivers so timed give the block's own slack. Clock-to-output delays and slews are tables over the load outside"
   global constraint_load
   puts $stream "   the block; at the constraints' [format %g $constraint_load] fF they give the block's own slack."
   puts $stream "   Read the late model for max analysis and aru_${suffix}_early.lib for min analysis. */"
