@@ -74,16 +74,22 @@ rebuilt exactly by ``make views`` on the release commit.
    * - ``aru.v``, ``aru_physical.v``
      - all
      - netlist without and with physical cells and supplies
-   * - ``aru_ss.spef``, ``aru_tt.spef``, ``aru_ff.spef`` (and ``aru_shift_*``)
-     - one RC set for every corner
+   * - ``aru_ss.spef``, ``aru_tt.spef``, ``aru_ff.spef``
+     - one RC set for every corner and mode
      - parasitics, extracted as sign-off extracts
-   * - ``aru_ss.lib``, ``aru_tt.lib``, ``aru_ff.lib``
+   * - ``aru_ss.lib``, ``aru_tt.lib``, ``aru_ff.lib`` and
+       ``aru_ss_early.lib``, ``aru_tt_early.lib``, ``aru_ff_early.lib``
      - func at SS, TT, FF
-     - timing models, ``scan_en`` and ``scan_mode`` at 0
-   * - ``aru_shift_ss.lib``, ``aru_shift_tt.lib``, ``aru_shift_ff.lib``
+     - timing models, late (max analysis) and early (min analysis),
+       ``scan_en`` and ``scan_mode`` at 0
+   * - ``aru_shift_ss.lib`` to ``aru_shift_ff_early.lib``
      - shift at SS, TT, FF
-     - timing models with ``scan_in`` setup and ``scan_out`` arcs on all
-       16 chains
+     - timing models, late and early, with ``scan_in`` setup and hold and
+       ``scan_out`` arcs on all 16 chains
+   * - ``aru_ss.ports.tsv`` to ``aru_shift_ff.ports.tsv``
+     - each mode and corner
+     - the block's own slack at every port with the port budget at 0, the
+       record each model value came from
    * - ``aru_func_ss.sdc`` to ``aru_shift_ff.sdc``
      - func and shift at SS, TT, FF
      - constraints, plain SDC in ps and fF
@@ -105,26 +111,43 @@ arrival in a setup check, as the timer counts them.
 Timing models
 -------------
 
-The Liberty models are written by the timer's model writer from the
-routed layout with extracted parasitics, one corner per session. They
-leave out the port driver. They also leave out our 5% and 10% derates,
-because the model writer sets an SDC's derates aside, and no derate that
-the top applies to the instance restores them. Compared with sign-off at
-SS (runs/handoff-1):
+The Liberty models are our own, written by ``flow/models.tcl`` from the
+routed layout with its extracted parasitics, one session for each mode and
+corner. The block is timed as sign-off times it, with its constraints, its
+5% cell and clock derates and the SRAMs' 10% derate, and every port budget
+set to 0 from its clock's edge. Each model carries those derates: the top
+applies no derate to the instance. Use the late file for max analysis and
+the early file for min analysis (``read_liberty -max`` and ``-min``, or the
+top's own way to pair them).
 
-- input setup and hold values are 9 to 30 ps optimistic
-- each clock-to-output arc is the longest path and serves hold too, so
-  hold at the outputs reads up to 135 ps optimistic at SS (89 ps at FF)
+- Every input pin, the two clock pins included, carries its capacitance:
+  the whole net inside the block, pins and wire. The top times its own
+  drivers into it, its clock drivers too, and the values count from the
+  rising edge at the clock pin so timed, the block's clock tree included.
+  They are set so that BUFx4_ASAP7_75t_R drivers timed that way, as the
+  hand-off SDC sets them, give the block's own slack. On the longest nets
+  the lumped load and the block's resistive net give that driver delays
+  several ps apart, so with other drivers the top should expect a few ps
+  either way.
+- Input pins carry setup and hold values.
+- Output pins carry clock-to-output delays and slews as tables over the load
+  outside the block (1 to 20 fF); at the constraints' 5 fF they give the
+  block's own slack. The pin itself has no capacitance, since its net is
+  in the values.
+- The clock pins carry no insertion arcs: the values already count from
+  the pin. The insertion figures above (which count from an ideal edge at
+  the pin's driver) are those to balance against.
 
-Until the models carry the block's own derated timing, the top must check
-hold at the block's outputs with the netlist, SPEF and hand-off SDC (flat,
-or with the block's port slacks from sign-off), and keep at least 30 ps of
-setup and hold margin at its inputs when it times against the models.
-These bounds rest on a few ports of each interface. Our own derated models
-(``make models``, a late and an early file for each mode and corner) match
-sign-off within 0.12 ps at one port of each interface, but miss the block's
-own port slack by up to 4.0 ps on a few long input nets, and are not yet
-part of the hand-off.
+With the models as the one instance of a top that has only the hand-off
+SDC's clocks and port constraints, every port's slack equals the block's
+own within 0.001 ps in both modes at SS, TT and FF (3,136 port checks in
+func, 3,268 in shift), and at one port of each interface (``in_first``,
+``out_valid``, ``ahb_hrdata[0]``, ``scan_in[0]`` and ``scan_out[0]``) it
+equals sign-off's within 0.001 ps (run signoff-7, recorded in runs/handoff-2).
+``make views`` runs the first comparison, ``make views-check`` both, with a
+tolerance of 2 ps. The values hold for the constraints' drivers and, at
+the outputs, for loads from 1 to 20 fF.
+
 The SRAMs have a typical view only, used at every corner, so every arc
 through them is an estimate.
 

@@ -429,3 +429,5 @@ Open: the driver's share on long input nets (a pin capacitance nearer the
 driver's effective load, or a correction at the characterized driver), the
 delivery of these models in the hand-off views, and ``make models`` reads
 sign-off's endpoint records, so it runs only after a full sign-off run.
+
+Followed by runs/handoff-2, where our models, with the driver's share and the clock pins settled, replace the timer's in the hand-off views.

@@ -171,6 +171,18 @@ case is too short to reach the fault. A bounded run of the same check to 24
 steps, by hand, found a trace from reset in step 12 (six cycles), where the
 stage checks of the probe fail.
 
+A second engine on the lane proof
+---------------------------------
+
+Later, the lane proofs of 17 and 92 ran once more with ABC's property-directed
+reachability in place of the SMT induction: the same ``lane.sby`` with the
+engine line ``abc pdr`` and a timeout of 3,000 s, on copies prepared as
+``make mutant-proofs`` prepares them. Each proved 4 of the 13 assertions of
+``check_lane.sv`` (ABC's outputs 1, 2, 11 and 12) and left the other 9
+undecided; both ended ``DONE (TIMEOUT, rc=8)`` after 3,001 s. Which
+assertions those outputs are was not traced. The target keeps the SMT engine;
+neither engine decides the lane proof.
+
 What stays open
 ---------------
 

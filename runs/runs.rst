@@ -227,3 +227,21 @@ fix and the figures before and after.
      -
      -
      - :doc:`ci-1`
+   * - handoff-2
+     - our derated timing models in the hand-off views (pass)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`handoff-2`
+   * - signoff-7
+     - make signoff from a clean checkout (commit ae7986e), SIGNOFF PASS, models pass
+     - +38.5 func, +763.9 shift
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 8,840
+     - :doc:`handoff-2`
