@@ -172,6 +172,19 @@ All 30 comparisons are within 0.001 ps. Against the timer's models of v1.0,
 ``in_first`` setup read 29.5 ps and ``out_valid`` hold 134.9 ps optimistic
 at SS (runs/handoff-1); the models are now the block's own timing.
 
+signoff-8 and ci-6
+------------------
+
+The release commit 0c59780, tagged v1.1, carries the documents above.
+``make signoff`` on a fresh clone of it (29 minutes) printed the same lines
+as signoff-7, ``SIGNOFF PASS`` with 29 checks passed and every own check
+passed, and its routed DEF, timing models, abstract and hand-off SDCs are
+byte for byte those of signoff-7 (the SPEF differs only in its date line).
+All 36 model comparisons printed the same figures. The excerpt is
+``runs/reports/signoff-8.txt``. ``.ci/run`` on a fresh clone of the same
+commit, with an empty HOME and four layout threads, passed in 5.5 minutes
+(ci-6).
+
 Open points
 -----------
 

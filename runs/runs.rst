@@ -245,3 +245,21 @@ fix and the figures before and after.
      - 0
      - 8,840
      - :doc:`handoff-2`
+   * - ci-6
+     - CI, green (commit 0c59780, v1.1)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`ci-1`
+   * - signoff-8
+     - make signoff on the release commit 0c59780 (v1.1), SIGNOFF PASS, models pass
+     - +38.5 func, +763.9 shift
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 8,840
+     - :doc:`handoff-2`
