@@ -10,7 +10,7 @@ include tb/lanes2.mk
 SIGNOFF_CONFIG := signoff/aru.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci model-test vectors-check bench signoff-ci early flow-check signoff views clean
+.PHONY: ci model-test vectors-check bench signoff-ci early flow-check signoff views clean readme-picture
 
 # CONTINUOUS INTEGRATION
 # Every landing: model tests, the bench with mutants, the bench in the four-state simulator, the
@@ -130,6 +130,14 @@ views-check:
 	  | tee $(VIEWS_DIR)/models_check.txt; \
 	test `grep -c '^PASS .*against sign-off' $(VIEWS_DIR)/models_check.txt` = 30 || status=1; \
 	if [ $$status = 0 ]; then echo "HANDOFF PASS"; else echo "HANDOFF FAIL"; fi; exit $$status
+
+# README PICTURE
+# runs/layout.png is written by this target: the routed layout's picture that make layout draws,
+# scaled to 320 pixels wide with 256 colours.
+readme-picture:
+	test -f $(FLOW_DIR)/aru_routed.png
+	convert $(FLOW_DIR)/aru_routed.png -strip -resize 320x -colors 256 PNG8:runs/layout.png
+	file runs/layout.png
 
 # SIGN-OFF
 # Synthesis and the layout must finish. The views, the sign-off run and the checks of our own then

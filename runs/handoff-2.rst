@@ -185,6 +185,11 @@ All 36 model comparisons printed the same figures. The excerpt is
 commit, with an empty HOME and four layout threads, passed in 5.5 minutes
 (ci-6).
 
+``runs/layout.png`` is now written by ``make readme-picture``: the routed
+layout's picture from ``make layout``, scaled to 320 pixels with 256
+colours. The committed one was made so from signoff-8's build; the earlier
+copy, of the same layout, had been scaled without a script.
+
 Open points
 -----------
 
