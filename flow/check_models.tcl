@@ -59,6 +59,7 @@ set text [string map [list "\\\n" " "] [read $stream]]
 close $stream
 set kept 0
 set delays {}
+set load_commands {}
 foreach command [split $text \n] {
   if {![regexp {^(\S+)} $command -> word]} continue
   if {$word eq "set_timing_derate" && [string match {*\[get_*} $command]} continue
@@ -66,6 +67,7 @@ foreach command [split $text \n] {
                 set_driving_cell set_load set_case_analysis set_timing_derate}} {
     eval $command
     incr kept
+    if {$word eq "set_load"} { lappend load_commands $command }
   }
   if {[regexp {^set_(input|output)_delay (\S+) .*\[get_ports \{(\S+)\}\]$} $command -> kind value port]} {
     foreach side {min max} {
@@ -145,6 +147,65 @@ dict for {port found} $model {
 }
 puts [format "%s %s %s models against the block: %d port checks, largest difference %.3f ps (tolerance %.1f)" \
   [expr {$failed ? "FAIL" : "PASS"}] $mode $corner $compared $worst $tolerance]
+
+# OTHER LOADS
+# The clock-to-output tables against the block's own slack at each other load of its record, with
+# that load on every output of the top.
+set load_records [file rootname $late].loads.tsv
+if {![file exists $load_records]} {
+  puts "FAIL $mode $corner: no $load_records"
+  set failed 1
+} else {
+  set by_load {}
+  set stream [open $load_records]
+  gets $stream header
+  while {[gets $stream line] >= 0} {
+    lassign [split $line \t] port check transition load slack
+    dict set by_load $load [list $port $check $transition] $slack
+  }
+  close $stream
+  set handoff_loads {}
+  foreach command $load_commands {
+    if {![regexp {^set_load (?:-\S+ )*([0-9.]+) } $command -> value]} { error "a set_load not understood: $command" }
+    if {$value ni $handoff_loads} { lappend handoff_loads $value }
+  }
+  set load_compared 0
+  set load_worst 0.0
+  set load_failed 0
+  dict for {load slacks} $by_load {
+    set given 0
+    foreach value $handoff_loads {
+      if {$value == $load} { set given 1 }
+    }
+    if {$given} continue
+    set_load $load [all_outputs]
+    dict for {key slack} $slacks {
+      lassign $key port check transition
+      if {![dict exists $delays $port]} { error "no port delay for $port in [file tail $sdc]" }
+      set shift [dict get $delays $port [expr {$check eq "setup" ? "max" : "min"}]]
+      set slack [expr {$check eq "setup" ? $slack - $shift : $slack + $shift}]
+      set found [model_slacks $port]
+      if {![dict exists $found [list $check $transition]]} {
+        puts "FAIL $mode $corner $port $check $transition at $load fF: no path in the top with the model"
+        set load_failed 1
+        continue
+      }
+      set difference [expr {[dict get $found [list $check $transition]] - $slack}]
+      if {abs($difference) > abs($load_worst)} { set load_worst $difference }
+      if {abs($difference) > $tolerance} {
+        puts [format "FAIL %s %s %s %s %s at %s fF: model %.3f ps, block %.3f ps, difference %.3f" $mode $corner \
+          $port $check $transition $load [dict get $found [list $check $transition]] $slack $difference]
+        set load_failed 1
+      }
+      incr load_compared
+    }
+  }
+  foreach command $load_commands { eval $command }
+  if {!$load_compared} { set load_failed 1 }
+  if {$load_failed} { set failed 1 }
+  puts [format "%s %s %s models against the block at other loads: %d output checks, largest difference %.3f ps (tolerance %.1f)" \
+    [expr {$load_failed ? "FAIL" : "PASS"}] $mode $corner $load_compared $load_worst $tolerance]
+}
 
 # AGAINST SIGN-OFF
 # sta.tsv has the worst path of each endpoint; a port's slack is the worst of those it starts or ends.

@@ -1,5 +1,6 @@
 # Sourced by flow/models.tcl once the layout and its SPEF are loaded, with mode, corner, suffix, out and
-# the SPEF's path in spef. Writes aru_SUFFIX.lib (late), aru_SUFFIX_early.lib and aru_SUFFIX.ports.tsv.
+# the SPEF's path in spef. Writes aru_SUFFIX.lib (late), aru_SUFFIX_early.lib, aru_SUFFIX.ports.tsv and
+# aru_SUFFIX.loads.tsv.
 
 # CONSTRAINTS
 # The mode's constraint file as sign-off reads it, derates and port electricals included. The SPEF is
@@ -176,11 +177,25 @@ if {$constraint_index < 0} { error "the constraints' load $constraint_load is no
 proc update_timing {} {
   find_timing_paths -path_delay min_max -group_path_count 1 -endpoint_path_count 1
 }
+# The block's own output slacks at each load, from its worst path to each port, go to
+# aru_SUFFIX.loads.tsv, so that the check can compare the tables at every load.
+set load_slacks {}
 set port_arrival {}
 foreach load $loads {
   set_load $load [all_outputs]
   read_spef $spef
   update_timing
+  foreach transition {rise fall} {
+    foreach end [find_timing_paths -${transition}_to [all_outputs] -path_delay min_max -group_path_count 1000000 \
+                   -endpoint_path_count 1] {
+      if {[$end is_path_delay] || [$end is_unconstrained] || ![$end is_output_delay]} continue
+      set port [get_full_name [get_property $end endpoint]]
+      set role [expr {[$end min_max] eq "max" ? "setup" : "hold"}]
+      set key [list $port $role $transition $load]
+      set slack [sta::time_sta_ui [$end slack]]
+      if {![dict exists $load_slacks $key] || $slack < [dict get $load_slacks $key]} { dict set load_slacks $key $slack }
+    }
+  }
   foreach port $outputs {
     if {$port in [dict values $clock_ports]} continue
     set vertex [lindex [[sta::get_port_pin [get_ports $port]] vertices] 0]
@@ -264,6 +279,13 @@ foreach record $records {
   lappend adjusted [list $port $clock $role $transition $value $slack $slew]
 }
 set records $adjusted
+
+set stream [open $out/aru_$suffix.loads.tsv w]
+puts $stream "port\tcheck\ttransition\tload_ff\tslack_ps"
+dict for {key slack} $load_slacks {
+  puts $stream [format "%s\t%s\t%s\t%s\t%.4f" {*}$key $slack]
+}
+close $stream
 
 # RECORDS
 # aru_SUFFIX.ports.tsv holds, for each arc, the block's slack with the port delay at 0 that it came from.
