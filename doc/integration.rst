@@ -86,10 +86,12 @@ rebuilt exactly by ``make views`` on the release commit.
      - shift at SS, TT, FF
      - timing models, late and early, with ``scan_in`` setup and hold and
        ``scan_out`` arcs on all 16 chains
-   * - ``aru_ss.ports.tsv`` to ``aru_shift_ff.ports.tsv``
+   * - ``aru_ss.ports.tsv`` to ``aru_shift_ff.ports.tsv``, and
+       ``aru_ss.loads.tsv`` to ``aru_shift_ff.loads.tsv``
      - each mode and corner
      - the block's own slack at every port with the port budget at 0, the
-       record each model value came from
+       record each model value came from, and at every output for each
+       load of the tables
    * - ``aru_func_ss.sdc`` to ``aru_shift_ff.sdc``
      - func and shift at SS, TT, FF
      - constraints, plain SDC in ps and fF
@@ -144,8 +146,10 @@ own within 0.001 ps in both modes at SS, TT and FF (3,136 port checks in
 func, 3,268 in shift), and at one port of each interface (``in_first``,
 ``out_valid``, ``ahb_hrdata[0]``, ``scan_in[0]`` and ``scan_out[0]``) it
 equals sign-off's within 0.001 ps (run signoff-7, recorded in runs/handoff-2).
-``make views`` runs the first comparison, ``make views-check`` both, with a
-tolerance of 2 ps. The values hold for the constraints' drivers and, at
+The clock-to-output tables equal the block's own slack at each of their
+loads too (from the commit after the v1.1 tag). ``make views`` runs the
+comparisons with the block, ``make views-check`` those with sign-off as
+well, with a tolerance of 2 ps. The values hold for the constraints' drivers and, at
 the outputs, for loads from 1 to 20 fF.
 
 The SRAMs have a typical view only, used at every corner, so every arc

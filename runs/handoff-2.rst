@@ -199,13 +199,42 @@ Open points
   amount, a few ps on the longest nets. The input values are scalars and
   do not follow the driver's slew.
 - The output tables move the value at 5 fF by the change of the port's
-  worst arrival with the load, so at 1, 2.5, 10 and 20 fF they follow the
-  port's worst-arrival path. That it is each arc's own path, and that the
-  tables equal the block's timing at those loads, was not checked port by
-  port. Beyond 20 fF the top extrapolates.
+  worst arrival with the load. After the release the check compares them
+  at every load of the table too (below). Beyond 20 fF the top
+  extrapolates.
 - The comparison with sign-off covers one port of each interface, since
   sign-off records only each endpoint's worst path; every other port is
   compared with the block's own timing in the same session type that
   sign-off uses.
 - Each model session takes about 7 minutes; ``make views`` now takes about
   11.
+
+After the release: the tables at every load
+-------------------------------------------
+
+At v1.1 the check compared the models at the constraints' 5 fF only. The
+writer now also records the block's own slack at each output, check and
+transition at 1, 2.5, 10 and 20 fF (``aru_SUFFIX.loads.tsv``), taken from
+its worst path to each port with the SPEF read again at each load; the
+tables are written the other way, from the worst arrival at the port, so
+the two are independent measurements of the same block. The check sets
+each load on all of the top's outputs and compares the model's slack with
+the record, 2 ps tolerance. On signoff-8's layout (commit 75d9a92, ``make
+views`` into a scratch folder)::
+
+   PASS func SS models against the block at other loads: 2752 output checks, largest difference -0.000 ps (tolerance 2.0)
+   PASS shift SS models against the block at other loads: 3008 output checks, largest difference 0.000 ps (tolerance 2.0)
+
+and the same at TT and FF; the ``.lib`` files came out byte for byte those
+of signoff-8. With ``out_valid``'s late rise value at 20 fF raised by 5 ps
+in a copy of the SS model the check printed ``FAIL func SS out_valid setup
+rise at 20.0 fF: model 103.178 ps, block 108.178 ps, difference -5.000``,
+and without the ``.loads.tsv`` record it printed ``FAIL func SS: no
+.../aru_ss.loads.tsv``; both exit 1.
+
+``make signoff`` on a fresh clone of 75d9a92 (run signoff-9, 27 minutes)
+printed the same lines as signoff-8 and the six ``at other loads`` lines
+above, all passing; the routed DEF, models, abstract and hand-off SDCs are
+byte for byte those of signoff-8. The excerpt is
+``runs/reports/signoff-9.txt``.
+

@@ -263,3 +263,12 @@ fix and the figures before and after.
      - 0
      - 8,840
      - :doc:`handoff-2`
+   * - signoff-9
+     - make signoff from a clean checkout (commit 75d9a92), SIGNOFF PASS, model tables checked at every load
+     - +38.5 func, +763.9 shift
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 8,840
+     - :doc:`handoff-2`
