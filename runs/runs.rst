@@ -272,3 +272,12 @@ fix and the figures before and after.
      - 0
      - 8,840
      - :doc:`handoff-2`
+   * - ci-7
+     - CI, green (commit 1af7f3b)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`ci-1`
