@@ -16,12 +16,25 @@ proc report_slacks {when} {
     worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 }
 
+# CUT RESISTANCES
+# The technology LEF gives the cuts no resistance. Sign-off extracts with the platform's via
+# resistances (V9 as V8), as flow/views.tcl does, so the round sees sign-off's hold and setup.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
+# Where the flow repairs hold only where it is missed (tools/repair.tcl), so does the round.
+set hold_args {}
+if {[info exists ::env(HOLD_MISSED_ONLY)] && $::env(HOLD_MISSED_ONLY) == 1} {
+  set hold_args {-hold_missed_only}
+}
+
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set cells_before [llength [get_cells *]]
 
 repair_routed_timing -rounds $::env(ECO_ROUNDS) -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_args $hold_args
 
 report_slacks "after the rounds"
 set faults [check_wiring]

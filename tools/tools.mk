@@ -6,21 +6,28 @@ include tools/synth.mk
 PNR_EXE := $(shell command -v laypnr)
 GUI_EXE := $(shell command -v openroad)
 FLOW_DIR := $(CURDIR)/build/flow
-FLOW_RESULTS := $(FLOW_DIR)/results/asap7/aru/base
+# The flow's variant: base is the signed-off layout; another name builds a trial beside it from the
+# same netlist, for settings given on the command line.
+FLOW_VARIANT ?= base
+FLOW_RESULTS := $(FLOW_DIR)/results/asap7/aru/$(FLOW_VARIANT)
+FLOW_LOGS := $(FLOW_DIR)/logs/asap7/aru/$(FLOW_VARIANT)
+FLOW_SUFFIX := $(if $(filter base,$(FLOW_VARIANT)),,_$(FLOW_VARIANT))
 FLOW_NETLIST ?= $(CURDIR)/$(SYNTH_DIR)/aru.v
 FLOW_SDC ?= $(CURDIR)/constraints/aru_layout.sdc
 FLOW_THREADS ?= 8
-# The tree builder's own skew bound, which the flow has no variable for.
-FLOW_CTS_ARGS := -max_skew 30
+# The tree builder's own skew bound, which the flow has no variable for, and its option that builds
+# the latencies set on register clock pins (CLOCK_PIN_LATENCIES, flow/cts_prepare.tcl) as skew.
+FLOW_CTS_ARGS := -max_skew 30 -latency_as_skew
 
 # The platform sets DONT_USE_CELLS after the design's settings, so the full list goes on the command line.
-# DFFHQx4 has no scan twin, and the RVT buffer is read only as the ports' driver.
-# The platform's *xp* rule is spelt out by first letter so that the hold delay cells (HB*xp67) stay
-# free: one of them replaces two or three buffers on a hold path.
-FLOW_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* HAxp*_ASAP7* \
-  SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+# DFFHQx4 has no scan twin. RVT cells are left to the final stage's threshold swap (flow/vt_swap.tcl).
+# The hold delay cells (HB*xp67) are kept for hold: the ingress port buffers (flow/port_buffers.tcl)
+# and the hold repair on the routed layout (tools/routed_eco.tcl), which frees them. Otherwise sizing
+# takes HB1xp67 as the smallest buffer.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
+  FLOW_VARIANT=$(FLOW_VARIANT) FLOW_TOOL_HOOK=$(CURDIR)/tools/repair.tcl FLOW_ECO_HOOK=$(CURDIR)/tools/routed_eco.tcl \
   PNR_EXE=$(PNR_EXE) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_OUTLINE=$(FLOW_DIR)/outline.mk \
   FLOW_THREADS=$(FLOW_THREADS) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' 'CTS_EXTRA_ARGS=$(FLOW_CTS_ARGS)' \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -90,7 +97,7 @@ layout: place
 	$(MAKE) -f tools/tools.mk routed-picture
 
 routed-picture:
-	cd $(FLOW_DIR) && QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_IMAGE=$(FLOW_DIR)/aru_routed.png \
+	cd $(FLOW_DIR) && QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_IMAGE=$(FLOW_DIR)/aru_routed$(FLOW_SUFFIX).png \
 	  $(GUI_EXE) -gui -no_splash $(CURDIR)/flow/layout_picture.tcl
 
 # ECO
