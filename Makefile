@@ -135,14 +135,24 @@ views-check:
 # runs/layout.png is written by this target: the routed layout's picture that make layout draws,
 # scaled to 320 pixels wide with 256 colours.
 readme-picture:
-	test -f $(FLOW_DIR)/aru_routed.png
-	convert $(FLOW_DIR)/aru_routed.png -strip -resize 320x -colors 256 PNG8:runs/layout.png
+	test -f $(FLOW_DIR)/aru_routed$(FLOW_SUFFIX).png
+	convert $(FLOW_DIR)/aru_routed$(FLOW_SUFFIX).png -strip -resize 320x -colors 256 PNG8:runs/layout.png
 	file runs/layout.png
+
+# BACK-END CELLS
+# The cells that the layout added, by kind, and the hold cells by region and endpoint.
+.PHONY: backend-cells
+backend-cells:
+	python3 flow/backend_cells.py $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/1_2_yosys.v \
+	  --max-hold-cells $(MAX_HOLD_CELLS)
 
 # SIGN-OFF
 # Synthesis and the layout must finish. The views, the sign-off run and the checks of our own then
 # all run, so that one pass lists every miss, and the target fails if any of them failed.
-GRT_LOG := $(FLOW_DIR)/logs/asap7/aru/base/5_1_grt.log
+GRT_LOG := $(FLOW_LOGS)/5_1_grt.log
+CONGESTION_MAP := $(FLOW_DIR)/reports/asap7/aru/$(FLOW_VARIANT)/5_congestion_map.txt
+# Release 1.2: at most a third of release 1.1's 5,125 hold cells (flow/backend_cells.py).
+MAX_HOLD_CELLS := 1708
 
 signoff:
 	$(MAKE) layout
@@ -150,11 +160,14 @@ signoff:
 	$(MAKE) views || failed="$$failed views"; \
 	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
 	$(MAKE) views-check || failed="$$failed views-check"; \
-	python3 flow/scan_shift_sim.py $(FLOW_RESULTS)/6_final.v $(FLOW_DIR)/scan_chains_final.txt --work build/verify/scan \
+	python3 flow/scan_shift_sim.py $(FLOW_RESULTS)/6_final.v $(FLOW_DIR)/scan_chains_final$(FLOW_SUFFIX).txt --work build/verify/scan \
 	  || failed="$$failed scan-shift"; \
 	python3 flow/check_floorplan.py $(FLOW_RESULTS)/6_final.def --netlist $(FLOW_RESULTS)/1_2_yosys.v \
-	  --settings flow/config.mk $(FLOW_DIR)/outline.mk --chains $(FLOW_DIR)/scan_chains_final.txt || failed="$$failed floorplan"; \
+	  --settings flow/config.mk $(FLOW_DIR)/outline.mk --chains $(FLOW_DIR)/scan_chains_final$(FLOW_SUFFIX).txt || failed="$$failed floorplan"; \
 	python3 flow/check_targets.py $(FLOW_RESULTS)/6_final.def || failed="$$failed targets"; \
+	python3 flow/backend_cells.py $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/1_2_yosys.v \
+	  --max-hold-cells $(MAX_HOLD_CELLS) --json $(FLOW_DIR)/backend_cells.json || failed="$$failed hold-cells"; \
+	python3 flow/congestion.py $(CONGESTION_MAP) --slice-limit 85 || failed="$$failed channel-slices"; \
 	$(MAKE) xcheck || failed="$$failed xcheck"; \
 	sed -n '/congestion_map.tcl/,$$p' $(GRT_LOG) | grep -x -E 'PASS|FAIL.*' | tail -1 | grep -qx PASS || failed="$$failed congestion"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

@@ -542,7 +542,12 @@ Placement of the macros
 - A channel of about 15 um between the columns holds the ingress registers,
   the write rotator, the per-bank address registers and the SRAM output
   registers, so all 1,112 bank signal pins (139 a bank, 0.288 um apart on M4)
-  open into one channel.
+  open into one channel. From release 1.2 global placement keeps the stretch
+  where banks 1 and 5 meet banks 2 and 6 (y = 79 to 108 um) clear: there the
+  write rotator's cells and their local wiring, on top of the write data that
+  passes through to the other banks, filled M3, M5 and M7 to 85 to 91% in
+  4.6 um slices. Every layer of every slice of the channel stays at or below
+  85%.
 - A north strip of about 25 um east of the inner column holds the 128x64 at
   its west end with pins facing east, the scalar unit beside it, then the AHB
   slave, register file and synchronizers near their pins.
@@ -584,10 +589,72 @@ since their drops add.
 Clock tree
 ~~~~~~~~~~
 
-The ``clk_core`` root is near the centre of the core. The SRAM clock pins are
-balanced with the register tree rather than given a tree of their own, and
-registers at the ports stay within sign-off's ASAP7 bar (5% of the period or
-30 ps) of the mean arrival. ``clk_fab`` has a small tree in the north strip.
+The ``clk_core`` root is near the centre of the core, and registers at the
+ports stay within sign-off's ASAP7 bar (5% of the period or 30 ps, 47.1 ps on
+``clk_core``) of the mean arrival. ``clk_fab`` has a small tree in the north
+strip.
+
+Clock arrival plan
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1 clocked every SRAM like its nearest registers and left hold to the
+repair, which took 5,125 hold cells: about 2,700 in front of the ingress port
+registers, whose inputs have a minimum delay of 0 from the mean arrival, and
+about 600 in front of SRAM inputs, which need 50 ps of hold at every corner
+(typical view only). From release 1.2 the arrival of both is planned:
+
+- Ingress port registers. The skid and held registers, which take the payload
+  inputs directly or through one gate, are built 40 ps early by the tree
+  builder (a latency set on their clock pins and built as skew). The other
+  ingress registers keep the balanced arrival, since ``in_first`` to
+  ``u_ingress.distance[7]`` is the block's tightest setup path. The payload
+  ports' buffers are delay cells (HB3xp67) sized for the hold that the port
+  budget still asks.
+- SRAMs. Every SRAM input is launched by an ingress register. Each SRAM clock
+  pin hangs on the root buffer's own net through a spine buffer for each half
+  of the bank columns and a buffer at the pin, aimed at 45 ps before the
+  register mean at FF; a pin that arrives more than 8 ps before that aim gets
+  a delay buffer. The write and address paths give up that time at SS, where
+  they have over 200 ps of setup; the read path into the SRAM output
+  registers gains it, and the one-cycle transfer from those registers into
+  the lanes is unchanged, since both ends are ordinary registers of the tree.
+- Scan. Chains pass from later clock leaves to earlier ones, in steps of
+  10 ps of arrival at FF, so that few shift hops need hold cells.
+- Hold is repaired once, on the routed layout's extracted wires, only where an
+  end misses the 5 ps margin.
+
+Figures of the candidate layout (functional mode, wires extracted as sign-off
+does; arrivals at the clock pins as the timer takes them, launch early and
+capture late for hold, the reverse for setup):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - FF
+     - SS
+   * - write data into bank 5 from ``u_ingress.held[337]``, hold: launch
+       clock, SRAM clock, slack
+     - 160.9, 152.0, +54.1 ps
+     - 272.8, 255.7, +174.5 ps
+   * - write data into bank 5 from ``u_ingress.held[68]``, setup slack
+     - 
+     - +230.8 ps
+   * - read from bank 5 into ``u_bank_sched.g_word[5]``, setup slack
+     - 
+     - +642.0 ps
+   * - ``in_data[222]`` into ``u_ingress.skid[300]``, hold: reference
+       (mean) arrival, register clock, slack
+     - 176.0, 182.1, +22.8 ps
+     - 298.5, 311.9, +58.4 ps
+   * - ingress port registers before the mean (flow's tree report)
+     - about 22 ps
+     - 37.4 ps (bar 47.1 ps)
+   * - SRAM clocks before the register mean (flow's tree report)
+     - 45 to 50 ps
+     - 70 to 80 ps
+
+The signed-off figures are in the README and the run record of release 1.2.
 
 Size and lane count
 -------------------
@@ -616,8 +683,10 @@ Verification
   four-state reset check, the floorplan check (utilization, outline ratio,
   macro places, pin sides, layers, chains), the SLVT share, the track use
   over the rotator and lane region, the bank channel and the inner bank
-  column, the hand-off SDCs against sign-off, and the port-register skew
-  after the clock tree. The read latency of 15 cycles is held by assertions in the RTL
+  column, and over the channel in 4.6 um slices, the hand-off SDCs against
+  sign-off, the port-register skew after the clock tree, and the count of the
+  cells that the back end adds, hold cells by region and endpoint
+  (``flow/backend_cells.py``, at most 1,708 hold cells). The read latency of 15 cycles is held by assertions in the RTL
   that every bench run carries.
 
 Protocol models

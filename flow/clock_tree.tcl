@@ -26,85 +26,31 @@ proc tree_nets {root_net} {
   return $found
 }
 
+proc clock_arrivals {clock pins corner} {
+  set head "($clock ^) r "
+  set arrivals {}
+  foreach pin $pins {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      dict set arrivals [get_full_name $pin] [expr {($early + $late) / 2}]
+    }
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
 proc pin_center {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # SRAM CLOCK PINS
-# Each SRAM gets a buffer on a free-running net of the register tree. A gated leaf would stop the
-# SRAM's clock, and the pin takes 25 fF, which hung on a leaf would slow that leaf's registers.
-# The feed is the net above the nearest register leaf, so the SRAM is clocked like its neighbours.
-# Where no such leaf lies within a cluster's diameter, the nearest free-running net serves instead:
-# a far leaf's feed once carried four long SRAM wires and made the east port registers 50 ps late.
-set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set reach [expr {$::env(CTS_CLUSTER_DIAMETER) * $dbu}]
-foreach {iterm net_name} $::sram_clock_pins {
-  lassign [pin_center $iterm] x y
-  set leaf_feed ""
-  set leaf_distance inf
-  set near_feed ""
-  set near_distance inf
-  dict for {net inversions} [tree_nets [$block findNet $net_name]] {
-    if {$inversions % 2 != 0} {
-      continue
-    }
-    set registers 0
-    set others 0
-    set driver ""
-    foreach load [$net getITerms] {
-      set master [[$load getInst] getMaster]
-      if {[$load isOutputSignal]} {
-        set driver $load
-      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
-        incr registers
-      } else {
-        incr others
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    lassign [pin_center $driver] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$registers > 0 && $others == 0 && $distance < $leaf_distance} {
-      set leaf_feed [[[$driver getInst] findITerm A] getNet]
-      set leaf_distance $distance
-    }
-    if {$distance < $near_distance} {
-      set near_feed $net
-      set near_distance $distance
-    }
-  }
-  set feed [expr {$leaf_distance <= $reach ? $leaf_feed : $near_feed}]
-  if {$feed eq ""} {
-    utl::error FLW 921 "No free-running clock net of $net_name for [[$iterm getInst] getName]."
-  }
-
-  # The buffer stands at the feed's pin nearest the SRAM and drives the rest of the way.
-  set spot ""
-  set spot_distance inf
-  foreach pin [$feed getITerms] {
-    lassign [pin_center $pin] pin_x pin_y
-    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-    if {$distance < $spot_distance} {
-      set spot [list $pin_x $pin_y]
-      set spot_distance $distance
-    }
-  }
-  set name "clkbuf_sram_[regsub -all {\W+} [[$iterm getInst] getName] _]"
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation {*}$spot
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 922 "[[$iterm getInst] getName] clocked from [$feed getName] through $name, [format %.1f [expr {$spot_distance / double($dbu)}]] um away."
-}
-global_connect
-detailed_placement
+# The SRAM clock pins, set aside before the tree (flow/cts_prepare.tcl), get the planned early feed.
+source [file join [file dirname [info script]] clock_plan.tcl]
 
 # SCAN ORDER
 source [file join [file dirname [info script]] scan_order.tcl]
@@ -144,23 +90,6 @@ report_clock_latency -digits 1 >> $report_file
 # TREE
 # Register latency per clock and corner, gated branches against the registers on the tree itself,
 # and the port registers against the mean, as sign-off measures them (macros left out).
-proc clock_arrivals {clock pins corner} {
-  set head "($clock ^) r "
-  set arrivals {}
-  foreach pin $pins {
-    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-    set at [string first $head $text]
-    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
-      dict set arrivals [get_full_name $pin] [expr {($early + $late) / 2}]
-    }
-  }
-  return $arrivals
-}
-
-proc mean {values} {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
-
 set data_ports [get_ports {in_* out_* ahb_*}]
 set port_registers {}
 foreach pin [concat [get_fanout -from $data_ports -endpoints_only] [get_fanin -to $data_ports -startpoints_only]] {

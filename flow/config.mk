@@ -18,12 +18,14 @@ export OR_SEED = 7
 export SKIP_REPORT_METRICS = 1
 
 # LIBRARIES
-# LVT comes first and gives the flops and clock buffers. The RVT buffer is the ports' driver only.
-export ASAP7_USE_VT = LVT SLVT
+# LVT comes first and gives the flops and clock buffers. The tools never pick RVT (see DONT_USE_CELLS):
+# the final stage's threshold swap moves cells to it (flow/vt_swap.tcl), and its buffer is the ports'
+# driver in the constraints.
+export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(MACRO_VIEWS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz $(MACRO_VIEWS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_VIEWS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_VIEWS)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 
 # ROUTING LAYERS
@@ -38,6 +40,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)scan_swap.tcl
 
 # MACROS, TAPS AND POWER
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)macros.tcl
+export CHANNEL_BAND_BLOCKAGE = 79 108
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_SCRIPTS)pdn.tcl
@@ -47,7 +50,7 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)scan_stitch.tcl
-export SCAN_CHAIN_FILE = $(WORK_HOME)/scan_chains.txt
+export SCAN_CHAIN_FILE = $(WORK_HOME)/scan_chains$(if $(filter base,$(FLOW_VARIANT)),,_$(FLOW_VARIANT)).txt
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)scan_enable.tcl
 
 # GLOBAL ROUTE

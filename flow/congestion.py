@@ -118,12 +118,48 @@ def layer_use(data, box, hot_limit):
     return len(columns) * len(rows), figures
 
 
+# Use per layer in horizontal slices of a region, so that a band shows that the region's average hides.
+def slice_use(data, box, height_um):
+    dbu = data["dbu"]
+    grid_x = data["grid_x"]
+    grid_y = data["grid_y"]
+    step_x = grid_x[1] - grid_x[0]
+    step_y = grid_y[1] - grid_y[0]
+    columns = [i for i, x in enumerate(grid_x) if box[0] <= x + step_x / 2 < box[2]]
+    height = height_um * dbu
+    slices = {}
+    for row, y in enumerate(grid_y):
+        centre = y + step_y / 2
+        if not box[1] <= centre < box[3]:
+            continue
+        index = int((centre - box[1]) // height)
+        for layer in LAYERS:
+            cells = data["rows"].get((layer, row))
+            if cells is None or len(cells) != len(grid_x):
+                sys.exit(f"congestion: no gcells for {layer} row {row}")
+            figures = slices.setdefault(index, {}).setdefault(layer, [0.0, 0.0])
+            for column in columns:
+                figures[0] += cells[column][0]
+                figures[1] += cells[column][1]
+    result = []
+    for index in sorted(slices):
+        low = box[1] / dbu + index * height_um
+        high = min(low + height_um, box[3] / dbu)
+        result.append((low, high, {layer: 100.0 * usage / capacity if capacity else 0.0
+                                   for layer, (capacity, usage) in slices[index].items()}))
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("map", help="congestion map written after global routing")
     parser.add_argument("--limit", type=float, default=float(os.environ.get("CONGESTION_LIMIT", 85)),
                         help="highest track use per layer in percent")
     parser.add_argument("--report", help="write the table here too")
+    parser.add_argument("--slice", type=float, default=4.6, help="height of the bank channel's slices in um")
+    parser.add_argument("--slice-limit", type=float,
+                        default=float(os.environ["CONGESTION_SLICE_LIMIT"]) if os.environ.get("CONGESTION_SLICE_LIMIT")
+                        else None, help="highest track use per layer in any slice of the bank channel, in percent")
     args = parser.parse_args()
 
     data = read_map(args.map)
@@ -147,6 +183,22 @@ def main():
                          f"{100.0 * hot / count:15.1f}%{note}")
             if percent > args.limit and layer not in blocked:
                 failures.append(f"{layer} at {percent:.2f}% over the {name} (limit {args.limit:g}%)")
+    # The bank channel in slices: the highest slice of each layer, and every slice over the limit.
+    channel_box, channel_blocked = regions(data)["bank channel"]
+    slices = slice_use(data, channel_box, args.slice)
+    limit = args.slice_limit if args.slice_limit is not None else args.limit
+    lines.append(f"bank channel in {args.slice:g} um slices: highest use per layer"
+                 f"{'' if args.slice_limit is not None else ' (not judged)'}")
+    for layer in LAYERS:
+        if layer in channel_blocked:
+            continue
+        low, high, figures = max(slices, key=lambda item: item[2][layer])
+        over = [item for item in slices if item[2][layer] > limit]
+        lines.append(f"  {layer:6s} {figures[layer]:7.2f} at y {low:.1f} to {high:.1f} um, "
+                     f"{len(over)} of {len(slices)} slices over {limit:g}%")
+        if args.slice_limit is not None and over:
+            failures.append(f"{layer} at {figures[layer]:.2f}% in the bank channel's slice y {low:.1f} to "
+                            f"{high:.1f} um (limit {limit:g}%)")
     lines.append(f"global route overflow: {overflow}")
     if overflow:
         failures.append(f"global route overflow {overflow}")

@@ -1,5 +1,11 @@
 set block [ord::get_db_block]
 
+# REPAIR SETTINGS
+# The router's own settings for the repair steps that follow (see tools/).
+if {[info exists ::env(FLOW_TOOL_HOOK)]} {
+  source $::env(FLOW_TOOL_HOOK)
+}
+
 # CLOCK WIRES
 # The tree is routed on M5 and above, whose resistance is well under the platform's clock estimate.
 set_wire_rc -clock -layer M5
@@ -37,3 +43,14 @@ $root setPlacementStatus PLACED
 global_connect
 detailed_placement
 set_dont_touch [get_cells clk_core_root]
+
+# PLANNED LATENCIES
+# Register clock pins with a planned offset from the tree's balanced arrival (ps), which the tree
+# builder builds as skew: CLOCK_PIN_LATENCIES is a list of pin patterns and offsets.
+if {[info exists ::env(CLOCK_PIN_LATENCIES)]} {
+  foreach {pattern offset} $::env(CLOCK_PIN_LATENCIES) {
+    set pins [get_pins -quiet $pattern]
+    utl::info FLW 931 "Clock latency $offset ps planned on [llength $pins] pins $pattern."
+    set_clock_latency $offset $pins
+  }
+}

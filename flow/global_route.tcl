@@ -7,3 +7,9 @@ set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.2
 set_global_routing_layer_adjustment M7 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# REPAIR SETTINGS
+# The router's own settings for the repair steps that follow (see tools/).
+if {[info exists ::env(FLOW_TOOL_HOOK)]} {
+  source $::env(FLOW_TOOL_HOOK)
+}

@@ -67,3 +67,17 @@ place_macro -macro_name [lindex $scalars 0] -location [list $scalar_x $scalar_y]
 foreach name [concat $banks $scalars] {
   [$block findInst $name] setPlacementStatus FIRM
 }
+
+# CHANNEL BAND
+# CHANNEL_BAND_BLOCKAGE = {y0 y1}: a soft placement blockage over the channel between the columns from
+# y0 to y1 (um), which global placement keeps clear. Where banks 1 and 5 meet banks 2 and 6, the
+# write rotator's cells and their local wiring filled the vertical layers (M3 and M7 at 91% in
+# 4.6 um slices), on top of the write data that passes through to the other banks.
+if {[info exists ::env(CHANNEL_BAND_BLOCKAGE)] && $::env(CHANNEL_BAND_BLOCKAGE) ne ""} {
+  lassign $::env(CHANNEL_BAND_BLOCKAGE) band_y0 band_y1
+  set x0 [expr {round(($outer_x + $bank_width) * $dbu)}]
+  set x1 [expr {round($inner_x * $dbu)}]
+  set blockage [odb::dbBlockage_create $block $x0 [expr {round($band_y0 * $dbu)}] $x1 [expr {round($band_y1 * $dbu)}]]
+  $blockage setSoft
+  utl::info FLW 905 "Channel band from $band_y0 to $band_y1 um kept clear by global placement."
+}

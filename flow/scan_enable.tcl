@@ -22,3 +22,8 @@ utl::info FLW 913 "scan_en tree: $buffers buffers and inverters, at most $widest
 if {$widest > 128} {
   utl::error FLW 914 "scan_en has a net with $widest loads."
 }
+
+# INGRESS PORT BUFFERS
+if {[info exists ::env(INGRESS_PORT_BUFFER)] && $::env(INGRESS_PORT_BUFFER) ne ""} {
+  source [file join [file dirname [info script]] port_buffers.tcl]
+}

@@ -7,11 +7,12 @@ foreach clock [all_clocks] {
   set names [lmap cell [all_registers -clock $clock -cells] {[sta::sta_to_db_inst $cell] getName}]
   lappend domains [list [llength $names] [get_name $clock] $names]
 }
-set clock_of {}
+set ::clock_of {}
+set ::leaf_arrivals {}
 foreach domain [lsort -integer -index 0 $domains] {
   foreach name [lindex $domain 2] {
-    if {![dict exists $clock_of $name]} {
-      dict set clock_of $name [lindex $domain 1]
+    if {![dict exists $::clock_of $name]} {
+      dict set ::clock_of $name [lindex $domain 1]
     }
   }
 }
@@ -44,6 +45,25 @@ proc past_buffers {net} {
   return $net
 }
 
+# Buffers below a net that drive nothing are deleted, with their nets.
+proc remove_idle_buffers {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL"} {
+      remove_idle_buffers $out
+      if {[llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+      }
+    }
+  }
+}
+
+set ::scan_buffers_removed 0
 set chains {}
 set starts {}
 set lockup_nets {}
@@ -69,7 +89,16 @@ for {set i 0} {[$block findBTerm "scan_in\[$i\]"] ne "NULL"} {incr i} {
         set net [past_buffers $net]
         set next [scan_load $net]
         if {$next ne "" && [string match SDFH* [[$next getMaster] getName]]} {
-          utl::error FLW 928 "Scan chain $i has a buffer between two flops after [$inst getName]."
+          # Design repair buffered this shift path. Its next flop may change, so the buffers go:
+          # the SI pin hangs on the flop's own output again, and buffers left driving nothing are
+          # deleted.
+          set own [[$inst findITerm QN] getNet]
+          set si [$next findITerm SI]
+          $si disconnect
+          $si connect $own
+          remove_idle_buffers $own
+          set net $own
+          incr ::scan_buffers_removed
         }
       }
     }
@@ -81,12 +110,35 @@ for {set i 0} {[$block findBTerm "scan_in\[$i\]"] ne "NULL"} {incr i} {
 # Flops that share a leaf of the tree follow one another, so that few shift paths cross between
 # leaves and need hold buffers. The leaves keep the order in which the stitch first met them, and
 # the ends of each run between lockups stay where they are.
+#
+# With SCAN_ORDER_BY_ARRIVAL = 1 (the constraints already read on the built tree), the leaves of a
+# run follow one another from the latest clock arrival at the fast corner to the earliest, so that a
+# shift path between two leaves is launched no earlier than it is captured. Arrivals count in steps
+# of SCAN_ORDER_STEP ps, and leaves within one step keep the stitch's order, which follows placement.
+proc leaf_arrival {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {![dict exists $::leaf_arrivals $net]} {
+    set clock [dict get $::clock_of [$inst getName]]
+    set pin [get_pins [$inst getName]/CLK]
+    dict set ::leaf_arrivals $net [lindex [dict values [clock_arrivals $clock $pin fast]] 0]
+  }
+  dict get $::leaf_arrivals $net
+}
+
 proc leaf_order {run} {
   set groups {}
   foreach inst [lrange $run 1 end-1] {
     dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
   }
-  list [lindex $run 0] {*}[concat {*}[dict values $groups]] [lindex $run end]
+  set keys [dict keys $groups]
+  if {[info exists ::env(SCAN_ORDER_BY_ARRIVAL)] && $::env(SCAN_ORDER_BY_ARRIVAL) == 1} {
+    set step $::env(SCAN_ORDER_STEP)
+    set keyed [lmap key $keys {
+      list $key [expr {int(floor([leaf_arrival [lindex [dict get $groups $key] 0]] / $step))}]
+    }]
+    set keys [lmap pair [lsort -integer -decreasing -index 1 $keyed] { lindex $pair 0 }]
+  }
+  list [lindex $run 0] {*}[concat {*}[lmap key $keys { dict get $groups $key }]] [lindex $run end]
 }
 
 # A synchronizer's first stage may not end a run, where it would feed a lockup latch or scan_out. The
@@ -169,7 +221,7 @@ for {set i 0} {$i < [llength $ordered]} {incr i} {
   foreach inst [lindex $ordered $i] {
     set name [$inst getName]
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-      puts $listing "$i [incr position] [string map {\\ {}} $name] [dict get $clock_of $name]"
+      puts $listing "$i [incr position] [string map {\\ {}} $name] [dict get $::clock_of $name]"
     } elseif {[string match scan_lockup_* $name]} {
       puts $listing "$i [incr position] $name lockup"
     } else {
@@ -179,4 +231,5 @@ for {set i 0} {$i < [llength $ordered]} {incr i} {
   puts $listing "$i [incr position] scan_out\[$i\] port"
 }
 close $listing
-utl::info FLW 926 "Scan chains ordered by clock leaf: $after changes of leaf between neighbours, $before before."
+utl::info FLW 926 "Scan chains ordered by clock leaf: $after changes of leaf between neighbours, $before before;\
+  $::scan_buffers_removed buffered shift paths unbuffered."

@@ -4,7 +4,7 @@ set out $::env(VIEWS_DIR)
 
 # LIBRARIES
 # One corner a session. The SRAMs have a typical view only.
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
     read_liberty $lib
   }
@@ -16,6 +16,7 @@ read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram7_128x64.lef
 read_def $::env(VIEWS_DEF)

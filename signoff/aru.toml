@@ -31,6 +31,22 @@ sdc = ["$constraints/aru_shift.sdc"]
 [power]
 workload = "test=workload"
 
+# RELEASE 1.2 TARGETS
+# Against release 1.1 (run signoff-9): leakage 1.2655 mW at TT, logic power 82.3986 - 61.3432 =
+# 21.0554 mW, cell area 8,839.985 um2.
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.9491
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 21.055
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8839.98
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
