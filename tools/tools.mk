@@ -35,12 +35,14 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk W
 .PHONY: flow-inputs floorplan place placed-def placed-report placed-picture floorplan-check flow-check placed-netlist \
   equiv-placed layout routed-picture
 
-# A new netlist or constraint file starts the layout over, and the outline follows the netlist.
+# A new netlist or constraint file starts the variant's layout over, and the outline follows the
+# netlist.
 # Synthesis runs first unless another netlist is given.
 flow-inputs: $(if $(filter $(CURDIR)/$(SYNTH_DIR)/aru.v,$(FLOW_NETLIST)),$(SYNTH_DIR)/aru.v)
 	mkdir -p $(FLOW_RESULTS)
 	if ! cmp -s $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v || ! cmp -s $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc; then \
-	  rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects && \
+	  rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_DIR)/reports/asap7/aru/$(FLOW_VARIANT) \
+	    $(FLOW_DIR)/objects/asap7/aru/$(FLOW_VARIANT) && \
 	  mkdir -p $(FLOW_RESULTS) && \
 	  cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v && \
 	  cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc; \
