@@ -1,8 +1,9 @@
 Design review
 =============
 
-Two reviews of the plan, each made by reading the requirements and the
-plan alone, with nothing run, found the cases below. Every finding came
+Two reviews of the plan, and a third of release 1.2's clock arrival plan,
+each made by reading the requirements or the specification and the plan
+alone, with nothing run, found the cases below. Every finding came
 with a concrete failing case. The plan in :doc:`spec` carries each fix, and the last column
 names the test or run that shows it. Test names are the runs of the
 top-level testbench (``+test=NAME``).
@@ -174,6 +175,133 @@ Protocol models
        any packet of tag t + 128. No hardware change.
      - message model with 5 heads modulo 8 (documented in
        ``protocol/README.rst``)
+
+Third review: the clock arrival plan of release 1.2
+---------------------------------------------------
+
+The clock arrival plan of release 1.2 (:doc:`spec`, clocking section) was
+reviewed by one reviewer who read the specification of release 1.1 and the
+plan with the figures of the candidate layout alone, ran nothing, and worked a
+concrete case at each corner: at FF a hold check into an SRAM input and one
+from an ingress port, at SS a setup check into an SRAM, the read into the SRAM
+output registers and the transfer from them into the lanes. The quoted slacks
+added up; two of them only with the timer's clock reconvergence credit, which
+the plan had not stated. The figures in the last column come from static
+timing of the layout of run signoff-10 (functional mode unless named, wires
+extracted as sign-off extracts them, one corner a session) and from that run's
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1, C3
+     - Hold into bank 5 at FF and setup into bank 5 at SS: both add up, the
+       first with 5.9 ps and the second with 10.4 ps of reconvergence credit
+       that the plan did not state.
+     - none
+     - The credit is the timer's for the clock path that launch and capture
+       share; the specification's table gives slacks as the timer reports
+       them.
+     - run signoff-10 (``slack``)
+   * - C2
+     - ``in_data[222]`` into ``u_ingress.skid[300]`` at FF: the register is
+       only about 12 ps early against the mean (17 ps at SS), not 40 ps.
+     - low
+     - The -40 ps is the tree builder's aim against its own balanced tree,
+       which the other 9,000 registers shift; the built offset is what the
+       flow's tree report and sign-off measure (29.3 ps at SS after the tree,
+       sign-off's port skew in the README). The HB3 port buffers cover the
+       rest: worst ingress port hold +19.1 ps at FF, +49.8 ps at SS.
+     - run signoff-10 (``clocks``, ``slack``); ``flow/port_buffers.tcl``
+   * - C4
+     - The read from bank 5 into ``g_word[5]`` adds up only with 10.5 ps of
+       credit.
+     - low
+     - As C1. The read is captured one edge later as specified; it has over
+       600 ps of setup at SS and cannot be captured a cycle early.
+     - run signoff-10
+   * - C5
+     - The transfer from the SRAM output registers into the lanes had no
+       figures.
+     - medium
+     - Worst setup from ``u_bank_sched.g_word`` into a lane input register
+       +342.6 ps at SS (``g_word[3]`` to ``g_lane[2].input_elem[34]``);
+       worst hold from those registers +13.7 ps at FF (a shift hop). Both ends
+       stay on the balanced tree.
+     - static timing of the signoff-10 layout
+   * - C6
+     - The SRAMs get a tree of their own, which release 1.1's specification
+       ruled out, and its offset differs by corner (45 to 50 ps early at FF,
+       70 to 80 ps at SS), so every path into an SRAM gives up setup at SS.
+     - high
+     - The specification's clock tree section now states the plan and its
+       corners. The setup it costs was measured at every SRAM pin class at
+       SS: write data +37.5 ps (``held[67]`` to bank 7), address +167.1 ps,
+       write enable +233.2 ps, chip enable +243.5 ps; at TT the least is
+       +302.2 ps. The statement that the write paths keep over 200 ps was
+       wrong and is replaced by these figures.
+     - static timing of the signoff-10 layout; sign-off ``slack`` at SS, TT
+       and FF
+   * - C7
+     - Not every SRAM input is launched by an ingress register: the read
+       addresses come from the bank scheduler, the 128x64's enables from the
+       scalar unit.
+     - medium
+     - Correct; the worst setup at each pin class is nonetheless launched by
+       an ingress register (list in C6), and the other launchers have more
+       slack. The worst hold at SRAM pins is +17.2 ps at FF
+       (``held[47]`` to the 128x64).
+     - static timing of the signoff-10 layout
+   * - C8
+     - The bar reads "5% of the period or 30 ps"; if 30 ps applied, the
+       early registers would fail it.
+     - high
+     - The bar is the larger of the two, 47.1 ps on ``clk_core``, as
+       sign-off applies it; the specification now says so. The -40 ps is set
+       only for the tree builder and is not in any SDC.
+     - run signoff-10 (``clocks``: port skew)
+   * - C9
+     - Ordering chains by arrival needs the built tree, works against
+       location, and shift-mode hold with both clocks and the lockup latches
+       had no figures.
+     - medium
+     - Chains are still stitched by location after the first global
+       placement; only the order inside each run between lockup latches is
+       changed after the tree, by leaf in 10 ps steps, as release 1.1 already
+       reordered by leaf. Shift-mode hold is checked by sign-off at SS, TT and
+       FF; worst from a scan input +11.9 ps at FF.
+     - run signoff-10 (``slack``, shift mode); scan shift simulation of all
+       16 chains
+   * - C10
+     - The skid and held registers sit behind clock gates, whose enable check
+       loses what the gates gain.
+     - low
+     - They do (``u_skid_gate``, ``u_held_gate``). Enable setup at SS +142.9
+       ps and +48.1 ps (from ``in_valid``).
+     - static timing of the signoff-10 layout
+   * - C12
+     - The worst hold, +4.3 ps, is under the 5 ps repair margin.
+     - low
+     - The margin is the repair's aim on its own extraction; sign-off's bar is
+       0, and the figure is sign-off's. SRAM pins keep +17.2 ps at FF.
+     - run signoff-10
+   * - C13
+     - No figures at TT, the only corner where the SRAMs' view holds.
+     - medium
+     - Sign-off times all three corners in both modes; the TT figures are in
+       the run record.
+     - run signoff-10
+   * - C11
+     - ``clk_fab`` and the crossings.
+     - none
+     - The crossings ignore clock latency; nothing to change.
+     -
 
 Surviving mutants
 -----------------

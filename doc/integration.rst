@@ -10,11 +10,11 @@ Lane count and throughput
 - LANES = 4. The specification sets LANES to the value whose first
   synthesis comes nearest the planned 50,000 cells: 50,553 cells at
   LANES = 4 and 34,868 at LANES = 2 (run synth-1). The released netlist has
-  50,123 cells after synthesis and 58,178 placed, with the clock tree,
-  repair buffers and scan cells (signoff-5).
+  50,123 cells after synthesis and 54,056 placed, with the clock tree,
+  repair buffers and scan cells (release 1.2, run signoff-10).
 - The sustained workload (128 heads back to back, ``out_ready`` high)
   measures 64 cycles a head over heads 32 to 96 (``FIGURE head_cycles 64``
-  in sign-off's bench check, signoff-5). At 1.0625 GHz that is one head
+  in sign-off's bench check, signoff-10). At 1.0625 GHz that is one head
   every 60.2 ns, or 16.6 million heads a second for each copy of the block.
 
 Outline and pins
@@ -39,9 +39,12 @@ Clocks and resets
 
 - ``clk_core`` 1.0625 GHz and ``clk_fab`` 400 MHz, asynchronous, each a
   single port on the north edge with its own tree inside the block. The
-  ``clk_core`` insertion delay is 253.7 ps at SS, 182.4 ps at TT and 142.8 ps
-  at FF, and the ``clk_fab`` one 73.8, 54.1 and 43.0 ps (mean over the
-  registers, run signoff-5).
+  ``clk_core`` insertion delay is 269.5 ps at SS, 194.2 ps at TT and 153.1 ps
+  at FF, and the ``clk_fab`` one 74.3, 54.3 and 43.1 ps (mean over the
+  registers, release 1.2, run signoff-10). By plan the ingress skid and held
+  registers and the SRAMs are clocked early against that mean (the
+  specification's clock arrival plan); port budgets still count from the
+  mean.
 - ``rst_core_n`` and ``rst_fab_n`` are asynchronous, active low, and
   synchronized inside in assertion and release. A reset must last at least
   two cycles of its clock to be seen, and the clocks must run during it.
@@ -55,7 +58,7 @@ Views
 -----
 
 ``make views`` writes every view from the routed layout into
-``build/views``. The release's views come from run signoff-5 and are
+``build/views``. Release 1.2's views come from run signoff-10 and are
 rebuilt exactly by ``make views`` on the release commit.
 
 .. list-table::
@@ -104,10 +107,10 @@ timer's copy of our constraints with every port budget resolved to a
 number from the clock's edge, because the budgets count from the mean
 clock arrival and that arrival differs between corners. The file's head
 names the reference register and its arrivals. Read with ``aru.v``, the
-SPEF and the ASAP7 Liberty of that corner (LVT, SLVT and RVT, for the
-BUFx4 driving cell) with the two SRAMs, each SDC gives sign-off's worst
+SPEF and the ASAP7 Liberty of that corner (LVT, SLVT and RVT: the netlist
+has cells of all three from release 1.2, and the BUFx4 driving cell is RVT) with the two SRAMs, each SDC gives sign-off's worst
 setup and hold slack at SS and FF to the picosecond (``make views-check``,
-run signoff-5). Output budgets count from the reference register's late
+runs signoff-5 and signoff-10). Output budgets count from the reference register's late
 arrival in a setup check, as the timer counts them.
 
 Timing models
@@ -145,7 +148,8 @@ SDC's clocks and port constraints, every port's slack equals the block's
 own within 0.001 ps in both modes at SS, TT and FF (3,136 port checks in
 func, 3,268 in shift), and at one port of each interface (``in_first``,
 ``out_valid``, ``ahb_hrdata[0]``, ``scan_in[0]`` and ``scan_out[0]``) it
-equals sign-off's within 0.001 ps (run signoff-7, recorded in runs/handoff-2).
+equals sign-off's within 0.001 ps (run signoff-7, recorded in runs/handoff-2,
+and again for release 1.2 in run signoff-10).
 The clock-to-output tables equal the block's own slack at each of their
 loads too (from the commit after the v1.1 tag). ``make views`` runs the
 comparisons with the block, ``make views-check`` those with sign-off as
@@ -158,11 +162,11 @@ through them is an estimate.
 Power
 -----
 
-Sign-off gives 82.4 mW at TT on the sustained workload (run signoff-5),
-61.3 mW of it the SRAMs' stated 4 mW for each 256x64 and 2 mW for the
-128x64, so the figure is an estimate. The block's own static IR drop is
-0.70% on VDD and 0.87% on VSS with ideal supplies on its M9 pins
-(signoff-5). The 3% limit is
+Sign-off gives 81.7 mW at TT on the sustained workload (release 1.2, run
+signoff-10), 61.3 mW of it the SRAMs' stated 4 mW for each 256x64 and 2 mW
+for the 128x64, so the figure is an estimate; leakage is 1.21 mW of it, 1.16 mW
+the SRAMs'. The block's own static IR drop is at most 0.87% with ideal
+supplies on its M9 pins (signoff-10). The 3% limit is
 shared with the chip grid above it, since the drops add: the chip's share
 is what is left after the block's figure.
 

@@ -590,8 +590,8 @@ Clock tree
 ~~~~~~~~~~
 
 The ``clk_core`` root is near the centre of the core, and registers at the
-ports stay within sign-off's ASAP7 bar (5% of the period or 30 ps, 47.1 ps on
-``clk_core``) of the mean arrival. ``clk_fab`` has a small tree in the north
+ports stay within sign-off's ASAP7 bar (5% of the period or 30 ps, whichever
+is more: 47.1 ps on ``clk_core``) of the mean arrival. ``clk_fab`` has a small tree in the north
 strip.
 
 Clock arrival plan
@@ -604,8 +604,10 @@ about 600 in front of SRAM inputs, which need 50 ps of hold at every corner
 (typical view only). From release 1.2 the arrival of both is planned:
 
 - Ingress port registers. The skid and held registers, which take the payload
-  inputs directly or through one gate, are built 40 ps early by the tree
-  builder (a latency set on their clock pins and built as skew). The other
+  inputs directly or through one gate and sit behind their own clock gates,
+  are built 40 ps early against the tree builder's balanced tree (a latency
+  set on their clock pins and built as skew); against the mean of all
+  registers that is about 30 ps at SS and half that at FF. The other
   ingress registers keep the balanced arrival, since ``in_first`` to
   ``u_ingress.distance[7]`` is the block's tightest setup path. The payload
   ports' buffers are delay cells (HB3xp67) sized for the hold that the port
@@ -614,18 +616,21 @@ about 600 in front of SRAM inputs, which need 50 ps of hold at every corner
   pin hangs on the root buffer's own net through a spine buffer for each half
   of the bank columns and a buffer at the pin, aimed at 45 ps before the
   register mean at FF; a pin that arrives more than 8 ps before that aim gets
-  a delay buffer. The write and address paths give up that time at SS, where
-  they have over 200 ps of setup; the read path into the SRAM output
-  registers gains it, and the one-cycle transfer from those registers into
+  a delay buffer. The paths into the SRAMs give up that time at SS (the
+  least left: write data +37.5 ps, address +167 ps, enables over +230 ps in
+  the layout of release 1.2); the read path into the SRAM output registers
+  gains it, and the one-cycle transfer from those registers into
   the lanes is unchanged, since both ends are ordinary registers of the tree.
 - Scan. Chains pass from later clock leaves to earlier ones, in steps of
   10 ps of arrival at FF, so that few shift hops need hold cells.
 - Hold is repaired once, on the routed layout's extracted wires, only where an
   end misses the 5 ps margin.
 
-Figures of the candidate layout (functional mode, wires extracted as sign-off
-does; arrivals at the clock pins as the timer takes them, launch early and
-capture late for hold, the reverse for setup):
+Figures of the layout of release 1.2 (functional mode, wires extracted as
+sign-off extracts them, one corner a session; arrivals at the clock pins as the
+timer takes them, launch early and capture late for hold, the reverse for
+setup; slacks include the timer's credit for the clock path that launch and
+capture share):
 
 .. list-table::
    :header-rows: 1
@@ -635,26 +640,51 @@ capture late for hold, the reverse for setup):
      - SS
    * - write data into bank 5 from ``u_ingress.held[337]``, hold: launch
        clock, SRAM clock, slack
-     - 160.9, 152.0, +54.1 ps
-     - 272.8, 255.7, +174.5 ps
-   * - write data into bank 5 from ``u_ingress.held[68]``, setup slack
-     - 
-     - +230.8 ps
+     - 127.5, 127.2, +45.9 ps
+     - 221.0, 221.3, +160.3 ps
+   * - write data into bank 5 from ``u_ingress.held[69]``, setup slack
+     -
+     - +222.7 ps
+   * - least setup slack into any SRAM pin
+     -
+     - +37.5 ps (write data, ``held[67]`` to bank 7)
+   * - least hold slack at any SRAM pin
+     - +17.2 ps (write data, ``held[47]`` to the 128x64)
+     - +109.0 ps
    * - read from bank 5 into ``u_bank_sched.g_word[5]``, setup slack
-     - 
-     - +642.0 ps
+     -
+     - +628.8 ps
    * - ``in_data[222]`` into ``u_ingress.skid[300]``, hold: reference
        (mean) arrival, register clock, slack
-     - 176.0, 182.1, +22.8 ps
-     - 298.5, 311.9, +58.4 ps
+     - 142.0, 149.0, +20.4 ps
+     - 250.0, 257.1, +62.5 ps
    * - ingress port registers before the mean (flow's tree report)
-     - about 22 ps
-     - 37.4 ps (bar 47.1 ps)
+     - 17.2 ps
+     - 29.3 ps (bar 47.1 ps)
    * - SRAM clocks before the register mean (flow's tree report)
-     - 45 to 50 ps
-     - 70 to 80 ps
+     - 21 to 27 ps
+     - 48 to 58 ps
+
+The SRAM clocks arrive later than the 45 ps aim at FF: the root's net, a spine
+buffer and a pin buffer are the earliest feed the tree offers, and the delay
+buffers only act on a pin that arrives too early. The banks need no hold cell
+in the layout of release 1.2; 155 remain in front of the 128x64, the latest of
+the SRAMs (140.5 ps at FF), against about 600 in front of SRAM pins in
+release 1.1.
 
 The signed-off figures are in the README and the run record of release 1.2.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis and repair use LVT, and SLVT where a path needs it; flops and the
+clock tree are LVT. From release 1.2 the final stage moves every other cell to
+the next higher threshold voltage (SLVT to LVT, LVT to RVT) where its slack at
+SS allows, in steps of 200, 100 and 60 ps of slack, keeping 10 ps, and takes
+back what a miss or a slew limit runs through; the cells keep their footprint,
+so no wire changes. The standard cells' leakage falls by about half; the
+SRAMs' views give 1.16 mW of leakage at every corner, which no cell change
+touches.
 
 Size and lane count
 -------------------

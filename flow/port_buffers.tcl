@@ -44,5 +44,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   $buffer setPlacementStatus PLACED
   lappend added [$bterm getName]
 }
+if {[llength $added] > 0} {
+  global_connect
+}
 utl::info FLW 952 "[expr {$swapped + [llength $added]}] ingress port buffers are $::env(INGRESS_PORT_BUFFER),\
   [llength $added] of them added where design repair had left the port without one: [lrange $added 0 9]."

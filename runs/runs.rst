@@ -281,3 +281,21 @@ fix and the figures before and after.
      -
      -
      - :doc:`ci-1`
+   * - trials-12
+     - layout trials of release 1.2 in flow variants (no padding; ingress gates on the root; HB cells kept from setup repair; wider channel; channel band kept clear; hold at the routed layout)
+     - +16 to +30
+     - 0
+     - +5.0
+     - 0 to 2
+     -
+     - 8,584 to 8,724
+     - :doc:`release-12`
+   * - signoff-10
+     - make signoff from a clean checkout (commit 2e792ce), release 1.2 layout: 27 passed, goals (leakage) and record failed; record renewed on the same layout
+     - +16.4 func, +736.6 shift (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - 0
+     - 8,584
+     - :doc:`release-12`

@@ -1,15 +1,16 @@
 name,figure,value
 aru,bench_head_cycles,64
-aru,cell_area_um2,8839.99
+aru,cell_area_um2,8583.74
 aru,core_area_um2,29553.5
 aru,die_area_um2,31070.3
 aru,excepted_endpoints,324
 aru,exceptions,31
-aru,hold_slack_ns,0.007075
+aru,hold_slack_ns,0.005818
+aru,logic_power_mw,20.4365
 aru,max_delays_ns,0.941176
 aru,period_ns,0.941176
-aru,power_mw,82.3986
-aru,setup_slack_ns,0.038549
+aru,power_mw,81.7412
+aru,setup_slack_ns,0.016374
 aru,synth_cells,50123
 aru,timed_endpoints,52672
-aru,wire_length_um,382300
+aru,wire_length_um,393131
