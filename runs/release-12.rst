@@ -91,6 +91,25 @@ Checks seen to fail
   connects them; the routed DEF did not change (the final stage connects every
   cell), byte for byte.
 
+The release commit
+------------------
+
+``make signoff`` on a clean checkout of the release commit f20ec2d (run
+signoff-11, excerpt in ``runs/reports/signoff-11.txt``) rebuilt the same
+routed DEF as signoff-10 (MD5 4f3feb5b...) and gave::
+
+   OPEN  goals        5 of 6 items passed
+           fail leakage_power_mw: 1.2112 (at most 0.9491) [open: ...]
+   PASS  record       17 of 17 items passed
+   SIGNOFF OPEN aru (not signed off): 28 passed; open: goals;
+     not applicable: frozen, antenna, rebuilt, levels, faults
+   HANDOFF PASS
+   SCAN PASS 16 chains
+   PASS hold cells 960 within 1708
+   make signoff: every step ran and passed
+
+CI on a clean clone of it passed in 322 s (run ci-8).
+
 Hold cells
 ----------
 

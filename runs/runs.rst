@@ -299,3 +299,21 @@ fix and the figures before and after.
      - 0
      - 8,584
      - :doc:`release-12`
+   * - signoff-11
+     - make signoff on the release commit f20ec2d (v1.2): SIGNOFF OPEN, 28 passed, record equal, the leakage goal pending; same DEF as signoff-10
+     - +16.4 func, +736.6 shift (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - 0
+     - 8,584
+     - :doc:`release-12`
+   * - ci-8
+     - CI, green (commit f20ec2d), 322 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`ci-1`
