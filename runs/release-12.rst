@@ -90,6 +90,29 @@ Checks seen to fail
   connections (``CHECK FAIL supply pins on VDD and VSS``). The script now
   connects them; the routed DEF did not change (the final stage connects every
   cell), byte for byte.
+- The threshold swap's own check (``FLW-0962``, setup under its 10 ps margin)
+  stopped a trial whose take-back did not converge in 20 rounds; a step that
+  does not clear is now taken back whole.
+- The routed round's wiring check (``FLW-0971``) stopped a trial that left a
+  loop in a net's wiring; it now fails only when the round adds faults, and
+  in the released layout the round removed the one loop that routing left.
+
+Weaknesses found on the way
+---------------------------
+
+- The flow's sessions hold the slow and the fast corner together, and an
+  input delay counted from a reference register then takes that register's
+  arrival from the other corner: in a two-corner session a scan input read
+  -46 ps of hold at SS that one-corner timing does not have. The flow's own
+  repair and checks see it; sign-off, one corner a session, does not. The
+  threshold swap judges setup alone for that reason (a slower cell only adds
+  hold), and hold is repaired on the routed layout, whose round times each
+  corner as sign-off does.
+- 259 of the 960 hold cells are plain buffers that setup repair inserted to
+  keep hold before the routed round; they count as hold cells.
+- The SRAM clocks arrive 23 to 29 ps later than the plan's aim at FF (the
+  earliest feed the tree offers); hold at the SRAM pins is met, with 155 hold
+  cells in front of the 128x64.
 
 The release commit
 ------------------
