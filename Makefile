@@ -15,8 +15,8 @@ SIGNOFF_OUT := build/signoff
 # CONTINUOUS INTEGRATION
 # Every landing: model tests, the bench with mutants, the bench in the four-state simulator, the
 # layout through placement, equivalence of the placed netlist, the early sign-off of the placed
-# design and the floorplan check.
-ci: model-test vectors-check signoff-ci bench-sim place flow-check equiv-placed early floorplan-check xcheck
+# design, the floorplan check and the SRAM leakage constant of the cell-leakage goal.
+ci: model-test vectors-check signoff-ci bench-sim place flow-check equiv-placed early floorplan-check xcheck sram-leakage sram-leakage-bad
 
 model-test:
 	python3 model/test_aru_model.py
@@ -146,6 +146,28 @@ backend-cells:
 	python3 flow/backend_cells.py $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/1_2_yosys.v \
 	  --max-hold-cells $(MAX_HOLD_CELLS)
 
+# SRAM LEAKAGE
+# The constant that the goal cell_leakage_mw in signoff/aru.toml subtracts from sign-off's whole
+# leakage: the SRAMs' figure from their Liberty views and the netlist's instance counts.
+# sram-leakage-bad gives the script a view whose figure differs and one that is missing, and
+# passes only if both fail.
+SRAM_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SRAM_NETLIST := $(SYNTH_DIR)/aru.v
+.PHONY: sram-leakage sram-leakage-bad
+sram-leakage: $(SRAM_NETLIST)
+	python3 signoff/sram_leakage.py --lib-dir $(SRAM_LIB_DIR) --netlist $(SRAM_NETLIST)
+
+sram-leakage-bad: $(SRAM_NETLIST)
+	rm -rf build/sram_leakage_bad; mkdir -p build/sram_leakage_bad/changed build/sram_leakage_bad/missing
+	sed 's/cell_leakage_power : 128.900;/cell_leakage_power : 129.900;/' $(SRAM_LIB_DIR)/fakeram7_128x64.lib \
+	  > build/sram_leakage_bad/changed/fakeram7_128x64.lib
+	cp $(SRAM_LIB_DIR)/fakeram_256x64.lib build/sram_leakage_bad/changed/
+	cp $(SRAM_LIB_DIR)/fakeram_256x64.lib build/sram_leakage_bad/missing/
+	for case in changed missing; do \
+	  if python3 signoff/sram_leakage.py --lib-dir build/sram_leakage_bad/$$case --netlist $(SRAM_NETLIST); then \
+	    echo "sram-leakage-bad: the $$case view was not caught"; exit 1; fi; \
+	done; echo "sram-leakage-bad: both bad views failed, as they should"
+
 # SIGN-OFF
 # Synthesis and the layout must finish. The views, the sign-off run and the checks of our own then
 # all run, so that one pass lists every miss, and the target fails if any of them failed.
@@ -169,6 +191,7 @@ signoff:
 	  --max-hold-cells $(MAX_HOLD_CELLS) --json $(FLOW_DIR)/backend_cells.json || failed="$$failed hold-cells"; \
 	python3 flow/congestion.py $(CONGESTION_MAP) --slice-limit 85 || failed="$$failed channel-slices"; \
 	$(MAKE) xcheck || failed="$$failed xcheck"; \
+	$(MAKE) sram-leakage || failed="$$failed sram-leakage"; \
 	sed -n '/congestion_map.tcl/,$$p' $(GRT_LOG) | grep -x -E 'PASS|FAIL.*' | tail -1 | grep -qx PASS || failed="$$failed congestion"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step ran and passed; the sign-off verdict is the command's own line above"

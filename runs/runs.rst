@@ -317,3 +317,12 @@ fix and the figures before and after.
      -
      -
      - :doc:`ci-1`
+   * - signoff-12
+     - make signoff on a clean checkout of 1024dde (routed DEF MD5 4f3feb5b..., as signoff-11), then sign-off on that layout with the restated leakage goal and --record: SIGNOFF PASS, 28 passed, two figures added to the record
+     - +16.4 func, +736.6 shift (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - 0
+     - 8,584
+     - :doc:`release-121`

@@ -1,6 +1,8 @@
 name,figure,value
 aru,bench_head_cycles,64
+aru,block_leakage_mw,1.21115
 aru,cell_area_um2,8583.74
+aru,cell_leakage_mw,0.0510523
 aru,core_area_um2,29553.5
 aru,die_area_um2,31070.3
 aru,excepted_endpoints,324

@@ -32,11 +32,25 @@ sdc = ["$constraints/aru_shift.sdc"]
 workload = "test=workload"
 
 # RELEASE 1.2 TARGETS
-# Against release 1.1 (run signoff-9): leakage 1.2655 mW at TT, logic power 82.3986 - 61.3432 =
-# 21.0554 mW, cell area 8,839.985 um2.
+# Against release 1.1 (run signoff-9): standard-cell leakage 0.106 mW at TT, logic power
+# 82.3986 - 61.3432 = 21.0554 mW, cell area 8,839.985 um2.
+#
+# Leakage recovery is a target on the standard cells: at least 25% below release 1.1's 0.106 mW,
+# that is at most 0.0795 mW at TT on sign-off's power run. Release 1.2 first wrote it on the whole
+# block (leakage_power_mw at most 0.9491 mW), which no layout can meet: 1.1601 mW of it is the
+# nine SRAMs' own figure. That constant is the cell_leakage_power of the SRAMs' typical Liberty
+# views (128.9 uW each, eight fakeram_256x64 and one fakeram7_128x64), the same at every corner;
+# signoff/sram_leakage.py takes it from the views and the netlist and fails if the constant
+# below differs (make signoff and make ci run it). The specification sets no leakage figure.
 [[goal]]
-figure = "leakage_power_mw"
-max = 0.9491
+figure = "cell_leakage_mw"
+value = "leakage_power_mw - 1.1601"
+max = 0.0795
+
+# The whole block's leakage at TT, SRAMs included: computed and recorded, with no bound.
+[[goal]]
+figure = "block_leakage_mw"
+value = "leakage_power_mw"
 
 [[goal]]
 figure = "logic_power_mw"
