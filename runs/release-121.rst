@@ -122,6 +122,35 @@ fifteen as they were. Its goals check (excerpt in
 ``record`` is not applicable in a run that writes the record; the release
 run below compares against it.
 
+The release commit
+------------------
+
+Release 1.2.1 is commit d9ea0d1 (tag v1.2.1). ``make signoff`` on a clean
+checkout of it (run signoff-13, excerpt in ``runs/reports/signoff-13.txt``)
+rebuilt the routed DEF with MD5 4f3feb5b7e087e85b0bf996e0fc541fb, release
+1.2's, and gave::
+
+   PASS  goals        6 of 6 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS aru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   HANDOFF PASS
+   SCAN PASS 16 chains
+   PASS hold cells 960 within 1708
+   PASS slvt_share 7.5% of 54056 cells (limit 28.0%)
+   PASS sram-leakage: the goal cell_leakage_mw subtracts 1.1601 mW, equal to the views' figure
+   make signoff: every step ran and passed
+
+Every figure equals signoff-11's (setup +16.4 ps SS, hold +5.8 ps FF, power
+81.74 mW, cell area 8,583.74 um²), and the goals read cell_leakage_mw
+0.051052 (at most 0.0795), logic_power_mw 20.437 (at most 21.055) and
+cell_area_um2 8583.7 (at most 8840). The not-applicable checks are those of
+release 1.2: nothing frozen, no antenna rules in the kit, no rebuilt view
+listed, no hardened sub-block, no fault listed.
+
+CI (``.ci/run`` on a clean clone of d9ea0d1, empty HOME, four layout
+threads) passed in 292 s (run ci-9), with ``make sram-leakage`` and ``make
+sram-leakage-bad`` in it.
+
 What did not change
 -------------------
 
@@ -131,8 +160,9 @@ runs/release-12, and every weakness listed there stands: worst setup at SS is
 +16.4 ps, 259 of the 960 hold cells are plain buffers from setup repair, the
 flow's two-corner sessions mix reference-pin arrivals across corners,
 mutants 17 and 92 are undecided (``signoff/pending``), mutant 11's verdict
-depends on the machine's load, sign-off's rtl check rests 934 of 31,332
-compare points on random simulation in this run (930 in signoff-11), the
+depends on the machine's load, sign-off's rtl check rests part of its 31,332 compare
+points on random simulation (599 in signoff-13, 934 in signoff-12, 930 in
+signoff-11: the share varies from run to run), the
 SRAM figures are estimates, and the timing models are exact only for BUFx4
 drivers. Only one approach to the standard cells' leakage was tried, the
 slack-driven threshold swap of release 1.2.

@@ -326,3 +326,21 @@ fix and the figures before and after.
      - 0
      - 8,584
      - :doc:`release-121`
+   * - signoff-13
+     - make signoff on the release commit d9ea0d1 (v1.2.1): SIGNOFF PASS, 29 passed, record 19 of 19, every own check passed; same DEF as signoff-11
+     - +16.4 func, +736.6 shift (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - 0
+     - 8,584
+     - :doc:`release-121`
+   * - ci-9
+     - CI, green (commit d9ea0d1), 292 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`ci-1`
