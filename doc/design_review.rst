@@ -343,3 +343,114 @@ checker gave no answer on them, so the open formal tools stand in.
      - argued, proof undecided
      - as for 17
 
+
+Fourth review: the first-error register of release 1.3
+------------------------------------------------------
+
+The ERROR_INFO register and the plan of its ECO (:doc:`eco_13`) were
+reviewed before the RTL was written, by one reviewer who read the plan, the
+specification, the interface and the RTL that the change touches, ran
+nothing, and worked each case by hand, clock edge by clock edge. The plan
+carries every fix below. Tests are the runs of the patched testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1, F7
+     - An error in the core cycle of the clear's pulse, and a read racing the
+       capture: both decided by the rules as written.
+     - none
+     - The clear wins in the core; a racing read returns 0 or the whole new
+       value.
+     - ``error_info`` run
+   * - F2
+     - An error while CTRL.CLEAR still reads 1 is kept or lost depending on
+       when the core's clear came, which software can't see.
+     - ambiguity
+     - Rule added: the clear takes effect at one point while CLEAR reads 1.
+       An RTL assertion holds VALID equal to "some count is not 0".
+     - assertion in every run
+   * - F3
+     - A read right after the write of CTRL.CLEAR returns the old value,
+       while CLEAR already reads 1.
+     - ambiguity
+     - Stated, as for the counters.
+     - ``error_info`` run
+   * - F4, F9
+     - "First" was not defined against beat age, and the framing error's tag
+       needed "accepted" and the stray-beat case.
+     - ambiguity
+     - First means first counted. The framing rule names the last beat 0
+       taken in a handshake. The sideband's select follows the drops only,
+       so no path starts at ``in_first``.
+     - ``error_info`` run
+   * - F5
+     - A core reset in the cycle of a capture was not decided.
+     - ambiguity
+     - The reset wins.
+     - ``error_info`` run
+   * - F6, F12
+     - After a core reset of two cycles the mask can be seen alone, one
+       ``clk_fab`` edge early, and a later read then returned VALID with
+       cleared fields (0x00000001).
+     - error
+     - Fab clears its field and VALID registers while the synchronized core
+       reset is 1.
+     - ``error_info`` run (short resets, swept phase)
+   * - F8
+     - Power-up with random fab flops was not decided.
+     - ambiguity
+     - The F6 clear flushes them. The power-up order of the resets is
+       stated.
+     - four-state reset check
+   * - F10
+     - The event's device taps ``held.device``, which steers the write
+       rotator on the block's least SRAM setup path.
+     - error
+     - The plan watches that path's slack after the ECO.
+     - ECO timing (run record)
+   * - F11
+     - The crossing bound must cover all 24 first stages, and must not be
+       relaxed.
+     - note
+     - Stated in the plan. A missed bit would fail sign-off's slack.
+     - sign-off slack, crossings
+   * - F13
+     - The latency of five ``clk_fab`` cycles was one too few for a read.
+     - error
+     - Restated as the fifth and sixth edges.
+     - ``error_info`` run
+   * - F14
+     - The ID value and the patched bench's changes were not listed.
+     - missing
+     - REVISION and the bench's changes are listed, and writes to 0x01C
+       are ignored.
+     - ``ahb`` run (patched)
+   * - F15, F16, F17
+     - The ECO's reference netlist, the choice of clock leaf (not a gated,
+       early or SRAM leaf) and the scan order were not fixed.
+     - ambiguity
+     - The plan names the routed netlist, ungated balanced leaves and the
+       chains' arrival order.
+     - ECO run record, scan shift simulation, sign-off clocks
+   * - F18
+     - "Moved" is 0 by construction, and resized and hold cells were not
+       counted.
+     - ambiguity
+     - The bound counts rip-up of untouched nets and scan nets, and the
+       record lists resized and hold cells. A proof that 1.2.1 and 1.3
+       differ only at 0x018 and 0x01C was suggested and is not made.
+     - sign-off frozen figures
+   * - F19
+     - Reset status of the new flops, the resets table and the enable style
+       were missing.
+     - missing
+     - The core's new flops reset with the core, the fab ones clear while the
+       core is in reset, and enables are multiplexers.
+     - four-state reset check, interface document
