@@ -6,6 +6,7 @@ include tools/verify.mk
 include tools/mutants.mk
 include protocol/protocol.mk
 include tb/lanes2.mk
+-include tools/eco13.mk
 
 SIGNOFF_CONFIG := signoff/aru.toml
 SIGNOFF_OUT := build/signoff
@@ -167,6 +168,24 @@ sram-leakage-bad: $(SRAM_NETLIST)
 	  if python3 signoff/sram_leakage.py --lib-dir build/sram_leakage_bad/$$case --netlist $(SRAM_NETLIST); then \
 	    echo "sram-leakage-bad: the $$case view was not caught"; exit 1; fi; \
 	done; echo "sram-leakage-bad: both bad views failed, as they should"
+
+# RELEASE 1.3 SOURCES
+# The functional change of release 1.3 is a patch to copies of the RTL, the testbench and the model
+# in build/eco/src; the project's own files stay release 1.2.1's.
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+.PHONY: eco-sources
+eco-sources:
+	rm -rf $(ECO_SRC); mkdir -p $(ECO_SRC)
+	cp -r rtl tb model sim $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+
+.PHONY: eco-model-test eco-bench
+eco-model-test: eco-sources
+	python3 $(ECO_SRC)/model/test_aru_model.py
+
+eco-bench: eco-sources
+	signoff run signoff/aru_eco.toml --only design,bench --out $(SIGNOFF_OUT)/eco_bench
 
 # SIGN-OFF
 # Synthesis and the layout must finish. The views, the sign-off run and the checks of our own then

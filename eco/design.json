@@ -1,0 +1,95 @@
+{
+  "top": "aru",
+  "files": [
+    "build/eco/src/rtl/aru_pkg.sv",
+    "build/eco/src/rtl/aru.sv",
+    "build/eco/src/rtl/aru_ahb_regs.sv",
+    "build/eco/src/rtl/aru_bank_sched.sv",
+    "build/eco/src/rtl/aru_cdc.sv",
+    "build/eco/src/rtl/aru_clock_gate.sv",
+    "build/eco/src/rtl/aru_egress.sv",
+    "build/eco/src/rtl/aru_exp2_table.sv",
+    "build/eco/src/rtl/aru_ingress.sv",
+    "build/eco/src/rtl/aru_lane.sv",
+    "build/eco/src/rtl/aru_read_rotator.sv",
+    "build/eco/src/rtl/aru_recip_seed.sv",
+    "build/eco/src/rtl/aru_reset_sync.sv",
+    "build/eco/src/rtl/aru_scalar.sv",
+    "build/eco/src/rtl/aru_scoreboard.sv",
+    "build/eco/src/rtl/aru_sram_128x64.sv",
+    "build/eco/src/rtl/aru_sram_256x64.sv",
+    "build/eco/src/rtl/aru_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "aru_tb",
+    "files": [
+      "build/eco/src/tb/aru_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=shuffle",
+      "+test=corner",
+      "+test=numeric",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=window",
+      "+test=enable",
+      "+test=core_reset",
+      "+test=fab_reset",
+      "+test=protocol",
+      "+test=ahb",
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/eco/src/model/aru_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/aru_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_head_cycles",
+    "claimed": 64
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
