@@ -306,12 +306,45 @@ read 0 and ignore writes.
      - [15:0] framing errors, saturating; read-only
    * - 0x018
      - ID
-     - 0x415201NN
-     - NN = LANES; read-only
+     - 0x415202NN (release 1.3), 0x415201NN (up to release 1.2.1)
+     - [7:0] LANES, [15:8] REVISION (2 from release 1.3, 1 before),
+       [31:16] 0x4152; read-only
+   * - 0x01C
+     - ERROR_INFO
+     - 0
+     - release 1.3 only: [0] VALID, [2:1] KIND (1 duplicate, 2 late copy,
+       3 framing error), [15:8] TAG, [18:16] DEVICE of the first error
+       counted since the last counter clear or core reset; read-only.
+       Unmapped in release 1.2.1 and earlier.
 
 STATUS and the counters pass synchronizers from the core, so a read sees them
 a few ``clk_fab`` cycles late. The counters read 0 while a clear is in
 progress and while the core is in reset.
+
+ERROR_INFO (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+ERROR_INFO lets software trace a link fault to a device and a head. It holds
+the first error that the three counters count after a counter clear or a
+core reset, and later errors leave it unchanged until the next clear or core
+reset. First means first counted, so VALID is 1 exactly when one of the
+counters is not 0. Every field reads 0 while VALID is 0, and writes are
+ignored.
+
+- A duplicate or a late copy gives the tag and device of the beat 0 that was
+  dropped.
+- A framing error gives the tag and device of the last beat 0 taken in a
+  handshake before the erroring beat, that is the packet that an early beat
+  0 abandons or the packet that a stray beat follows, also when that packet
+  was complete. The erroring beat's own sideband is not used.
+- Like the counters, ERROR_INFO reads 0 while a clear is in progress and
+  while the core is in reset, and a fab reset alone keeps it.
+- A capture is seen one ``clk_fab`` cycle later than a count. A read whose
+  address phase is at the fifth ``clk_fab`` edge after the core edge of the
+  capture may return it, and every read from the sixth edge on returns it.
+  A read never returns VALID with fields other than the captured ones.
+
+Software that reads REVISION 1 must treat 0x01C as unmapped.
 
 Start-up
 ~~~~~~~~
@@ -333,7 +366,8 @@ Resets
      - Outcome
    * - core reset alone
      - From its first cycle ``in_ready`` and ``out_valid`` are low. Every
-       head in the buffer is lost and the counters are cleared. CTRL.ENABLE
+       head in the buffer is lost and the counters are cleared, and so is
+       ERROR_INFO (release 1.3). CTRL.ENABLE
        is cleared, and STATUS.CORE_IN_RESET stays 1 until the core has seen
        the enable low, also after a reset of only two cycles. The block then
        stays idle until software writes BASE_TAG and ENABLE. AHB works
@@ -341,7 +375,8 @@ Resets
    * - fab reset alone
      - CTRL and BASE_TAG return to 0, so the enable is low. The core
        completes packets already started and sends complete heads. Core state
-       and counters are kept, also after any number of counter clears.
+       and counters are kept, also after any number of counter clears, and
+       so is ERROR_INFO (release 1.3).
    * - first cycle after a core reset
      - ``in_ready`` is low until software has enabled the block. After the
        enable, the ingress discards up to the first ``in_first``.
@@ -367,7 +402,19 @@ Where requests meet
      - a packet is one or the other: d ≥ 128 counts as a late copy only,
        duplicates are judged only inside the window
    * - counter clear and an error in the same core cycle
-     - the clear wins and the error is not counted
+     - the clear wins and the error is not counted, nor taken by ERROR_INFO
+   * - an error while CTRL.CLEAR reads 1
+     - the clear takes effect in the core at one point while CLEAR reads 1;
+       an error counted after that point is kept by the counters and
+       ERROR_INFO, one before it is cleared
+   * - a read of a counter or ERROR_INFO in the transfer right after the
+       write of CTRL.CLEAR
+     - returns the value from before the clear
+   * - core reset and an error capture in the same core cycle
+     - the reset wins; nothing is captured
+   * - a duplicate or late copy and a framing error in the same core cycle
+     - both are counted; ERROR_INFO takes the duplicate or late copy, whose
+       held beat 0 is the older
    * - CTRL.ENABLE written 1 while the core is in reset
      - hardware clears it; the write has no effect
    * - ENABLE falls in mid-packet

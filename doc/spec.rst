@@ -254,6 +254,11 @@ beat 0.
   when the packet is sent again.
 - After a core reset the ingress discards up to the first ``in_first``
   without counting.
+- From release 1.3, ERROR_INFO takes the first counted error with its tag
+  and device. A drop names the dropped beat 0, and a framing error the last
+  beat 0 accepted before the erroring beat. The tag and device are
+  registered with the error events, so they reach the first-error register
+  in the cycle the counters count.
 
 Merge order and bank ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -440,6 +445,13 @@ Clocks and resets
   status levels pass two-flop synchronizers. Each crossing is bounded by
   ``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period with
   ``set_false_path -hold``. There are no clock groups.
+- From release 1.3 the first-error register (ERROR_INFO) is kept in the
+  core as bits 23:10 of the status register and crosses bit by bit through
+  the status synchronizer, under its bound. Its bits change together and
+  are otherwise held. Fab takes the fields through one register and VALID
+  through two, masks them like the counts, and clears both while the core
+  is in reset, because a core reset of two cycles can end before the mask
+  is read. Release 1.2.1 and earlier lack the register.
 - A Gray count that is cleared changes several bits in one cycle. Fab
   therefore masks the counts to zero while a clear is in progress or the core
   is in reset, and the count data pass one register more than the mask, so a
