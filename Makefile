@@ -6,7 +6,7 @@ include tools/verify.mk
 include tools/mutants.mk
 include protocol/protocol.mk
 include tb/lanes2.mk
--include tools/eco13.mk
+include tools/eco13.mk
 
 SIGNOFF_CONFIG := signoff/aru.toml
 SIGNOFF_OUT := build/signoff
@@ -212,8 +212,40 @@ signoff:
 	$(MAKE) xcheck || failed="$$failed xcheck"; \
 	$(MAKE) sram-leakage || failed="$$failed sram-leakage"; \
 	sed -n '/congestion_map.tcl/,$$p' $(GRT_LOG) | grep -x -E 'PASS|FAIL.*' | tail -1 | grep -qx PASS || failed="$$failed congestion"; \
+	$(MAKE) signoff-eco || failed="$$failed release-1.3"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step ran and passed; the sign-off verdict is the command's own line above"
+	echo "make signoff: every step ran and passed; the sign-off verdicts are the command's own lines above"
+
+# RELEASE 1.3
+# The ECO of release 1.2.1's routed layout (tools/eco13.mk), its views, its own sign-off configuration
+# and the own checks on it. The abstract's pins must equal release 1.2.1's.
+ECO13_RESULTS := $(FLOW_DIR)/results/asap7/aru/eco13
+ECO13_VIEWS := build/views_eco13
+ECO13_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+
+.PHONY: signoff-eco
+signoff-eco:
+	$(MAKE) eco-sources
+	$(MAKE) eco-layout
+	failed=; \
+	$(MAKE) eco-model-test || failed="$$failed eco-model"; \
+	$(MAKE) views FLOW_VARIANT=eco13 VIEWS_DIR=$(ECO13_VIEWS) || failed="$$failed eco-views"; \
+	signoff run signoff/aru_eco.toml || failed="$$failed eco-signoff"; \
+	$(MAKE) views-check FLOW_VARIANT=eco13 VIEWS_DIR=$(ECO13_VIEWS) SIGNOFF_REPORT=$(SIGNOFF_OUT)/aru_eco/report.json \
+	  || failed="$$failed eco-views-check"; \
+	python3 flow/compare_lef_pins.py $(VIEWS_DIR)/aru.lef $(ECO13_VIEWS)/aru.lef || failed="$$failed eco-lef-pins"; \
+	$(MAKE) eco-equiv || failed="$$failed eco-equiv"; \
+	$(MAKE) eco-scan || failed="$$failed eco-scan-shift"; \
+	$(MAKE) eco-check || failed="$$failed eco-check"; \
+	python3 flow/check_floorplan.py $(ECO13_RESULTS)/6_final.def --netlist $(ECO13_RESULTS)/1_2_yosys.v \
+	  --settings flow/config.mk $(FLOW_DIR)/outline.mk --chains $(FLOW_DIR)/scan_chains_final_eco13.txt \
+	  || failed="$$failed eco-floorplan"; \
+	python3 flow/check_targets.py $(ECO13_RESULTS)/6_final.def || failed="$$failed eco-targets"; \
+	$(MAKE) eco-cells || failed="$$failed eco-hold-cells"; \
+	$(MAKE) xcheck RTL_FILES="$(ECO13_FILES)" VERIFY_DIR=build/eco/verify || failed="$$failed eco-xcheck"; \
+	$(MAKE) sram-leakage SRAM_NETLIST=build/eco/synth/aru.v || failed="$$failed eco-sram-leakage"; \
+	if [ -n "$$failed" ]; then echo "make signoff-eco: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-eco: every step ran and passed"
 
 clean:
 	rm -rf build/*
