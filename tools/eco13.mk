@@ -67,19 +67,20 @@ eco-layout-finish:
 # EQUIVALENCE
 # The ECO layout's netlist against the patched RTL, with the release's job: scan_en held at 0 and
 # the scan outputs taken off both sides. The routed netlist has RVT cells from the final threshold
-# swap, so the job reads their libraries too.
+# swap, so the job reads their libraries too. The job takes no synthesis stages as hints: they
+# describe the new synthesis, while the ECO netlist keeps release 1.2.1's cells, and with them
+# eqcheck ended INCONCLUSIVE after 14 minutes; without them it proves the netlist in about 2.
 ECO_EQUIV_DIR := $(ECO_BUILD)/equiv
 ECO_EQUIV_NETLIST ?= $(ECO_LAYOUT_RESULTS)/6_final.v
 
 eco-equiv: $(ECO_SYNTH_DIR)/aru.v
 	rm -rf $(ECO_EQUIV_DIR)
 	mkdir -p $(ECO_EQUIV_DIR)/equiv
-	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQUIV_DIR)/stages
 	gatesyn ref --top aru -G LANES=$(LANES) $(addprefix --lib ,$(SEQ_LIB) $(RAM_LIBS)) --remove-port scan_out \
 	  --findings $(ECO_EQUIV_DIR)/equiv/findings.txt -o $(ECO_EQUIV_DIR)/equiv/ref.v $(ECO_RTL_FILES) \
 	  > $(ECO_EQUIV_DIR)/equiv/ref.log 2>&1 || { tail -20 $(ECO_EQUIV_DIR)/equiv/ref.log; exit 1; }
 	python3 tools/remove_ports.py scan_out < $(ECO_EQUIV_NETLIST) > $(ECO_EQUIV_DIR)/equiv/netlist.v
-	sed -e 's|@FLOW_HOME@|$(FLOW_HOME)|' -e '/_LVT_SS_/{p;s/_LVT_SS_/_RVT_SS_/}' tools/eqcheck.yml > $(ECO_EQUIV_DIR)/equiv.yml
+	sed -e 's|@FLOW_HOME@|$(FLOW_HOME)|' -e '/_LVT_SS_/{p;s/_LVT_SS_/_RVT_SS_/}' -e '/^hints:/d' tools/eqcheck.yml > $(ECO_EQUIV_DIR)/equiv.yml
 	cd "$$(realpath $(ECO_EQUIV_DIR))" && eqcheck --config equiv.yml > equiv/eqcheck.log 2>&1; status=$$?; \
 	  tail -3 equiv/eqcheck.log; exit $$status
 
