@@ -223,6 +223,15 @@ ECO13_RESULTS := $(FLOW_DIR)/results/asap7/aru/eco13
 ECO13_VIEWS := build/views_eco13
 ECO13_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
+# The layout picture of release 1.3 with the ECO's cells highlighted: runs/eco13_cells.png is written
+# by this target, after eco-check has listed the cells, at 640 pixels wide with 256 colours.
+.PHONY: eco-picture
+eco-picture:
+	test -s build/eco/check_cells.txt
+	cd $(FLOW_DIR) && QT_QPA_PLATFORM=offscreen FLOW_DEF=$(ECO13_RESULTS)/6_final.def FLOW_IMAGE=$(CURDIR)/build/eco/eco_cells.png \
+	  ECO_CELLS=$(CURDIR)/build/eco/check_cells.txt $(GUI_EXE) -gui -no_splash $(CURDIR)/flow/eco_picture.tcl
+	convert build/eco/eco_cells.png -strip -resize 640x -colors 256 PNG8:runs/eco13_cells.png
+
 .PHONY: signoff-eco
 signoff-eco:
 	$(MAKE) eco-sources

@@ -129,6 +129,12 @@ puts $out "Nets with changed wiring: $rerouted; new nets: $new_nets; nets gone: 
 puts $out "Removed plus moved: $disturbed of at most $disturbed_limit"
 puts $out "Routed again: $routed_again of at most $routed_limit"
 close $out
+
+# Names of the added cells, for the picture.
+set names [open [file rootname $report_file]_cells.txt w]
+puts $names [join $added "\n"]
+close $names
+
 puts "ECO CHECK: [llength $added] cells added, [llength $removed] removed, [llength $moved] moved, $resized resized;\
   $routed_again nets routed again ($rerouted changed, $new_nets new) of $signal_nets"
 if {$disturbed > $disturbed_limit || $routed_again > $routed_limit} {
