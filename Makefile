@@ -16,8 +16,10 @@ SIGNOFF_OUT := build/signoff
 # CONTINUOUS INTEGRATION
 # Every landing: model tests, the bench with mutants, the bench in the four-state simulator, the
 # layout through placement, equivalence of the placed netlist, the early sign-off of the placed
-# design, the floorplan check and the SRAM leakage constant of the cell-leakage goal.
-ci: model-test vectors-check signoff-ci bench-sim place flow-check equiv-placed early floorplan-check xcheck sram-leakage sram-leakage-bad
+# design, the floorplan check and the SRAM leakage constant of the cell-leakage goal. Release 1.3's
+# patched model tests and bench run too.
+ci: model-test vectors-check signoff-ci bench-sim place flow-check equiv-placed early floorplan-check xcheck sram-leakage sram-leakage-bad \
+  eco-model-test eco-bench
 
 model-test:
 	python3 model/test_aru_model.py
@@ -180,12 +182,18 @@ eco-sources:
 	cp -r rtl tb model sim $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 
-.PHONY: eco-model-test eco-bench
-eco-model-test: eco-sources
+.PHONY: eco-model-test eco-bench eco-bench-sim
+eco-model-test: $(ECO_RTL_FILES)
 	python3 $(ECO_SRC)/model/test_aru_model.py
 
-eco-bench: eco-sources
-	signoff run signoff/aru_eco.toml --only design,bench --out $(SIGNOFF_OUT)/eco_bench
+eco-bench: $(ECO_RTL_FILES)
+	signoff run signoff/aru_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco_bench
+
+# The patched bench in the four-state simulator, with the run of the new register.
+ECO_RTL_LIST = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+eco-bench-sim: $(ECO_RTL_FILES)
+	$(MAKE) bench-sim VERIFY_DIR=build/eco/verify BENCH_TESTS="$(BENCH_TESTS) error_info" \
+	  BENCH_FILES="$(SIM_MODELS) $(ECO_RTL_LIST) $(ECO_SRC)/tb/aru_tb.sv"
 
 # SIGN-OFF
 # Synthesis and the layout must finish. The views, the sign-off run and the checks of our own then
@@ -238,6 +246,7 @@ signoff-eco:
 	$(MAKE) eco-layout
 	failed=; \
 	$(MAKE) eco-model-test || failed="$$failed eco-model"; \
+	$(MAKE) eco-bench-sim || failed="$$failed eco-bench-sim"; \
 	$(MAKE) views FLOW_VARIANT=eco13 VIEWS_DIR=$(ECO13_VIEWS) || failed="$$failed eco-views"; \
 	signoff run signoff/aru_eco.toml || failed="$$failed eco-signoff"; \
 	$(MAKE) views-check FLOW_VARIANT=eco13 VIEWS_DIR=$(ECO13_VIEWS) SIGNOFF_REPORT=$(SIGNOFF_OUT)/aru_eco/report.json \

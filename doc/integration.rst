@@ -170,6 +170,33 @@ supplies on its M9 pins (signoff-10). The 3% limit is
 shared with the chip grid above it, since the drops add: the chip's share
 is what is left after the block's figure.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2.1 with the read-only register ERROR_INFO at
+0x01C (:doc:`interface`, ERROR_INFO), made by an ECO of release 1.2.1's
+routed database. For the top nothing physical moves:
+
+- The abstract's pins equal release 1.2.1's: all 856 pins with their
+  layers, shapes and order (``flow/compare_lef_pins.py`` on the two LEFs,
+  run by ``make signoff``). The outline, the supply pins and the obstructions
+  are the same, and no port, clock, mode, budget or constraint changes.
+- Inside, the ECO adds 309 cells (68 registers), removes 92 and moves one
+  register by 0.27 um; the final threshold swap changes the threshold of
+  1,689 cells in place. The added cells lie in the register and crossing
+  logic at the north edge and by the scoreboard (runs/release-13 has the
+  picture).
+- The port timing changes by a few ps at most: the largest spread of the
+  port registers is 33.5 ps against 32.9 ps, and the clock insertion delays
+  are within 0.2 ps of release 1.2.1's. The timing models, SPEF and
+  netlists must be taken from release 1.3's own views, which
+  ``make signoff`` writes into ``build/views_eco13`` and checks against
+  sign-off as it does release 1.2.1's.
+
+Software tells the releases apart by the REVISION field of ID (bits 15:8):
+0x02 in release 1.3 (ID 0x41520204), 0x01 before. On REVISION 0x01, 0x01C
+is unmapped and reads 0, so software must not read it as ERROR_INFO.
+
 Software
 --------
 

@@ -61,13 +61,13 @@
       "+test=numeric",
       "+test=backpressure",
       "+test=errors",
-      "+test=window",
-      "+test=enable",
+      "+test=window +then=enable",
       "+test=core_reset",
       "+test=fab_reset",
       "+test=protocol",
       "+test=ahb",
-      "+test=workload"
+      "+test=workload",
+      "+test=error_info"
     ],
     "timescale": "1ns/1ps"
   },
