@@ -228,6 +228,7 @@ signoff:
 # The ECO of release 1.2.1's routed layout (tools/eco13.mk), its views, its own sign-off configuration
 # and the own checks on it. The abstract's pins must equal release 1.2.1's.
 ECO13_RESULTS := $(FLOW_DIR)/results/asap7/aru/eco13
+ECO13_REPORTS := $(FLOW_DIR)/reports/asap7/aru/eco13
 ECO13_VIEWS := build/views_eco13
 ECO13_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
@@ -260,6 +261,7 @@ signoff-eco:
 	  || failed="$$failed eco-floorplan"; \
 	python3 flow/check_targets.py $(ECO13_RESULTS)/6_final.def || failed="$$failed eco-targets"; \
 	$(MAKE) eco-cells || failed="$$failed eco-hold-cells"; \
+	python3 flow/congestion.py $(ECO13_REPORTS)/6_0_eco_congestion_map.txt --slice-limit 85 || failed="$$failed eco-congestion"; \
 	$(MAKE) xcheck RTL_FILES="$(ECO13_FILES)" VERIFY_DIR=build/eco/verify || failed="$$failed eco-xcheck"; \
 	$(MAKE) sram-leakage SRAM_NETLIST=build/eco/synth/aru.v || failed="$$failed eco-sram-leakage"; \
 	if [ -n "$$failed" ]; then echo "make signoff-eco: failed:$$failed"; exit 1; fi; \

@@ -437,8 +437,10 @@ carries every fix below. Tests are the runs of the patched testbench.
        early or SRAM leaf) and the scan order were not fixed.
      - ambiguity
      - The plan names the routed netlist, ungated balanced leaves and the
-       chains' arrival order.
-     - ECO run record, scan shift simulation, sign-off clocks
+       chains' arrival order. The ECO stage stitches each new flop between
+       two flops of its clock by least wire instead, which runs/release-13
+       lists as a departure from the plan.
+     - ECO run record, scan shift simulation, sign-off clocks and shift hold
    * - F18
      - "Moved" is 0 by construction, and resized and hold cells were not
        counted.

@@ -187,8 +187,10 @@ routed database. For the top nothing physical moves:
   logic at the north edge and by the scoreboard (runs/release-13 has the
   picture).
 - The port timing changes by a few ps at most: the largest spread of the
-  port registers is 33.5 ps against 32.9 ps, and the clock insertion delays
-  are within 0.2 ps of release 1.2.1's. The timing models, SPEF and
+  port registers is 33.5 ps against 32.9 ps, and the mean ``clk_core``
+  insertion delay at SS is 269.6 ps against 269.5 ps, the ``clk_fab`` one
+  76.5 ps against 74.3 ps, since the 43 new ``clk_fab`` registers count in
+  the mean (runs signoff-15 and signoff-10). The timing models, SPEF and
   netlists must be taken from release 1.3's own views, which
   ``make signoff`` writes into ``build/views_eco13`` and checks against
   sign-off as it does release 1.2.1's.

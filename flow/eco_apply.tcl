@@ -648,6 +648,7 @@ foreach name [dict keys $::touched] {
   incr rerouted
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
+source [file join [file dirname [info script]] eco_congestion.tcl]
 
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1

@@ -344,3 +344,39 @@ fix and the figures before and after.
      -
      -
      - :doc:`ci-1`
+   * - eco13-1
+     - ECO of release 1.2.1's routed layout with the real patch, without load isolation: the flow's final report failed (setup into bank 7's write data)
+     - -92.4
+     - -2,927
+     - +6.0
+     -
+     -
+     -
+     - :doc:`release-13`
+   * - eco13-2
+     - the same with isolation buffers on the 44 release nets that new cells read from afar
+     - +10.1
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 8,619
+     - :doc:`release-13`
+   * - signoff-14
+     - sign-off of the eco13-2 layout under signoff/aru_eco.toml, layout checks only (no bench yet): every check run passed, goals open only on the bench figure
+     - +17.0 func, +740.0 shift (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - 0
+     - 8,619
+     - :doc:`release-13`
+   * - signoff-15
+     - sign-off of the same layout under signoff/aru_eco.toml with the patched bench, --record: SIGNOFF PASS, 29 passed, aru_eco rows added to the record; own checks all passed (equivalence, LEF pins, HANDOFF PASS, scan shift, floorplan, hold cells, channel slices, reset check, patched bench in the four-state simulator)
+     - +17.0 func, +740.0 shift (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - 0
+     - 8,619
+     - :doc:`release-13`

@@ -16,3 +16,21 @@ aru,setup_slack_ns,0.016374
 aru,synth_cells,50123
 aru,timed_endpoints,52672
 aru,wire_length_um,393131
+aru_eco,bench_head_cycles,64
+aru_eco,block_leakage_mw,1.2088
+aru_eco,cell_area_um2,8619.36
+aru_eco,cell_leakage_mw,0.0487011
+aru_eco,cells_disturbed,93
+aru_eco,core_area_um2,29553.5
+aru_eco,die_area_um2,31070.3
+aru_eco,excepted_endpoints,380
+aru_eco,exceptions,31
+aru_eco,hold_slack_ns,0.005798
+aru_eco,logic_power_mw,20.46
+aru_eco,max_delays_ns,0.941176
+aru_eco,period_ns,0.941176
+aru_eco,power_mw,81.7649
+aru_eco,setup_slack_ns,0.017035
+aru_eco,synth_cells,50166
+aru_eco,timed_endpoints,53016
+aru_eco,wire_length_um,397261
