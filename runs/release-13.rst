@@ -324,6 +324,31 @@ Weaknesses
 - New registers are stitched by least wire, not by clock arrival as the plan
   says (above).
 
+The release commit
+------------------
+
+Release 1.3 is commit 0af2186 (tag v1.3). ``make signoff`` on a clean
+checkout of it (run signoff-16, 59 minutes with eight layout threads;
+excerpts in ``runs/reports/signoff-16-aru.txt`` and
+``runs/reports/signoff-16-aru_eco.txt``) rebuilt release 1.2.1's routed DEF
+(MD5 4f3feb5b7e087e85b0bf996e0fc541fb) and the ECO's (MD5
+7c34a37249a45eb77410cfcc4e4128f0, as in signoff-15), and gave::
+
+   SIGNOFF PASS aru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   HANDOFF PASS
+   SCAN PASS 16 chains, 643 pattern bits, flops per chain 0:635, ... 15:634
+   bench in the simulator: 13 of 13 passed
+   SIGNOFF PASS aru_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   HANDOFF PASS
+   PASS lef-pins: 856 pins equal in name, direction, use, layer and shape
+   SCAN PASS 16 chains, 648 pattern bits, flops per chain 0:639, ... 15:640
+   PASS slvt_share 7.3% of 54273 cells (limit 28.0%), LVT 11686, SLVT 3959, RVT 38628
+   make signoff-eco: every step ran and passed
+   make signoff: every step ran and passed; the sign-off verdicts are the command's own lines above
+
+CI passed on a clean clone of the same commit in 6.4 minutes (run ci-10),
+with the patched model tests and bench.
+
 The picture
 -----------
 

@@ -380,3 +380,21 @@ fix and the figures before and after.
      - 0
      - 8,619
      - :doc:`release-13`
+   * - signoff-16
+     - make signoff on a clean checkout of the release 1.3 commit 0af2186 (v1.3): release 1.2.1 SIGNOFF PASS (29 passed, record equal, DEF MD5 4f3feb5b...), then the ECO SIGNOFF PASS (30 passed, frozen and record passed, DEF MD5 7c34a372...); every own check of both passed; 59 minutes
+     - +16.4 / +17.0 func, +736.6 / +740.0 shift (sign-off)
+     - 0
+     - +5.8 / +5.8 (sign-off)
+     - 0
+     - 0
+     - 8,584 / 8,619
+     - :doc:`release-13`
+   * - ci-10
+     - CI, green (commit 0af2186), 6.4 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`ci-1`
