@@ -36,7 +36,7 @@ read_rtl -top aru -parameter LANES=$lanes $rtl_files
 read_sdc -read_dir /opt/signoff constraints/aru_func.sdc
 
 # Clock gates that are always enabled would go without this, and the wrappers' cells stay as placed.
-set_dont_touch [get_cells -quiet -filter "ref_name =~ ICGx* || ref_name =~ DLLx* || ref_name =~ fakeram*"]
+set_dont_touch [get_cells -quiet -filter "ref_name =~ ICGx* || ref_name =~ DLLx* || ref_name =~ TIE* || ref_name =~ fakeram*"]
 
 # SYNTHESIS
 synthesize -stages $out_dir/stages

@@ -36,7 +36,8 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk W
   equiv-placed layout routed-picture
 
 # A new netlist or constraint file starts the variant's layout over, and the outline follows the
-# netlist.
+# netlist: the variant's own, or OUTLINE_NETLIST where a later release keeps the frozen outline.
+OUTLINE_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 # Synthesis runs first unless another netlist is given.
 flow-inputs: $(if $(filter $(CURDIR)/$(SYNTH_DIR)/aru.v,$(FLOW_NETLIST)),$(SYNTH_DIR)/aru.v)
 	mkdir -p $(FLOW_RESULTS)
@@ -47,7 +48,7 @@ flow-inputs: $(if $(filter $(CURDIR)/$(SYNTH_DIR)/aru.v,$(FLOW_NETLIST)),$(SYNTH
 	  cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v && \
 	  cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc; \
 	fi
-	python3 flow/outline.py $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_DIR)/outline.mk --report $(FLOW_DIR)/outline.txt
+	python3 flow/outline.py $(OUTLINE_NETLIST) -o $(FLOW_DIR)/outline.mk --report $(FLOW_DIR)/outline.txt
 
 # FROM=floorplan or FROM=place restarts at that stage after a change to its scripts.
 floorplan: flow-inputs
