@@ -7,6 +7,7 @@ include tools/mutants.mk
 include protocol/protocol.mk
 include tb/lanes2.mk
 include tools/eco13.mk
+include tools/rel14.mk
 
 SIGNOFF_CONFIG := signoff/aru.toml
 SIGNOFF_OUT := build/signoff
@@ -196,14 +197,20 @@ eco-bench-sim: $(ECO_RTL_FILES)
 	  BENCH_FILES="$(SIM_MODELS) $(ECO_RTL_LIST) $(ECO_SRC)/tb/aru_tb.sv"
 
 # SIGN-OFF
-# Synthesis and the layout must finish. The views, the sign-off run and the checks of our own then
-# all run, so that one pass lists every miss, and the target fails if any of them failed.
+# make signoff builds and signs off release 1.4 from a clean checkout (signoff-r14). Releases 1.2.1
+# and 1.3 are rebuilt and signed off by make signoff-13, from the same sources.
+# In each target synthesis and the layout must finish. The views, the sign-off run and the checks of
+# our own then all run, so that one pass lists every miss, and the target fails if any of them failed.
 GRT_LOG := $(FLOW_LOGS)/5_1_grt.log
 CONGESTION_MAP := $(FLOW_DIR)/reports/asap7/aru/$(FLOW_VARIANT)/5_congestion_map.txt
 # Release 1.2: at most a third of release 1.1's 5,125 hold cells (flow/backend_cells.py).
 MAX_HOLD_CELLS := 1708
 
 signoff:
+	$(MAKE) signoff-r14
+
+.PHONY: signoff-13
+signoff-13:
 	$(MAKE) layout
 	failed=; \
 	$(MAKE) views || failed="$$failed views"; \
@@ -221,8 +228,8 @@ signoff:
 	$(MAKE) sram-leakage || failed="$$failed sram-leakage"; \
 	sed -n '/congestion_map.tcl/,$$p' $(GRT_LOG) | grep -x -E 'PASS|FAIL.*' | tail -1 | grep -qx PASS || failed="$$failed congestion"; \
 	$(MAKE) signoff-eco || failed="$$failed release-1.3"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step ran and passed; the sign-off verdicts are the command's own lines above"
+	if [ -n "$$failed" ]; then echo "make signoff-13: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-13: every step ran and passed; the sign-off verdicts are the command's own lines above"
 
 # RELEASE 1.3
 # The ECO of release 1.2.1's routed layout (tools/eco13.mk), its views, its own sign-off configuration
@@ -266,6 +273,134 @@ signoff-eco:
 	$(MAKE) sram-leakage SRAM_NETLIST=build/eco/synth/aru.v || failed="$$failed eco-sram-leakage"; \
 	if [ -n "$$failed" ]; then echo "make signoff-eco: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-eco: every step ran and passed"
+
+# RELEASE 1.4
+# Release 1.3's function laid out anew by the full flow at the frozen outline, with spare cells and
+# REVISION 3 on tie cells of its own. Its sources are release 1.3's patched copies with the patches in
+# rel14/ (build/rel14/src); synthesis and the equivalence job are in tools/rel14.mk.
+REL14_SRC := build/rel14/src
+REL14_PATCHES := $(sort $(wildcard rel14/*.patch))
+REL14_VARIANT := r14
+REL14_RESULTS := $(FLOW_DIR)/results/asap7/aru/$(REL14_VARIANT)
+REL14_REPORTS := $(FLOW_DIR)/reports/asap7/aru/$(REL14_VARIANT)
+REL14_VIEWS := build/views_r14
+REL14_RTL_LIST = $(shell python3 -c 'import json; print(" ".join(json.load(open("rel14/design.json"))["files"]))')
+REL14_SIM_MODELS = $(addprefix $(REL14_SRC)/,$(SIM_MODELS))
+# The spare clusters' grid pitch (um) and the cells that every step must keep.
+REL14_SPARE_GRID := 25 25
+REL14_KEEP_CELLS := u_regs.g_revision*.u_tie_*
+# The layout keeps release 1.2.1's frozen outline, which follows release 1.2.1's netlist.
+REL14_FLOW_ARGS = FLOW_VARIANT=$(REL14_VARIANT) FLOW_NETLIST=$(CURDIR)/$(REL14_SYNTH_DIR)/aru.v \
+  OUTLINE_NETLIST=$(CURDIR)/$(SYNTH_DIR)/aru.v 'SPARE_GRID=$(REL14_SPARE_GRID)' 'KEEP_CELLS=$(REL14_KEEP_CELLS)'
+
+$(REL14_RTL_FILES) &: $(ECO_RTL_FILES) $(REL14_PATCHES)
+	$(MAKE) rel14-sources
+
+.PHONY: rel14-sources rel14-bench rel14-bench-sim rel14-layout rel14-spares rel14-spares-bad rel14-picture signoff-r14
+
+rel14-sources: $(ECO_RTL_FILES)
+	rm -rf $(REL14_SRC); mkdir -p $(REL14_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/sim $(REL14_SRC)/
+	for patch in $(REL14_PATCHES); do patch -s -p1 -d $(REL14_SRC) < $$patch || exit 1; done
+
+rel14-bench: $(REL14_RTL_FILES)
+	signoff run signoff/aru_r14.toml --only lock,design,bench --out $(SIGNOFF_OUT)/r14_bench
+
+# The patched bench in the four-state simulator, with the tie cells' models of the patched copy.
+rel14-bench-sim: $(REL14_RTL_FILES)
+	$(MAKE) bench-sim VERIFY_DIR=build/rel14/verify BENCH_TESTS="$(BENCH_TESTS) error_info" \
+	  BENCH_FILES="$(REL14_SIM_MODELS) $(REL14_RTL_LIST) $(REL14_SRC)/tb/aru_tb.sv"
+
+rel14-layout: $(REL14_SYNTH_DIR)/aru.v $(SYNTH_DIR)/aru.v
+	$(MAKE) layout $(REL14_FLOW_ARGS)
+
+# SPARES
+# The spare list (name, kind, cell, place) beside the layout, for an ECO to read, and the check of the
+# clusters: every kind in each, their ties and open outputs, at least 1% of the placed cells, and no
+# placed standard cell further than 25 um from a cluster. rel14-spares-bad gives the check a layout
+# with one cluster taken out and one with a spare's input on a logic net, and passes only if both fail.
+REL14_SPARES := $(REL14_RESULTS)/spares.csv
+rel14-spares:
+	python3 flow/check_spares.py $(REL14_RESULTS)/6_final.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	  --list $(REL14_SPARES) --max-distance 25 --min-share 1.0 --revision
+
+rel14-spares-bad:
+	rm -rf build/rel14/spares_bad; mkdir -p build/rel14/spares_bad
+	python3 flow/check_spares.py $(REL14_RESULTS)/6_final.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	  --write-bad build/rel14/spares_bad
+	for case in "clusters_removed:FAIL largest distance" "input_on_logic:FAIL unused spares"; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  if python3 flow/check_spares.py build/rel14/spares_bad/$$name.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	    --max-distance 25 --min-share 1.0 > build/rel14/spares_bad/$$name.log 2>&1; then \
+	    echo "rel14-spares-bad: $$name was not caught"; exit 1; fi; \
+	  grep "^$$expected" build/rel14/spares_bad/$$name.log || { echo "rel14-spares-bad: $$name failed otherwise"; exit 1; }; \
+	done; echo "rel14-spares-bad: both bad layouts failed, as they should"
+
+# The layout picture of release 1.4, written by this target as runs/release14_layout.png: the whole
+# layout with the spare clusters marked (left), and a detail of 12 by 12 um around the REVISION tie
+# cells, marked in a second colour (right), each 640 pixels high with 256 colours.
+rel14-picture:
+	test -s $(REL14_SPARES)
+	mkdir -p build/rel14/picture
+	grep -v '^#' $(REL14_SPARES) | cut -d' ' -f1 > build/rel14/picture/spares.txt
+	grep -o 'u_regs[.]g_revision[^ ]*u_tie_[a-z]*' $(REL14_RESULTS)/6_final.def | sort -u > build/rel14/picture/ties.txt
+	test `wc -l < build/rel14/picture/ties.txt` = 16
+	area=`python3 flow/check_spares.py $(REL14_RESULTS)/6_final.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef --revision \
+	  | sed -n 's/.*REVISION bit .*at (\([0-9.]*\), \([0-9.]*\)).*/\1 \2/p' \
+	  | awk '{x+=$$1; y+=$$2; n++} END {if (n) printf "%.1f %.1f %.1f %.1f", x/n-6, y/n-6, x/n+6, y/n+6}'`; \
+	test -n "$$area" && \
+	cd $(FLOW_DIR) && QT_QPA_PLATFORM=offscreen FLOW_DEF=$(REL14_RESULTS)/6_final.def \
+	  FLOW_IMAGE=$(CURDIR)/build/rel14/picture/whole.png ECO_CELLS=$(CURDIR)/build/rel14/picture/spares.txt \
+	  MARK_CELLS=$(CURDIR)/build/rel14/picture/ties.txt $(GUI_EXE) -gui -no_splash $(CURDIR)/flow/eco_picture.tcl && \
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(REL14_RESULTS)/6_final.def FLOW_IMAGE=$(CURDIR)/build/rel14/picture/ties.png \
+	  ECO_CELLS=$(CURDIR)/build/rel14/picture/spares.txt MARK_CELLS=$(CURDIR)/build/rel14/picture/ties.txt \
+	  PICTURE_AREA="$$area" PICTURE_RESOLUTION=0.02 $(GUI_EXE) -gui -no_splash $(CURDIR)/flow/eco_picture.tcl
+	convert build/rel14/picture/whole.png -resize x640 build/rel14/picture/whole_640.png
+	convert build/rel14/picture/ties.png -resize x640 build/rel14/picture/ties_640.png
+	convert build/rel14/picture/whole_640.png build/rel14/picture/ties_640.png +append -strip -colors 256 \
+	  PNG8:runs/release14_layout.png
+
+# Release 1.4's views, sign-off and own checks. Release 1.2.1's abstract is written from its own
+# layout for the comparison of pins.
+BASE_LEF_DIR := build/views_base_lef
+.PHONY: base-lef
+base-lef:
+	$(MAKE) layout
+	rm -rf $(BASE_LEF_DIR); mkdir -p $(BASE_LEF_DIR)
+	VIEWS_CORNER=SS VIEWS_ABSTRACT=1 VIEWS_DEF=$(FLOW_DIR)/results/asap7/aru/base/6_final.def VIEWS_DIR=$(abspath $(BASE_LEF_DIR)) \
+	  timeout 1800 openroad -no_init -no_splash -threads 1 -exit flow/views.tcl > $(BASE_LEF_DIR)/views_ss.log 2>&1
+	test -s $(BASE_LEF_DIR)/aru.lef
+
+REL14_CHAINS := $(FLOW_DIR)/scan_chains_final_$(REL14_VARIANT).txt
+signoff-r14:
+	$(MAKE) rel14-layout
+	failed=; \
+	$(MAKE) base-lef || failed="$$failed base-lef"; \
+	python3 $(REL14_SRC)/model/test_aru_model.py || failed="$$failed r14-model"; \
+	$(MAKE) rel14-bench-sim || failed="$$failed r14-bench-sim"; \
+	$(MAKE) views FLOW_VARIANT=$(REL14_VARIANT) VIEWS_DIR=$(REL14_VIEWS) || failed="$$failed r14-views"; \
+	signoff run signoff/aru_r14.toml || failed="$$failed r14-signoff"; \
+	$(MAKE) views-check FLOW_VARIANT=$(REL14_VARIANT) VIEWS_DIR=$(REL14_VIEWS) SIGNOFF_REPORT=$(SIGNOFF_OUT)/aru_r14/report.json \
+	  || failed="$$failed r14-views-check"; \
+	python3 flow/compare_lef_pins.py $(BASE_LEF_DIR)/aru.lef $(REL14_VIEWS)/aru.lef || failed="$$failed r14-lef-pins"; \
+	$(MAKE) rel14-equiv || failed="$$failed r14-equiv"; \
+	python3 flow/scan_shift_sim.py $(REL14_RESULTS)/6_final.v $(REL14_CHAINS) --work build/rel14/scan --spares spare_ \
+	  || failed="$$failed r14-scan-shift"; \
+	python3 flow/check_floorplan.py $(REL14_RESULTS)/6_final.def --netlist $(REL14_RESULTS)/1_2_yosys.v \
+	  --settings flow/config.mk $(FLOW_DIR)/outline.mk --chains $(REL14_CHAINS) --spares spare_ || failed="$$failed r14-floorplan"; \
+	python3 flow/check_targets.py $(REL14_RESULTS)/6_final.def || failed="$$failed r14-targets"; \
+	python3 flow/backend_cells.py $(REL14_RESULTS)/6_final.def $(REL14_RESULTS)/6_final.v $(REL14_RESULTS)/1_2_yosys.v \
+	  --max-hold-cells $(MAX_HOLD_CELLS) --json build/rel14/backend_cells.json || failed="$$failed r14-hold-cells"; \
+	python3 flow/congestion.py $(REL14_REPORTS)/5_congestion_map.txt --slice-limit 85 || failed="$$failed r14-channel-slices"; \
+	sed -n '/congestion_map.tcl/,$$p' $(FLOW_DIR)/logs/asap7/aru/$(REL14_VARIANT)/5_1_grt.log | grep -x -E 'PASS|FAIL.*' | tail -1 \
+	  | grep -qx PASS || failed="$$failed r14-congestion"; \
+	$(MAKE) xcheck VERIFY_DIR=build/rel14/verify XCHECK_FILES="$(REL14_SIM_MODELS) $(REL14_RTL_LIST) tb/aru_xcheck_tb.sv" \
+	  || failed="$$failed r14-xcheck"; \
+	$(MAKE) sram-leakage SRAM_NETLIST=$(REL14_SYNTH_DIR)/aru.v || failed="$$failed r14-sram-leakage"; \
+	$(MAKE) rel14-spares || failed="$$failed r14-spares"; \
+	$(MAKE) rel14-spares-bad || failed="$$failed r14-spares-bad"; \
+	if [ -n "$$failed" ]; then echo "make signoff-r14: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-r14: every step ran and passed; the sign-off verdict is the command's own line above"
 
 clean:
 	rm -rf build/*

@@ -306,23 +306,26 @@ read 0 and ignore writes.
      - [15:0] framing errors, saturating; read-only
    * - 0x018
      - ID
-     - 0x415202NN (release 1.3), 0x415201NN (up to release 1.2.1)
-     - [7:0] LANES, [15:8] REVISION (2 from release 1.3, 1 before),
-       [31:16] 0x4152; read-only
+     - 0x415204NN (release 1.4.1), 0x415203NN (1.4), 0x415202NN (1.3),
+       0x415201NN (up to 1.2.1)
+     - [7:0] LANES, [15:8] REVISION (4 in release 1.4.1, 3 in 1.4, 2 in
+       1.3, 1 before), [31:16] 0x4152; read-only
    * - 0x01C
      - ERROR_INFO
      - 0
-     - release 1.3 only: [0] VALID, [2:1] KIND (1 duplicate, 2 late copy,
+     - from release 1.3: [0] VALID, [2:1] KIND (1 duplicate, 2 late copy,
        3 framing error), [15:8] TAG, [18:16] DEVICE of the first error
-       counted since the last counter clear or core reset; read-only.
-       Unmapped in release 1.2.1 and earlier.
+       counted since the last counter clear or core reset; from release
+       1.4.1 also [3] MULTIPLE (more than one error counted); read-only.
+       Bit 3 reads 0 in releases 1.3 and 1.4. Unmapped in release 1.2.1 and
+       earlier.
 
 STATUS and the counters pass synchronizers from the core, so a read sees them
 a few ``clk_fab`` cycles late. The counters read 0 while a clear is in
 progress and while the core is in reset.
 
-ERROR_INFO (release 1.3)
-~~~~~~~~~~~~~~~~~~~~~~~~
+ERROR_INFO (from release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ERROR_INFO lets software trace a link fault to a device and a head. It holds
 the first error that the three counters count after a counter clear or a
@@ -344,7 +347,51 @@ ignored.
   capture may return it, and every read from the sixth edge on returns it.
   A read never returns VALID with fields other than the captured ones.
 
-Software that reads REVISION 1 must treat 0x01C as unmapped.
+MULTIPLE (from release 1.4.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ERROR_INFO[3] MULTIPLE tells software whether the error that ERROR_INFO
+names was the only one. It reads 1 when more than one error has been
+counted since the last counter clear or core reset, that is when
+DUP_COUNT, RANGE_COUNT and FRAME_COUNT together hold 2 or more, saturated
+counters included. It reads 0 whenever VALID reads 0.
+
+- Two errors counted in one core cycle (a duplicate or late copy and a
+  framing error) count as two. ERROR_INFO then names the duplicate or late
+  copy with MULTIPLE at 1, so MULTIPLE does not tell whether the other
+  errors came later or in the same cycle.
+- Like the other fields, MULTIPLE reads 0 while a clear is in progress and
+  while the core is in reset, a fab reset alone keeps it, and the read right
+  after the write of CTRL.CLEAR returns the value from before the clear.
+  After a clear it reads 1 once two errors have been counted after the
+  point at which the clear took effect.
+- MULTIPLE is formed in the fabric clock from the counts as the counter
+  reads see them, and a count reaches a read one ``clk_fab`` cycle before a
+  capture does. A read whose address phase is at the fourth ``clk_fab``
+  edge after the core edge of a count may return the new count, and every
+  read from the fifth edge on returns it. MULTIPLE is therefore returned
+  from the later of the fifth edge after the first count (the first read
+  that can return VALID) and the fourth edge after the second count, and
+  by every read from the later of the sixth and the fifth.
+- When both errors come in one core cycle, every read that returns VALID
+  also returns MULTIPLE, because the counts arrive first. When the
+  second comes in the next core cycle, the read at the fifth edge after the
+  first count may return VALID with MULTIPLE at 0, and every later read
+  returns both. Around the first capture the counters can already read 1
+  or 2 while ERROR_INFO still reads 0.
+- Between a clear or core reset and the next, counts only grow. After a read
+  that returns MULTIPLE at 1, the counters read later sum to 2 or more. A
+  read that returns VALID with MULTIPLE at 0 means that the counters read
+  before it summed to 1 or less.
+
+Software that reads REVISION 1 must treat 0x01C as unmapped. Software that
+reads REVISION 2 or 3 finds ERROR_INFO[3] at 0 whatever was counted, and
+must take the counters for it.
+
+Release 1.4 has release 1.3's registers and function on a new layout, with
+REVISION 3. From release 1.4 each REVISION bit is driven by a tie cell of
+its own with the opposite tie placed beside it, so that a change in metal
+alone can set any value. Release 1.4.1 uses this to set REVISION 4.
 
 Start-up
 ~~~~~~~~
@@ -367,7 +414,7 @@ Resets
    * - core reset alone
      - From its first cycle ``in_ready`` and ``out_valid`` are low. Every
        head in the buffer is lost and the counters are cleared, and so is
-       ERROR_INFO (release 1.3). CTRL.ENABLE
+       ERROR_INFO (from release 1.3, MULTIPLE included). CTRL.ENABLE
        is cleared, and STATUS.CORE_IN_RESET stays 1 until the core has seen
        the enable low, also after a reset of only two cycles. The block then
        stays idle until software writes BASE_TAG and ENABLE. AHB works
@@ -376,7 +423,7 @@ Resets
      - CTRL and BASE_TAG return to 0, so the enable is low. The core
        completes packets already started and sends complete heads. Core state
        and counters are kept, also after any number of counter clears, and
-       so is ERROR_INFO (release 1.3).
+       so is ERROR_INFO (from release 1.3, MULTIPLE included).
    * - first cycle after a core reset
      - ``in_ready`` is low until software has enabled the block. After the
        enable, the ingress discards up to the first ``in_first``.
@@ -414,7 +461,12 @@ Where requests meet
      - the reset wins; nothing is captured
    * - a duplicate or late copy and a framing error in the same core cycle
      - both are counted; ERROR_INFO takes the duplicate or late copy, whose
-       held beat 0 is the older
+       held beat 0 is the older, and from release 1.4.1 every read that
+       returns VALID returns MULTIPLE at 1
+   * - a read of ERROR_INFO racing the second count (release 1.4.1)
+     - MULTIPLE reads 0 or 1 at the fourth ``clk_fab`` edge after the
+       count and 1 from the fifth once VALID reads 1; it never reads 1
+       without VALID
    * - CTRL.ENABLE written 1 while the core is in reset
      - hardware clears it; the write has no effect
    * - ENABLE falls in mid-packet

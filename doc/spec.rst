@@ -259,6 +259,11 @@ beat 0.
   beat 0 accepted before the erroring beat. The tag and device are
   registered with the error events, so they reach the first-error register
   in the cycle the counters count.
+- From release 1.4.1, ERROR_INFO[3] (MULTIPLE) shows that more than one
+  error has been counted since the last counter clear or core reset, that is
+  that the three counters together hold 2 or more. Two errors of one core
+  cycle (a drop and a framing error) count as two. Earlier releases read 0
+  in this bit.
 
 Merge order and bank ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -452,6 +457,15 @@ Clocks and resets
   through two, masks them like the counts, and clears both while the core
   is in reset, because a core reset of two cycles can end before the mask
   is read. Release 1.2.1 and earlier lack the register.
+- From release 1.4.1 MULTIPLE adds no crossing, register or clock. Fab forms
+  it in ``clk_fab`` from the binary counts after the Gray decode, before the
+  mask, and ANDs it with VALID as it is read, which already carries the mask
+  and the fab clears. The counts pass one register less than VALID, so a
+  count is never read later than a capture that it caused, and the first
+  read that returns VALID after two errors in one core cycle also returns
+  MULTIPLE. The synchronizers' Gray outputs are not used, because after a
+  core reset they can reach the read one ``clk_fab`` cycle ahead of the mask
+  and show MULTIPLE falling while VALID still reads 1.
 - A Gray count that is cleared changes several bits in one cycle. Fab
   therefore masks the counts to zero while a clear is in progress or the core
   is in reset, and the count data pass one register more than the mask, so a
@@ -704,6 +718,46 @@ Size and lane count
 The locked cell count, 100,000, is a ceiling twice the estimate, because
 synthesis settings alone move the count by half. The planned size is held by
 the first synthesis's count, recorded in ``runs/``, and by the LANES rule.
+
+Releases
+--------
+
+Software tells the releases apart by ID.REVISION (ID bits 15:8, see
+:doc:`interface`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 70 16
+
+   * - Release
+     - Change
+     - REVISION
+   * - up to 1.2.1
+     - the block as specified here, without ERROR_INFO
+     - 1
+   * - 1.3
+     - ERROR_INFO at 0x01C, by an ECO of release 1.2.1's routed database
+     - 2
+   * - 1.4
+     - release 1.3's function on a new layout, with spare cells and a
+       metal-programmable REVISION
+     - 3
+   * - 1.4.1
+     - ERROR_INFO[3] MULTIPLE built from spare cells, and REVISION 4, by a
+       metal-only ECO of release 1.4's layout
+     - 4
+
+From release 1.4 each of the eight REVISION bits is driven by a tie cell of
+its own (TIEHI or TIELO), with the opposite tie placed beside it. Both are
+kept by name through synthesis and layout, and neither is repaired, resized
+or buffered. Moving a bit's net from one tie to the other is one via and a
+short wire, so a metal-only change can set any value. The layout of release
+1.4 also carries clusters of spare cells on a 25 um grid, each with two
+inverters, two buffers, two NAND2, two NOR2, one AOI21, OAI21, AOI22 and
+XOR2 and two scan flops, all inputs on the cluster's own TIELO and all
+outputs open. Release 1.4.1 is the first change made from them. Its plan is
+in the engineering note "Release 1.4.1: the MULTIPLE bit and its metal-only
+ECO".
 
 Verification
 ------------

@@ -28,7 +28,7 @@ LEFS = ["lef/asap7sc7p5t_28_L_1x_220121a.lef", "lef/asap7sc7p5t_28_SL_1x_220121a
         "lef/asap7sc7p5t_28_R_1x_220121a.lef", "lef/fakeram_256x64.lef", "lef/fakeram7_128x64.lef"]
 DATA_PORTS = ("in_", "out_", "ahb_")
 KIND_ORDER = ["hold cells", "clock buffers and inverters", "setup and design repair buffers", "port buffers",
-              "other added cells", "resized cells", "taps and fill"]
+              "spare cells", "other added cells", "resized cells", "taps and fill"]
 ENDPOINT_ORDER = ["SRAM input pins", "port registers", "scan inputs", "output ports", "other registers"]
 
 
@@ -188,6 +188,8 @@ def unit_of(name):
 def kind_of(name, master, synth):
     if re.match(r"(TAPCELL|FILLER|DECAP)", master):
         return "taps and fill"
+    if re.match(r"spare_c\d+_", name):
+        return "spare cells"
     if master.startswith("HB") or re.match(r"hold\d+$", name):
         return "hold cells"
     if name in synth:

@@ -90,6 +90,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist the outline comes from")
     parser.add_argument("--settings", nargs="+", required=True, help="flow config and outline make files")
     parser.add_argument("--chains", required=True, help="scan chain list of the stitch step")
+    parser.add_argument("--spares", help="name prefix of spare flops, which must be on no chain")
     args = parser.parse_args()
 
     failures = []
@@ -222,6 +223,10 @@ def main():
           f"{len(chains)} scan chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops")
     scan_flops = {name for name, value in design["components"].items() if value[0].startswith("SDFH")}
     listed = {cell for cells in flops.values() for cell in cells}
+    if args.spares:
+        spares = {name for name in scan_flops if name.startswith(args.spares)}
+        check(not spares & listed, f"no spare flop on a chain ({len(spares)} spare flops, {args.spares}*)")
+        scan_flops -= spares
     check(listed == scan_flops, f"every scan flop on one chain ({len(scan_flops)} placed, {len(listed)} listed)")
     check(all(not cells[-1].split(".")[-1].startswith("sync_meta") for cells in flops.values() if cells),
           "no chain ends on a synchronizer's first stage")

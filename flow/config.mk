@@ -53,6 +53,21 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)scan_stitch.tcl
 export SCAN_CHAIN_FILE = $(WORK_HOME)/scan_chains$(if $(filter base,$(FLOW_VARIANT)),,_$(FLOW_VARIANT)).txt
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)scan_enable.tcl
 
+# KEPT CELLS AND SPARES (release 1.4 on)
+# KEEP_CELLS: patterns of instance names that no step may remove, replace, resize or buffer (the
+# ID.REVISION tie cells), made dont_touch before the floorplan's tie repair (flow/keep_cells.tcl).
+# SPARE_GRID: the pitch of the spare clusters in x and y (um); they are inserted after the global
+# placement's scan stitch (flow/spares.tcl). Both stay empty for releases 1.2.1 and 1.3.
+ifneq ($(KEEP_CELLS),)
+export KEEP_CELLS
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)keep_cells.tcl
+endif
+ifneq ($(SPARE_GRID),)
+export SPARE_GRID
+export SPARE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)spares.tcl
+endif
+
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)global_route.tcl
 

@@ -13,23 +13,35 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 
-# ECO CELLS
-# The cells that the ECO added, highlighted in group 0, one name a line in ECO_CELLS.
-set listing [open $::env(ECO_CELLS)]
+# MARKED CELLS
+# One name a line: ECO_CELLS in highlight group 0 and, where given, MARK_CELLS in group 1.
 set count 0
-foreach name [split [read $listing] "\n"] {
-  if {$name ne ""} {
-    gui::highlight_inst $name 0
-    incr count
+foreach {variable group} {ECO_CELLS 0 MARK_CELLS 1} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} continue
+  set listing [open $::env($variable)]
+  foreach name [split [read $listing] "\n"] {
+    if {$name ne ""} {
+      if {[catch {gui::highlight_inst $name $group} message]} {
+        puts "ECO PICTURE: $message"
+        exit 1
+      }
+      incr count
+    }
   }
+  close $listing
 }
-close $listing
 puts "ECO PICTURE: $count cells marked"
 
 # Without an area, an offscreen window has no size yet and draws nothing.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
-  -resolution 0.15 $::env(FLOW_IMAGE)
+# PICTURE_AREA (x0 y0 x1 y1, um) and PICTURE_RESOLUTION (um a pixel) draw a detail instead.
+set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+set resolution 0.15
+if {[info exists ::env(PICTURE_AREA)]} {
+  set area $::env(PICTURE_AREA)
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -area $area -resolution $resolution $::env(FLOW_IMAGE)
 exit

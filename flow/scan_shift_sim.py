@@ -240,7 +240,7 @@ def chain_lines(path, instances, cells):
             yield number, words
 
 
-def read_chains(path, instances, cells):
+def read_chains(path, instances, cells, spare_prefix=None):
     chains = []
     for number, words in chain_lines(path, instances, cells):
         where = f"{path}:{number}"
@@ -279,6 +279,12 @@ def read_chains(path, instances, cells):
         fail("a flop is listed twice")
     scan_flops = {name for name, (cell, _) in instances.items()
                   if cells.get(cell) and cells[cell]["ff"] and {"SI", "SE"} <= set(cells[cell]["pins"])}
+    if spare_prefix:
+        spares = {name for name in scan_flops if name.startswith(spare_prefix)}
+        if set(listed) & spares:
+            fail(f"spare flops are on a chain, such as {', '.join(sorted(set(listed) & spares)[:5])}")
+        print(f"{len(spares)} spare flops ({spare_prefix}*) are on no chain, as they must be")
+        scan_flops -= spares
     unlisted = sorted(scan_flops - set(listed))
     if unlisted:
         fail(f"{len(unlisted)} scan flops are on no chain, such as {', '.join(unlisted[:5])}")
@@ -387,6 +393,7 @@ def main():
     parser.add_argument("--library-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                               "platforms/asap7/lib/NLDM"))
     parser.add_argument("--count", type=int, default=16, help="number of chains the list must hold")
+    parser.add_argument("--spares", help="name prefix of spare flops, which must be on no chain")
     parser.add_argument("--clocks", default="clk_core,clk_fab")
     parser.add_argument("--high", default="rst_core_n,rst_fab_n", help="inputs held at 1 besides scan_mode and scan_en")
     parser.add_argument("--simulator", choices=("icarus", "verilator"), default="icarus",
@@ -422,7 +429,7 @@ def main():
         handle.write("\n\n".join(models) + "\n")
 
     # CHAINS AND STIMULUS
-    chains = read_chains(arguments.chains, instances, cells)
+    chains = read_chains(arguments.chains, instances, cells, arguments.spares)
     if len(chains) != arguments.count:
         fail(f"the list holds {len(chains)} chains, not {arguments.count}")
     port_names = {name for _, _, name in ports}

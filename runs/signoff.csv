@@ -34,3 +34,20 @@ aru_eco,setup_slack_ns,0.017035
 aru_eco,synth_cells,50166
 aru_eco,timed_endpoints,53016
 aru_eco,wire_length_um,397261
+aru_r14,bench_head_cycles,64
+aru_r14,block_leakage_mw,1.21215
+aru_r14,cell_area_um2,8742.14
+aru_r14,cell_leakage_mw,0.0520533
+aru_r14,core_area_um2,29553.5
+aru_r14,die_area_um2,31070.3
+aru_r14,excepted_endpoints,380
+aru_r14,exceptions,31
+aru_r14,hold_slack_ns,0.003579
+aru_r14,logic_power_mw,20.462
+aru_r14,max_delays_ns,0.941176
+aru_r14,period_ns,0.941176
+aru_r14,power_mw,81.8356
+aru_r14,setup_slack_ns,0.016941
+aru_r14,synth_cells,50418
+aru_r14,timed_endpoints,53016
+aru_r14,wire_length_um,397619
