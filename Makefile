@@ -18,9 +18,9 @@ SIGNOFF_OUT := build/signoff
 # Every landing: model tests, the bench with mutants, the bench in the four-state simulator, the
 # layout through placement, equivalence of the placed netlist, the early sign-off of the placed
 # design, the floorplan check and the SRAM leakage constant of the cell-leakage goal. Release 1.3's
-# patched model tests and bench run too.
+# patched model tests and bench run too, and release 1.4's bench.
 ci: model-test vectors-check signoff-ci bench-sim place flow-check equiv-placed early floorplan-check xcheck sram-leakage sram-leakage-bad \
-  eco-model-test eco-bench
+  eco-model-test eco-bench rel14-bench
 
 model-test:
 	python3 model/test_aru_model.py

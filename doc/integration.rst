@@ -195,9 +195,29 @@ routed database. For the top nothing physical moves:
   ``make signoff`` writes into ``build/views_eco13`` and checks against
   sign-off as it does release 1.2.1's.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's function on a new layout of the same outline,
+with REVISION 3. For the top it is a drop-in replacement: the abstract's
+pins equal release 1.2.1's (the two LEFs are equal byte for byte), and no
+port, clock, mode, budget or constraint changes. Inside, everything is
+placed and routed anew, so the timing models, SPEF and netlists must be
+taken from release 1.4's own views (``build/views_r14``). The largest spread
+of the port registers is 38.2 ps, and the hold slack at FF +3.6 ps (run
+signoff-19).
+
+The layout carries 705 spare cells in 47 clusters on a 25 um grid, each
+cluster two inverters, two buffers, two NAND2, two NOR2, an AOI21, OAI21,
+AOI22 and XOR2, two scan flip-flops and the tie cell of their inputs. Each
+REVISION bit is driven by a tie cell of its own with the opposite tie
+beside it. A later metal-only change can use both without a new base mask;
+release 1.4.1 is the first.
+
 Software tells the releases apart by the REVISION field of ID (bits 15:8):
-0x02 in release 1.3 (ID 0x41520204), 0x01 before. On REVISION 0x01, 0x01C
-is unmapped and reads 0, so software must not read it as ERROR_INFO.
+0x03 in release 1.4 (ID 0x41520304), 0x02 in release 1.3 (ID 0x41520204),
+0x01 before. On REVISION 0x01, 0x01C is unmapped and reads 0, so software
+must not read it as ERROR_INFO.
 
 Software
 --------

@@ -398,3 +398,48 @@ fix and the figures before and after.
      -
      -
      - :doc:`ci-1`
+   * - r14-1
+     - release 1.4 layout, flow variant r14: spare clusters and REVISION ties placed; the spare check failed on the spare flops' open clock pins
+     - +10.5
+     - 0
+     - +5.2
+     - 0
+     - 0
+     -
+     - :doc:`release-14`
+   * - r14-2
+     - the same with every spare input tied; the layout of release 1.4
+     - +10.3
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 8,742
+     - :doc:`release-14`
+   * - signoff-17
+     - sign-off of r14-2 under signoff/aru_r14.toml: every check passed but record, which had no rows yet
+     - +16.9 func, +718.1 shift (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - 0
+     - 0
+     - 8,742
+     - :doc:`release-14`
+   * - signoff-18
+     - the same with --record: SIGNOFF PASS, 28 passed, aru_r14 rows written
+     - +16.9 func, +718.1 shift (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - 0
+     - 0
+     - 8,742
+     - :doc:`release-14`
+   * - signoff-19
+     - make signoff on a clean checkout of the release 1.4 commit 1945602: SIGNOFF PASS aru_r14, 29 passed, record equal; every own check passed; DEF MD5 c3d098a4...; 39 minutes
+     - +16.9 func, +718.1 shift (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - 0
+     - 0
+     - 8,742
+     - :doc:`release-14`
