@@ -8,6 +8,7 @@ include protocol/protocol.mk
 include tb/lanes2.mk
 include tools/eco13.mk
 include tools/rel14.mk
+include tools/rel141.mk
 
 SIGNOFF_CONFIG := signoff/aru.toml
 SIGNOFF_OUT := build/signoff
@@ -18,9 +19,9 @@ SIGNOFF_OUT := build/signoff
 # Every landing: model tests, the bench with mutants, the bench in the four-state simulator, the
 # layout through placement, equivalence of the placed netlist, the early sign-off of the placed
 # design, the floorplan check and the SRAM leakage constant of the cell-leakage goal. Release 1.3's
-# patched model tests and bench run too, and release 1.4's bench.
+# patched model tests and bench run too, and the benches of releases 1.4 and 1.4.1.
 ci: model-test vectors-check signoff-ci bench-sim place flow-check equiv-placed early floorplan-check xcheck sram-leakage sram-leakage-bad \
-  eco-model-test eco-bench rel14-bench
+  eco-model-test eco-bench rel14-bench rel141-bench
 
 model-test:
 	python3 model/test_aru_model.py
@@ -197,8 +198,9 @@ eco-bench-sim: $(ECO_RTL_FILES)
 	  BENCH_FILES="$(SIM_MODELS) $(ECO_RTL_LIST) $(ECO_SRC)/tb/aru_tb.sv"
 
 # SIGN-OFF
-# make signoff builds and signs off release 1.4 from a clean checkout (signoff-r14). Releases 1.2.1
-# and 1.3 are rebuilt and signed off by make signoff-13, from the same sources.
+# make signoff builds and signs off release 1.4 from a clean checkout (signoff-r14), then release
+# 1.4.1 from its routed layout (signoff-r141). Releases 1.2.1 and 1.3 are rebuilt and signed off by
+# make signoff-13, from the same sources.
 # In each target synthesis and the layout must finish. The views, the sign-off run and the checks of
 # our own then all run, so that one pass lists every miss, and the target fails if any of them failed.
 GRT_LOG := $(FLOW_LOGS)/5_1_grt.log
@@ -207,7 +209,11 @@ CONGESTION_MAP := $(FLOW_DIR)/reports/asap7/aru/$(FLOW_VARIANT)/5_congestion_map
 MAX_HOLD_CELLS := 1708
 
 signoff:
-	$(MAKE) signoff-r14
+	failed=; \
+	$(MAKE) signoff-r14 || failed="$$failed release-1.4"; \
+	$(MAKE) signoff-r141 || failed="$$failed release-1.4.1"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: releases 1.4 and 1.4.1, every step ran and passed"
 
 .PHONY: signoff-13
 signoff-13:
@@ -401,6 +407,83 @@ signoff-r14:
 	$(MAKE) rel14-spares-bad || failed="$$failed r14-spares-bad"; \
 	if [ -n "$$failed" ]; then echo "make signoff-r14: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-r14: every step ran and passed; the sign-off verdict is the command's own line above"
+
+# RELEASE 1.4.1
+# A metal-only ECO of release 1.4's routed layout: ERROR_INFO[3] MULTIPLE from spare cells and
+# REVISION 4 by moving tie connections (doc/eco_141.rst). Its sources are release 1.4's copies with
+# the patches in rel141/; the change and the layout steps are in tools/rel141.mk.
+REL141_PATCHES := $(sort $(wildcard rel141/*.patch))
+REL141_RTL_LIST = $(shell python3 -c 'import json; print(" ".join(json.load(open("rel141/design.json"))["files"]))')
+REL141_SIM_MODELS = $(addprefix $(REL141_SRC)/,$(SIM_MODELS))
+REL141_VIEWS := build/views_r141
+REL141_CHAINS := $(FLOW_DIR)/scan_chains_final_$(REL141_VARIANT).txt
+
+$(REL141_RTL_FILES) &: $(REL14_RTL_FILES) $(REL141_PATCHES)
+	$(MAKE) rel141-sources
+
+.PHONY: rel141-sources rel141-bench rel141-bench-sim rel141-spares rel141-picture signoff-r141
+
+rel141-sources: $(REL14_RTL_FILES)
+	rm -rf $(REL141_SRC); mkdir -p $(REL141_SRC)
+	cp -r $(REL14_SRC)/rtl $(REL14_SRC)/tb $(REL14_SRC)/model $(REL14_SRC)/sim $(REL141_SRC)/
+	for patch in $(REL141_PATCHES); do patch -s -p1 -d $(REL141_SRC) < $$patch || exit 1; done
+
+rel141-bench: $(REL141_RTL_FILES)
+	signoff run signoff/aru_r141.toml --only lock,design,bench --out $(SIGNOFF_OUT)/r141_bench
+
+rel141-bench-sim: $(REL141_RTL_FILES)
+	$(MAKE) bench-sim VERIFY_DIR=build/rel141/verify BENCH_TESTS="$(BENCH_TESTS) error_info multiple" \
+	  BENCH_FILES="$(REL141_SIM_MODELS) $(REL141_RTL_LIST) $(REL141_SRC)/tb/aru_tb.sv"
+
+# The spares of the ECO layout: those that the change used are left out of the tie check, the rest
+# must still be tied, and the clusters, share and distance stand as in release 1.4.
+rel141-spares:
+	python3 flow/check_spares.py $(REL141_RESULTS)/6_final.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	  --used $(REL141_BUILD)/spares_used.txt --max-distance 25 --min-share 1.0 --revision
+
+# The layout picture of release 1.4.1, written by this target as runs/release141_layout.png: the
+# spares that the change used (first colour), the REVISION ties (second colour) and the nets that
+# the change routed again (third colour) on the layout.
+rel141-picture:
+	test -s $(REL141_BUILD)/spares_used.txt
+	mkdir -p build/rel141/picture
+	grep -o 'u_regs[.]g_revision[^ ]*u_tie_[a-z]*' $(REL141_RESULTS)/6_final.def | sort -u > build/rel141/picture/ties.txt
+	sed 's/\([][]\)/\\\1/g' $(REL141_RESULTS)/6_0_eco_nets.txt > build/rel141/picture/nets.txt
+	cd $(FLOW_DIR) && QT_QPA_PLATFORM=offscreen FLOW_DEF=$(REL141_RESULTS)/6_final.def \
+	  FLOW_IMAGE=$(CURDIR)/build/rel141/picture/whole.png ECO_CELLS=$(CURDIR)/$(REL141_BUILD)/spares_used.txt \
+	  MARK_CELLS=$(CURDIR)/build/rel141/picture/ties.txt MARK_NETS=$(CURDIR)/build/rel141/picture/nets.txt \
+	  $(GUI_EXE) -gui -no_splash $(CURDIR)/flow/eco_picture.tcl
+	convert build/rel141/picture/whole.png -strip -resize x800 -colors 256 PNG8:runs/release141_layout.png
+
+# Release 1.4.1's views, sign-off and own checks, after release 1.4's.
+signoff-r141:
+	$(MAKE) rel141-sources
+	$(MAKE) rel141-layout
+	failed=; \
+	python3 $(REL141_SRC)/model/test_aru_model.py || failed="$$failed r141-model"; \
+	$(MAKE) rel141-bench-sim || failed="$$failed r141-bench-sim"; \
+	$(MAKE) views FLOW_VARIANT=$(REL141_VARIANT) VIEWS_DIR=$(REL141_VIEWS) || failed="$$failed r141-views"; \
+	signoff run signoff/aru_r141.toml || failed="$$failed r141-signoff"; \
+	$(MAKE) views-check FLOW_VARIANT=$(REL141_VARIANT) VIEWS_DIR=$(REL141_VIEWS) SIGNOFF_REPORT=$(SIGNOFF_OUT)/aru_r141/report.json \
+	  || failed="$$failed r141-views-check"; \
+	python3 flow/compare_lef_pins.py $(REL14_VIEWS)/aru.lef $(REL141_VIEWS)/aru.lef || failed="$$failed r141-lef-pins"; \
+	$(MAKE) rel141-equiv || failed="$$failed r141-equiv"; \
+	cp $(REL14_CHAINS) $(REL141_CHAINS); \
+	python3 flow/scan_shift_sim.py $(REL141_RESULTS)/6_final.v $(REL141_CHAINS) --work build/rel141/scan --spares spare_ \
+	  || failed="$$failed r141-scan-shift"; \
+	python3 flow/check_floorplan.py $(REL141_RESULTS)/6_final.def --netlist $(REL14_RESULTS)/1_2_yosys.v \
+	  --settings flow/config.mk $(FLOW_DIR)/outline.mk --chains $(REL141_CHAINS) --spares spare_ || failed="$$failed r141-floorplan"; \
+	python3 flow/check_targets.py $(REL141_RESULTS)/6_final.def || failed="$$failed r141-targets"; \
+	python3 flow/backend_cells.py $(REL141_RESULTS)/6_final.def $(REL141_RESULTS)/6_final.v $(REL14_RESULTS)/1_2_yosys.v \
+	  --max-hold-cells $(MAX_HOLD_CELLS) --json build/rel141/backend_cells.json || failed="$$failed r141-hold-cells"; \
+	python3 flow/congestion.py $(FLOW_DIR)/reports/asap7/aru/$(REL141_VARIANT)/6_0_eco_congestion_map.txt --slice-limit 85 \
+	  || failed="$$failed r141-channel-slices"; \
+	$(MAKE) xcheck VERIFY_DIR=build/rel141/verify XCHECK_FILES="$(REL141_SIM_MODELS) $(REL141_RTL_LIST) tb/aru_xcheck_tb.sv" \
+	  || failed="$$failed r141-xcheck"; \
+	$(MAKE) sram-leakage SRAM_NETLIST=$(REL141_SYNTH_DIR)/aru.v || failed="$$failed r141-sram-leakage"; \
+	$(MAKE) rel141-spares || failed="$$failed r141-spares"; \
+	if [ -n "$$failed" ]; then echo "make signoff-r141: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-r141: every step ran and passed; the sign-off verdict is the command's own line above"
 
 clean:
 	rm -rf build/*

@@ -456,3 +456,132 @@ carries every fix below. Tests are the runs of the patched testbench.
      - The core's new flops reset with the core, the fab ones clear while the
        core is in reset, and enables are multiplexers.
      - four-state reset check, interface document
+
+Fifth review: the MULTIPLE bit of release 1.4.1
+-----------------------------------------------
+
+A review of the MULTIPLE bit and of the plan of its metal-only ECO
+(:doc:`eco_141`) found the cases below. The plan, the specification and the
+interface carry the fixes. Tests are the runs of the patched testbench of
+release 1.4.1. The ``multiple`` run holds racing reads to their zero-delay
+values (a count at the fourth ``clk_fab`` edge after its core edge, a
+capture at the fifth) and to the order of counter and ERROR_INFO reads that
+holds at any skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - The tests run without delays, so no run sees a synchronizer's first
+       stage miss an edge. The reason for taking the count registers and
+       not the Gray outputs (a core reset seen one edge late) is therefore
+       not shown by any run.
+     - missing
+     - None in the bench. A skew mode must hold flops inside the DUT, which
+       the bench that sign-off runs may not reach.
+     - open
+   * - M2
+     - No planned state tells a sum of 16 or 17 bits from the full one. The
+       powers of two of each counter alone stop at 65,535, and all three
+       counters saturated sum to 196,605, which is 65,533 in 16 bits.
+     - error
+     - FRAME_COUNT is saturated alone and followed by one and two
+       duplicates (sums 65,536 and 65,537). After a clear, DUP_COUNT and
+       FRAME_COUNT are saturated together and followed by one to three late
+       copies (sums 131,071 to 131,073).
+     - ``multiple`` run
+   * - M3
+     - The planned saturation steps add about 300,000 core cycles (about
+       280 us) to the ``errors`` run, with no measure against its 600 us
+       watchdog or against sign-off's 40 s for each run.
+     - note
+     - The powers of two are dropped and the saturation cases of M2 run in
+       the ``multiple`` run, about 131,000 core cycles. The watchdog allows
+       600 us to any run that includes ``multiple``. The sign-off entry
+       ``error_info`` then ``multiple`` ends at 207 us of simulated time.
+     - ``multiple`` run, within its watchdog and sign-off's time limit
+   * - M4
+     - The clear race starts the second error at the CLEAR write and never
+       before it, so the read right after the write never has to return
+       MULTIPLE.
+     - missing
+     - The second error is swept from 16 core cycles before the write to 27
+       after it. The read right after the write must return 0x0B once the
+       count was four ``clk_fab`` edges ahead of it, and 0x03 otherwise.
+     - ``multiple`` run
+   * - M5
+     - No test races a pair of errors against a core reset short enough to
+       be seen at one edge only.
+     - missing
+     - A pair in one core cycle and a pair in consecutive cycles race a
+       two-cycle core reset from 4 core cycles before the pair to 24 after.
+       Reads go from 0 to the value with MULTIPLE and back to 0, and never
+       from MULTIPLE to VALID alone.
+     - ``multiple`` run
+   * - M6
+     - The table of two errors in consecutive core cycles allows outcomes
+       that the RTL without skew never gives.
+     - note
+     - The plan's table stays as the bound at any skew. The tests expect
+       the zero-delay values, 0x0B from the fifth edge after the first
+       count.
+     - ``multiple`` run
+   * - M7
+     - The short core reset case says that the count registers hold the
+       cleared counts by the time the mask has fallen, which a first stage
+       that misses an edge can break.
+     - error
+     - Restated: the reads return 0 because VALID as read is already 0.
+     - plan (:doc:`eco_141`)
+   * - M8
+     - The specification said that VALID as read carries "the fab clears",
+       which reads as a clear by the fab reset. VALID's registers have no fab
+       reset.
+     - ambiguity
+     - Restated: VALID is cleared in fab while the core is in reset.
+     - specification, clocks and resets
+   * - M9
+     - "Counts only grow" between a clear or core reset and the next has no
+       bound that software can see.
+     - ambiguity
+     - Bounded: as long as no read of CTRL.CLEAR or STATUS.CORE_IN_RESET has
+       returned 1 in between.
+     - interface, MULTIPLE
+   * - M10
+     - The plan put the 45th upper bit two levels up the tree, where the six
+       NAND2 take exactly the twelve NOR2 outputs.
+     - error
+     - Restated: it enters at the pair of NAND2 before the last NOR2.
+     - plan, boolean form
+   * - M11
+     - The gating net gates TAG and DEVICE (bits 8 to 18), not KIND, and the
+       new load on it lengthens the AHB paths into those bits too.
+     - error
+     - The plan names TAG and DEVICE, and its timing check covers
+       ``read_data_q[3]`` and ``read_data_q[18:8]``. Sign-off times every
+       endpoint of the layout.
+     - plan; sign-off slack
+   * - M12
+     - REVISION 4: three tie connections move, and ID reads 0x41520404.
+     - none
+     - Correct as planned.
+     - ``ahb`` and ``multiple`` runs (ID); equivalence of the ECO netlist
+   * - M13
+     - Two errors in one core cycle, a saturated counter, a read racing the
+       second count, the masking, the crossings and the fab reset.
+     - none
+     - Correct as planned.
+     - ``multiple`` run; every run, whose ERROR_INFO checks now include
+       bit 3
+   * - M14
+     - The model must hold ERROR_INFO with bit 3.
+     - note
+     - The protocol model keeps the first error and derives bit 3 from the
+       counters when ERROR_INFO is read.
+     - model tests of MULTIPLE, the pair in one cycle included

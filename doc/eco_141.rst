@@ -182,10 +182,11 @@ Core reset: the counts and the first-error register clear at the reset's
 first core edge. Reads return the old whole value (0x0B) until the mask
 reaches the read, and 0 from then on. A short core reset of two cycles may
 be seen at one edge only. VALID's registers clear at that edge, so the next
-reads return 0 even if the mask has already fallen, and the count registers
-hold the cleared counts by then. No read returns VALID with MULTIPLE at 0 on
-the way down. New errors come only after software has enabled the core again,
-and MULTIPLE reads 1 after two of them.
+reads return 0 even if the mask has already fallen. MULTIPLE reads 0 in them
+because VALID as read is already 0, whatever the count registers hold at
+that read. No read returns VALID with MULTIPLE at 0 on the way down. New
+errors come only after software has enabled the core again, and MULTIPLE
+reads 1 after two of them.
 
 Fab reset alone: the read register is held in reset and ``ahb_hrdata`` is 0.
 The count registers and VALID's and the fields' registers have no fab reset,
@@ -266,9 +267,11 @@ cells and moves tie connections, and reroutes only the nets that it changes.
 7. Checks after the ECO: the spare check with the used spares named, so
    that every other spare must still be tied and open; the scan shift
    simulation through all 16 chains (no chain changes); the slack of the AHB
-   input paths into ``u_regs.read_data_q[3]``; the antenna check on the new
-   nets, where a violation can only be fixed by the route's layers, since
-   no diode may be added.
+   input paths into ``u_regs.read_data_q[3]`` and
+   ``u_regs.read_data_q[18:8]``, since the new term loads the gating net of
+   bits 8 to 18 (sign-off times every endpoint of the layout); the antenna
+   check on the new nets, where a violation can only be fixed by the route's
+   layers, since no diode may be added.
 
 The boolean form
 ~~~~~~~~~~~~~~~~
@@ -291,8 +294,8 @@ gating and the old data. Nothing in fab ORs count bits today, since the read
 multiplexer selects bit by bit, so no part of the tree can be shared.
 
 What is shared is the gating. The netlist of release 1.4 already has a net
-that is low exactly while a read of 0x01C with VALID shown is registered
-(it gates KIND, TAG and DEVICE into the read register). It carries the
+that is low exactly while a read of 0x01C with VALID shown is registered (it
+gates TAG and DEVICE, bits 8 to 18, into the read register). It carries the
 address decode, the transfer, the fab reset, the mask and VALID, and the new
 term takes it. KIND could stand for one counter's "not zero", but only
 through the crossing's timing, so it would not be equal to the RTL as a
@@ -302,7 +305,7 @@ The count registers are scan flops with an inverted output only, so the
 leaves are inverted and the tree alternates NAND2 and NOR2:
 
 - 22 NAND2 on pairs of the inverted upper bits, each the OR of two bits;
-  the 45th bit enters two levels up;
+  the 45th bit enters at the pair of NAND2 before the last NOR2;
 - a NOR2 of the inverted d[0] and r[0] for d[0] & r[0], and an AOI21 with
   A1 and A2 on the inverted d[0] and r[0] and B on the inverted f[0] for
   f[0] & (d[0] | r[0]);

@@ -379,10 +379,11 @@ counters included. It reads 0 whenever VALID reads 0.
   first count may return VALID with MULTIPLE at 0, and every later read
   returns both. Around the first capture the counters can already read 1
   or 2 while ERROR_INFO still reads 0.
-- Between a clear or core reset and the next, counts only grow. After a read
-  that returns MULTIPLE at 1, the counters read later sum to 2 or more. A
-  read that returns VALID with MULTIPLE at 0 means that the counters read
-  before it summed to 1 or less.
+- Between a clear or core reset and the next, counts only grow, as long as
+  no read of CTRL.CLEAR or STATUS.CORE_IN_RESET has returned 1 in between.
+  Within that bound, after a read that returns MULTIPLE at 1, the counters
+  read later sum to 2 or more, and a read that returns VALID with MULTIPLE at
+  0 means that the counters read before it summed to 1 or less.
 
 Software that reads REVISION 1 must treat 0x01C as unmapped. Software that
 reads REVISION 2 or 3 finds ERROR_INFO[3] at 0 whatever was counted, and

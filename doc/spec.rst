@@ -457,15 +457,16 @@ Clocks and resets
   through two, masks them like the counts, and clears both while the core
   is in reset, because a core reset of two cycles can end before the mask
   is read. Release 1.2.1 and earlier lack the register.
-- From release 1.4.1 MULTIPLE adds no crossing, register or clock. Fab forms
-  it in ``clk_fab`` from the binary counts after the Gray decode, before the
-  mask, and ANDs it with VALID as it is read, which already carries the mask
-  and the fab clears. The counts pass one register less than VALID, so a
-  count is never read later than a capture that it caused, and the first
-  read that returns VALID after two errors in one core cycle also returns
-  MULTIPLE. The synchronizers' Gray outputs are not used, because after a
-  core reset they can reach the read one ``clk_fab`` cycle ahead of the mask
-  and show MULTIPLE falling while VALID still reads 1.
+- From release 1.4.1 MULTIPLE adds no crossing, register or clock. Fab
+  forms it in ``clk_fab`` from the binary counts after the Gray decode,
+  before the mask, and ANDs it with VALID as it is read, which already
+  carries the mask and is cleared in fab while the core is in reset. The
+  counts pass one register less than VALID, so a count is never read later
+  than a capture that it caused, and the first read that returns VALID after
+  two errors in one core cycle also returns MULTIPLE. The synchronizers'
+  Gray outputs are not used, because after a core reset they can reach the
+  read one ``clk_fab`` cycle ahead of the mask and show MULTIPLE falling
+  while VALID still reads 1.
 - A Gray count that is cleared changes several bits in one cycle. Fab
   therefore masks the counts to zero while a clear is in progress or the core
   is in reset, and the count data pass one register more than the mask, so a

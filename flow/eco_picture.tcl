@@ -30,7 +30,21 @@ foreach {variable group} {ECO_CELLS 0 MARK_CELLS 1} {
   }
   close $listing
 }
-puts "ECO PICTURE: $count cells marked"
+# MARK_NETS, one name a line, in highlight group 2.
+if {[info exists ::env(MARK_NETS)] && $::env(MARK_NETS) ne ""} {
+  set listing [open $::env(MARK_NETS)]
+  foreach name [split [read $listing] "\n"] {
+    if {$name ne ""} {
+      if {[catch {gui::highlight_net $name 2} message]} {
+        puts "ECO PICTURE: $message"
+        exit 1
+      }
+      incr count
+    }
+  }
+  close $listing
+}
+puts "ECO PICTURE: $count cells and nets marked"
 
 # Without an area, an offscreen window has no size yet and draws nothing.
 set block [ord::get_db_block]

@@ -51,3 +51,20 @@ aru_r14,setup_slack_ns,0.016941
 aru_r14,synth_cells,50418
 aru_r14,timed_endpoints,53016
 aru_r14,wire_length_um,397619
+aru_r141,bench_head_cycles,64
+aru_r141,block_leakage_mw,1.21215
+aru_r141,cell_area_um2,8742.14
+aru_r141,cell_leakage_mw,0.0520548
+aru_r141,core_area_um2,29553.5
+aru_r141,die_area_um2,31070.3
+aru_r141,excepted_endpoints,380
+aru_r141,exceptions,31
+aru_r141,hold_slack_ns,0.003579
+aru_r141,logic_power_mw,20.4689
+aru_r141,max_delays_ns,0.941176
+aru_r141,period_ns,0.941176
+aru_r141,power_mw,81.8425
+aru_r141,setup_slack_ns,0.016945
+aru_r141,synth_cells,50574
+aru_r141,timed_endpoints,53016
+aru_r141,wire_length_um,403500
