@@ -404,6 +404,11 @@ of the clusters used (up to 15, each losing branches), about 121 in all.
 Tests
 -----
 
+This is the test plan as it stood before the review. The fifth review in
+:doc:`design_review` changed it (M2 to M5): the saturation and race cases
+run in a run of their own, ``multiple``, which sign-off runs after
+``error_info`` in one bench entry, and the testbench's README describes it.
+
 The patched testbench keeps the twelve runs. It differs from release 1.4's
 in the ID it expects and in the MULTIPLE checks below. Every run ends by
 checking that bit 3 reads 1 exactly when the counter reads sum to 2 or more.

@@ -214,10 +214,25 @@ REVISION bit is driven by a tie cell of its own with the opposite tie
 beside it. A later metal-only change can use both without a new base mask;
 release 1.4.1 is the first.
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 is release 1.4 with ERROR_INFO[3] MULTIPLE (:doc:`interface`,
+ERROR_INFO) and REVISION 4, made by a metal-only change: 91 spare cells of
+release 1.4 are wired as the new logic, and the inverters that read REVISION
+bits 0 to 2 move to the opposite tie. No cell is added, removed, moved or
+resized. The masks that change are M1 (the landings of new VIA12 at the
+spares' pins), V1, M2, V2, M3, V3, M4, V4 and M5; the base layers and V5,
+M6 and everything above are release 1.4's (sign-off's frozen check). For the
+top the abstract is release 1.4's (the two LEFs' pins are equal), and no
+port, clock, mode, budget or constraint changes. The timing models, SPEF and
+netlists must be taken from release 1.4.1's views (``build/views_r141``).
+
 Software tells the releases apart by the REVISION field of ID (bits 15:8):
-0x03 in release 1.4 (ID 0x41520304), 0x02 in release 1.3 (ID 0x41520204),
-0x01 before. On REVISION 0x01, 0x01C is unmapped and reads 0, so software
-must not read it as ERROR_INFO.
+0x04 in release 1.4.1 (ID 0x41520404), 0x03 in release 1.4 (ID
+0x41520304), 0x02 in release 1.3 (ID 0x41520204), 0x01 before. On REVISION 0x01, 0x01C is unmapped and reads 0, so software
+must not read it as ERROR_INFO. Bit 3 of ERROR_INFO reads 0 before REVISION
+0x04.
 
 Software
 --------

@@ -443,3 +443,75 @@ fix and the figures before and after.
      - 0
      - 8,742
      - :doc:`release-14`
+   * - r141-1
+     - release 1.4.1 metal-only ECO, first try: the router stopped on scan_mode, a port pinned on M7 that the difference read
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release-141`
+   * - r141-2
+     - scan_mode read after an inverter: routed, but two nets lost their M6 and M7 wires ([frozen] failed on V5 to M7)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - :doc:`release-141`
+   * - r141-3
+     - branch routes keep those wires; sign-off (no bench patch yet): frozen passed, slew at SS failed on 18 pins (up to 396 ps), 41 corner-spacing, 7 end-of-line and 1 spacing markers of the router's check
+     - +16.9 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - 0
+     - 49
+     - 8,742
+     - :doc:`release-141`
+   * - r141-4
+     - clean-up detailed route and buffers at the midpoints of long nets: DRC clean, slew failed on 28 pins (up to 455 ps)
+     - +16.9 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - 0
+     - 0
+     - 8,742
+     - :doc:`release-141`
+   * - signoff-20
+     - r141-5 (spare choice improved by moves and swaps, buffers only near the driver): --only frozen, electrical, slack, routing, drc all passed
+     - +16.9 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - 0
+     - 0
+     - 8,742
+     - :doc:`release-141`
+   * - signoff-21
+     - sign-off of r141-5 under signoff/aru_r141.toml with the patched bench, --record: SIGNOFF PASS, 29 passed; 0 cells changed, 208 nets routed again
+     - +16.9 func, +603.8 shift (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - 0
+     - 0
+     - 8,742
+     - :doc:`release-141`
+   * - ci-11
+     - CI, green (commit 64e31a0), 10.2 minutes beside a sign-off run
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`ci-1`
+   * - signoff-22
+     - make signoff on a clean checkout of the release 1.4.1 commit 64e31a0: release 1.4 SIGNOFF PASS (29 passed, record equal, DEF MD5 c3d098a4...), then the ECO SIGNOFF PASS (30 passed, frozen and record passed, DEF MD5 55958d79...); every own check of both passed; 82 minutes
+     - +16.9 / +16.9 func, +718.1 / +603.8 shift (sign-off)
+     - 0
+     - +3.6 / +3.6 (sign-off)
+     - 0
+     - 0
+     - 8,742 / 8,742
+     - :doc:`release-141`
