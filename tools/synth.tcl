@@ -33,7 +33,9 @@ set_keep_registers
 set_design_rules -same_polarity -keep_macros
 read_rtl -top aru -parameter LANES=$lanes $rtl_files
 
-read_sdc -read_dir /opt/signoff constraints/aru_func.sdc
+# The 1.125 GHz grade synthesizes against its own functional constraints (SYNTH_SDC).
+set sdc_file [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/aru_func.sdc"}]
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Clock gates that are always enabled would go without this, and the wrappers' cells stay as placed.
 set_dont_touch [get_cells -quiet -filter "ref_name =~ ICGx* || ref_name =~ DLLx* || ref_name =~ TIE* || ref_name =~ fakeram*"]
