@@ -9,6 +9,7 @@ include tb/lanes2.mk
 include tools/eco13.mk
 include tools/rel14.mk
 include tools/rel141.mk
+include tools/rel15.mk
 
 SIGNOFF_CONFIG := signoff/aru.toml
 SIGNOFF_OUT := build/signoff
@@ -19,9 +20,12 @@ SIGNOFF_OUT := build/signoff
 # Every landing: model tests, the bench with mutants, the bench in the four-state simulator, the
 # layout through placement, equivalence of the placed netlist, the early sign-off of the placed
 # design, the floorplan check and the SRAM leakage constant of the cell-leakage goal. Release 1.3's
-# patched model tests and bench run too, and the benches of releases 1.4 and 1.4.1.
+# patched model tests and bench run too, and the bench of release 1.4. The newest configurations,
+# release 1.4.1's and the 1.125 GHz grade's, get the same sign-off subset and an early check, and the
+# grade's flow runs through placement with the same checks.
 ci: model-test vectors-check signoff-ci bench-sim place flow-check equiv-placed early floorplan-check xcheck sram-leakage sram-leakage-bad \
-  eco-model-test eco-bench rel14-bench rel141-bench
+  eco-model-test eco-bench rel14-bench rel141-ci rel141-early rel15-ci rel15-place rel15-flow-check rel15-floorplan-check \
+  rel15-equiv-placed rel15-early
 
 model-test:
 	python3 model/test_aru_model.py
@@ -36,7 +40,7 @@ vectors-check:
 	cmp build/vectors/heads_numeric_odd.memh tests/cases/heads_numeric_odd.memh
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(SIGNOFF_OUT)/bench
@@ -53,6 +57,8 @@ early:
 # sign-off as well. The hand-off SDC is written for each mode and corner, from the constraints as
 # sign-off reads them, with the port budgets resolved to numbers, so that it stands alone.
 VIEWS_DIR ?= build/views
+# The 1.125 GHz grade's views take its own functional constraints.
+VIEWS_FUNC_SDC ?= constraints/aru_func.sdc
 VIEWS_DEF ?= $(FLOW_RESULTS)/6_final.def
 VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
 VIEWS_OUT = $(abspath $(VIEWS_DIR))
@@ -78,10 +84,10 @@ views:
 	for mode in func shift; do for corner in SS TT FF; do \
 	  lower=`echo $$corner | tr A-Z a-z`; \
 	  VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_SPEF=$(VIEWS_OUT)/aru_$$lower.spef \
-	    VIEWS_CONSTRAINTS=$(CURDIR)/constraints/aru_$$mode.sdc \
+	    VIEWS_CONSTRAINTS=`[ $$mode = func ] && echo $(abspath $(VIEWS_FUNC_SDC)) || echo $(CURDIR)/constraints/aru_$$mode.sdc` \
 	    $(VIEWS_MODELS) > $(VIEWS_DIR)/models_$${mode}_$$lower.log 2>&1 & jobs="$$jobs $$!"; \
 	  VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_SPEF=$(VIEWS_OUT)/aru_$$lower.spef \
-	    VIEWS_CONSTRAINTS=$(CURDIR)/constraints/aru_$$mode.sdc \
+	    VIEWS_CONSTRAINTS=`[ $$mode = func ] && echo $(abspath $(VIEWS_FUNC_SDC)) || echo $(CURDIR)/constraints/aru_$$mode.sdc` \
 	    $(VIEWS_HANDOFF) > $(VIEWS_DIR)/handoff_$${mode}_$$lower.log 2>&1 & jobs="$$jobs $$!"; \
 	done; done; \
 	for job in $$jobs; do wait $$job || status=1; done; \
@@ -199,8 +205,8 @@ eco-bench-sim: $(ECO_RTL_FILES)
 
 # SIGN-OFF
 # make signoff builds and signs off release 1.4 from a clean checkout (signoff-r14), then release
-# 1.4.1 from its routed layout (signoff-r141). Releases 1.2.1 and 1.3 are rebuilt and signed off by
-# make signoff-13, from the same sources.
+# 1.4.1 from its routed layout (signoff-r141), then the 1.125 GHz grade, release 1.5 (signoff-r15).
+# Releases 1.2.1 and 1.3 are rebuilt and signed off by make signoff-13, from the same sources.
 # In each target synthesis and the layout must finish. The views, the sign-off run and the checks of
 # our own then all run, so that one pass lists every miss, and the target fails if any of them failed.
 GRT_LOG := $(FLOW_LOGS)/5_1_grt.log
@@ -212,8 +218,9 @@ signoff:
 	failed=; \
 	$(MAKE) signoff-r14 || failed="$$failed release-1.4"; \
 	$(MAKE) signoff-r141 || failed="$$failed release-1.4.1"; \
+	$(MAKE) signoff-r15 || failed="$$failed release-1.5"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: releases 1.4 and 1.4.1, every step ran and passed"
+	echo "make signoff: releases 1.4, 1.4.1 and 1.5, every step ran and passed"
 
 .PHONY: signoff-13
 signoff-13:
@@ -431,6 +438,15 @@ rel141-sources: $(REL14_RTL_FILES)
 rel141-bench: $(REL141_RTL_FILES)
 	signoff run signoff/aru_r141.toml --only lock,design,bench --out $(SIGNOFF_OUT)/r141_bench
 
+# Release 1.4.1's layout is release 1.4's with a metal change, which CI does not build, so its early
+# check reads the synthesized netlist.
+.PHONY: rel141-ci rel141-early
+rel141-ci: $(REL141_RTL_FILES)
+	signoff run signoff/aru_r141.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/r141_ci
+
+rel141-early: $(REL141_SYNTH_DIR)/aru.v
+	signoff run signoff/aru_r141.toml --early $(REL141_SYNTH_DIR)/aru.v --out $(SIGNOFF_OUT)/r141_early
+
 rel141-bench-sim: $(REL141_RTL_FILES)
 	$(MAKE) bench-sim VERIFY_DIR=build/rel141/verify BENCH_TESTS="$(BENCH_TESTS) error_info multiple" \
 	  BENCH_FILES="$(REL141_SIM_MODELS) $(REL141_RTL_LIST) $(REL141_SRC)/tb/aru_tb.sv"
@@ -484,6 +500,116 @@ signoff-r141:
 	$(MAKE) rel141-spares || failed="$$failed r141-spares"; \
 	if [ -n "$$failed" ]; then echo "make signoff-r141: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-r141: every step ran and passed; the sign-off verdict is the command's own line above"
+
+# RELEASE 1.5, THE 1.125 GHZ GRADE
+# Release 1.4.1's function laid out anew by the full flow at 888.888 ps, at the frozen outline and
+# pins, with spare cells and the REVISION ties. Its sources are release 1.4.1's copies with the
+# patches in rel15/; synthesis and the equivalence job are in tools/rel15.mk, and the grade's flow
+# settings in flow/grade_1125.mk.
+REL15_SRC := build/rel15/src
+REL15_PATCHES := $(sort $(wildcard rel15/*.patch))
+REL15_VARIANT := r15
+REL15_RESULTS := $(FLOW_DIR)/results/asap7/aru/$(REL15_VARIANT)
+REL15_REPORTS := $(FLOW_DIR)/reports/asap7/aru/$(REL15_VARIANT)
+REL15_VIEWS := build/views_r15
+REL15_RTL_LIST = $(shell python3 -c 'import json; print(" ".join(json.load(open("rel15/design.json"))["files"]))')
+REL15_SIM_MODELS = $(addprefix $(REL15_SRC)/,$(SIM_MODELS))
+REL15_CHAINS := $(FLOW_DIR)/scan_chains_final_$(REL15_VARIANT).txt
+REL15_SPARES := $(REL15_RESULTS)/spares.csv
+REL15_FLOW_ARGS = FLOW_VARIANT=$(REL15_VARIANT) FLOW_NETLIST=$(CURDIR)/$(REL15_SYNTH_DIR)/aru.v \
+  FLOW_FUNC_SDC=$(CURDIR)/$(REL15_FUNC_SDC) FLOW_GRADE=1125 OUTLINE_NETLIST=$(CURDIR)/$(SYNTH_DIR)/aru.v \
+  'SPARE_GRID=$(REL14_SPARE_GRID)' 'KEEP_CELLS=$(REL14_KEEP_CELLS)'
+
+$(REL15_RTL_FILES) &: $(REL141_RTL_FILES) $(REL15_PATCHES)
+	$(MAKE) rel15-sources
+
+.PHONY: rel15-sources rel15-bench rel15-bench-sim rel15-place rel15-layout rel15-paths rel15-spares rel15-picture
+
+rel15-sources: $(REL141_RTL_FILES)
+	rm -rf $(REL15_SRC); mkdir -p $(REL15_SRC)
+	cp -r $(REL141_SRC)/rtl $(REL141_SRC)/tb $(REL141_SRC)/model $(REL141_SRC)/sim $(REL15_SRC)/
+	for patch in $(REL15_PATCHES); do patch -s -p1 -d $(REL15_SRC) < $$patch || exit 1; done
+
+rel15-bench: $(REL15_RTL_FILES)
+	signoff run signoff/aru_1125.toml --only lock,design,bench --out $(SIGNOFF_OUT)/r15_bench
+
+rel15-bench-sim: $(REL15_RTL_FILES)
+	$(MAKE) bench-sim VERIFY_DIR=build/rel15/verify BENCH_TESTS="$(BENCH_TESTS) error_info multiple" \
+	  BENCH_FILES="$(REL15_SIM_MODELS) $(REL15_RTL_LIST) $(REL15_SRC)/tb/aru_tb.sv"
+
+rel15-place: $(REL15_SYNTH_DIR)/aru.v $(SYNTH_DIR)/aru.v
+	$(MAKE) place $(REL15_FLOW_ARGS)
+
+# CI on the grade: the sign-off subset, and the placed layout's constraints, floorplan, spares' keep-outs,
+# early check and equivalence.
+.PHONY: rel15-ci rel15-flow-check rel15-floorplan-check rel15-equiv-placed rel15-early
+rel15-ci: $(REL15_RTL_FILES)
+	signoff run signoff/aru_1125.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/r15_ci
+
+rel15-flow-check:
+	$(MAKE) -f tools/tools.mk flow-check $(REL15_FLOW_ARGS)
+
+rel15-floorplan-check:
+	python3 flow/check_floorplan.py $(FLOW_DIR)/aru_placed_$(REL15_VARIANT).def --netlist $(REL15_RESULTS)/1_2_yosys.v \
+	  --settings flow/config.mk $(FLOW_DIR)/outline.mk --chains $(FLOW_DIR)/scan_chains_$(REL15_VARIANT).txt --spares spare_
+
+rel15-equiv-placed:
+	$(MAKE) -f tools/tools.mk placed-netlist $(REL15_FLOW_ARGS)
+	$(MAKE) rel15-equiv REL15_EQUIV_NETLIST=$(FLOW_DIR)/aru_placed_$(REL15_VARIANT).v
+
+rel15-early:
+	signoff run signoff/aru_1125.toml --early $(FLOW_DIR)/aru_placed_$(REL15_VARIANT).def --out $(SIGNOFF_OUT)/r15_early
+
+rel15-layout: $(REL15_SYNTH_DIR)/aru.v $(SYNTH_DIR)/aru.v
+	$(MAKE) layout $(REL15_FLOW_ARGS)
+
+# The worst setup path of each class at a stage (PATH_STAGE=3_place, 4_cts or 5_1_grt).
+rel15-paths:
+	$(MAKE) -f tools/tools.mk path-classes $(REL15_FLOW_ARGS)
+
+rel15-spares:
+	python3 flow/check_spares.py $(REL15_RESULTS)/6_final.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	  --list $(REL15_SPARES) --max-distance 25 --min-share 1.0 --revision
+
+# The layout picture of release 1.5, written by this target as runs/release15_layout.png: the routed
+# layout that make rel15-layout draws, 640 pixels wide with 256 colours.
+rel15-picture:
+	test -f $(FLOW_DIR)/aru_routed_$(REL15_VARIANT).png
+	convert $(FLOW_DIR)/aru_routed_$(REL15_VARIANT).png -strip -resize 640x -colors 256 PNG8:runs/release15_layout.png
+
+# The grade's views, sign-off and own checks, after release 1.4.1's. The abstract's pins must equal
+# release 1.2.1's.
+.PHONY: signoff-r15
+signoff-r15:
+	$(MAKE) rel15-sources
+	$(MAKE) rel15-layout
+	failed=; \
+	test -s $(BASE_LEF_DIR)/aru.lef || $(MAKE) base-lef || failed="$$failed base-lef"; \
+	python3 $(REL15_SRC)/model/test_aru_model.py || failed="$$failed r15-model"; \
+	$(MAKE) rel15-bench-sim || failed="$$failed r15-bench-sim"; \
+	$(MAKE) views FLOW_VARIANT=$(REL15_VARIANT) VIEWS_DIR=$(REL15_VIEWS) VIEWS_FUNC_SDC=$(REL15_FUNC_SDC) \
+	  || failed="$$failed r15-views"; \
+	signoff run signoff/aru_1125.toml || failed="$$failed r15-signoff"; \
+	$(MAKE) views-check FLOW_VARIANT=$(REL15_VARIANT) VIEWS_DIR=$(REL15_VIEWS) SIGNOFF_REPORT=$(SIGNOFF_OUT)/aru_1125/report.json \
+	  || failed="$$failed r15-views-check"; \
+	python3 flow/compare_lef_pins.py $(BASE_LEF_DIR)/aru.lef $(REL15_VIEWS)/aru.lef || failed="$$failed r15-lef-pins"; \
+	$(MAKE) rel15-equiv || failed="$$failed r15-equiv"; \
+	python3 flow/scan_shift_sim.py $(REL15_RESULTS)/6_final.v $(REL15_CHAINS) --work build/rel15/scan --spares spare_ \
+	  || failed="$$failed r15-scan-shift"; \
+	python3 flow/check_floorplan.py $(REL15_RESULTS)/6_final.def --netlist $(REL15_RESULTS)/1_2_yosys.v \
+	  --settings flow/config.mk $(FLOW_DIR)/outline.mk --chains $(REL15_CHAINS) --spares spare_ || failed="$$failed r15-floorplan"; \
+	python3 flow/check_targets.py $(REL15_RESULTS)/6_final.def || failed="$$failed r15-targets"; \
+	python3 flow/backend_cells.py $(REL15_RESULTS)/6_final.def $(REL15_RESULTS)/6_final.v $(REL15_RESULTS)/1_2_yosys.v \
+	  --max-hold-cells $(MAX_HOLD_CELLS) --json build/rel15/backend_cells.json || failed="$$failed r15-hold-cells"; \
+	python3 flow/congestion.py $(REL15_REPORTS)/5_congestion_map.txt --slice-limit 85 || failed="$$failed r15-channel-slices"; \
+	sed -n '/congestion_map.tcl/,$$p' $(FLOW_DIR)/logs/asap7/aru/$(REL15_VARIANT)/5_1_grt.log | grep -x -E 'PASS|FAIL.*' | tail -1 \
+	  | grep -qx PASS || failed="$$failed r15-congestion"; \
+	$(MAKE) xcheck VERIFY_DIR=build/rel15/verify XCHECK_FILES="$(REL15_SIM_MODELS) $(REL15_RTL_LIST) tb/aru_xcheck_tb.sv" \
+	  || failed="$$failed r15-xcheck"; \
+	$(MAKE) sram-leakage SRAM_NETLIST=$(REL15_SYNTH_DIR)/aru.v || failed="$$failed r15-sram-leakage"; \
+	$(MAKE) rel15-spares || failed="$$failed r15-spares"; \
+	if [ -n "$$failed" ]; then echo "make signoff-r15: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-r15: every step ran and passed; the sign-off verdict is the command's own line above"
 
 clean:
 	rm -rf build/*

@@ -73,3 +73,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)global_route.tcl
 
 # CLOCK TREE, ROUTE AND FINISH
 include $(FLOW_SCRIPTS)backend.mk
+
+# GRADES
+# The 1.125 GHz grade's own settings, by stage, replace the ones above.
+ifneq ($(FLOW_GRADE),)
+include $(FLOW_SCRIPTS)grade_$(FLOW_GRADE).mk
+endif

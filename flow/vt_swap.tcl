@@ -35,9 +35,11 @@ proc vt_leakage_summary {when} {
 }
 
 # Candidates: standard cells with an output pin on a signal net; the clock network, clock gates,
-# tie cells, fill, taps and macros stay as they are.
+# tie cells, fill, taps and macros stay as they are, and so do the instances that VT_SWAP_KEEP names
+# (the synchronizer flops of the 1.125 GHz grade, whose resolution time follows their threshold).
 proc vt_candidates {} {
   set found {}
+  set keep [expr {[info exists ::env(VT_SWAP_KEEP)] ? $::env(VT_SWAP_KEEP) : {}}]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -45,6 +47,12 @@ proc vt_candidates {} {
         || [regexp {^(ICG|TIE|TAPCELL|FILLER|DECAP)} $name]} {
       continue
     }
+    set instance [string map {\\ {}} [$inst getName]]
+    set kept 0
+    foreach pattern $keep {
+      if {[string match $pattern $instance]} { set kept 1 }
+    }
+    if {$kept} { continue }
     set clock 0
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
@@ -129,6 +137,14 @@ proc vt_failing_instances {} {
 }
 
 vt_leakage_summary before
+# A routed layout with less slack than the margin keeps what it has: the swap never makes the worst
+# path worse.
+set routed_worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+if {$routed_worst < $::setup_margin} {
+  set ::setup_margin [expr {max(0.0, floor($routed_worst * 10) / 10)}]
+  set setup_margin $::setup_margin
+  utl::info FLW 963 "Setup margin of the swap lowered to the routed layout's [format %.1f $::setup_margin] ps."
+}
 set swapped {}
 foreach step {SL L} {
   foreach threshold $::env(VT_SWAP_STEPS) {

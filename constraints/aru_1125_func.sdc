@@ -1,0 +1,110 @@
+# CLOCKS
+create_clock -name clk_core -period 888.888 [get_ports clk_core]
+create_clock -name clk_fab -period 2500 [get_ports clk_fab]
+
+# The flow sources this file again after the clock tree is built, and a new create_clock starts out ideal.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAMs have a typical view only, so they carry a wider derate at every corner.
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# MODE
+# Functional mode: test mode is off, so the internal resets and scan_out follow the logic.
+set_case_analysis 0 [get_ports scan_mode]
+# Functional mode: no shift, so the clock gates and SRAM enables follow the logic.
+set_case_analysis 0 [get_ports scan_en]
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+
+# CLK_CORE: INGRESS
+set outside [at_mean_arrival clk_core]
+set ingress_inputs [get_ports {in_valid in_first in_data* in_slot* in_device* in_max* in_sum*}]
+set_input_delay {*}$outside -max 376 $ingress_inputs
+set_input_delay {*}$outside -min 0 $ingress_inputs
+set_output_delay {*}$outside -max 376 [get_ports in_ready]
+set_output_delay {*}$outside -min 0 [get_ports in_ready]
+
+# CLK_CORE: EGRESS
+set egress_outputs [get_ports {out_valid out_data* out_first out_last out_slot* out_max* out_sum*}]
+set_input_delay {*}$outside -max 425 [get_ports out_ready]
+set_input_delay {*}$outside -min 0 [get_ports out_ready]
+set_output_delay {*}$outside -max 425 $egress_outputs
+set_output_delay {*}$outside -min 0 $egress_outputs
+
+# TEST
+# scan_en = 0 deselects every scan input, so scan_in carries no data in this mode and has no port
+# budget. The timer still checks the scan pins, so each scan_in is bounded like an asynchronous input.
+# scan_mode = 0 holds scan_out low.
+set_max_delay 888.888 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_output_delay {*}$outside -max 376 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# CLK_FAB: AHB
+set outside [at_mean_arrival clk_fab]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+set_input_delay {*}$outside -max 1250 $ahb_inputs
+set_input_delay {*}$outside -min 0 $ahb_inputs
+set_output_delay {*}$outside -max 1250 $ahb_outputs
+set_output_delay {*}$outside -min 0 $ahb_outputs
+
+# RESETS
+# Both resets are asynchronous and enter only their own two-flop synchronizers, so each is bounded
+# by one clk_core period of the functional mode and has no hold check. The zero input delay only
+# starts their paths.
+set crossing_bound 888.888
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock clk_fab [get_ports rst_fab_n]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
+
+# CROSSINGS
+# Every crossing ends at the first stage of a two-flop synchronizer (sync_meta).
+# Each is bounded by one clk_core period, so the settled value reaches the second stage
+# within a cycle of either clock, and hold is not checked between asynchronous clocks.
+# Each exception starts at its source register, so the scan enable's paths into the same
+# flops keep their own checks.
+# Fab to core: the enable and BASE_TAG are quasi-static levels.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_cdc.fab_enable_q* u_cdc.fab_base_tag_q*}] -to [get_cells {u_cdc.u_enable_sync.sync_meta* u_cdc.u_base_tag_sync.sync_meta*}]
+set_false_path -hold -from [get_cells {u_cdc.fab_enable_q* u_cdc.fab_base_tag_q*}] -to [get_cells {u_cdc.u_enable_sync.sync_meta* u_cdc.u_base_tag_sync.sync_meta*}]
+# Fab to core: the counter clear request of the four-phase handshake.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_cdc.fab_clear_req_q*] -to [get_cells u_cdc.u_clear_req_sync.sync_meta*]
+set_false_path -hold -from [get_cells u_cdc.fab_clear_req_q*] -to [get_cells u_cdc.u_clear_req_sync.sync_meta*]
+# Core to fab: the clear acknowledge of the same handshake.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_cdc.core_clear_ack_q*] -to [get_cells u_cdc.u_clear_ack_sync.sync_meta*]
+set_false_path -hold -from [get_cells u_cdc.core_clear_ack_q*] -to [get_cells u_cdc.u_clear_ack_sync.sync_meta*]
+# Core to fab: the error counters, each a registered Gray count that changes one bit at a time.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_cdc.core_gray_q*] -to [get_cells u_cdc.u_count_sync.sync_meta*]
+set_false_path -hold -from [get_cells u_cdc.core_gray_q*] -to [get_cells u_cdc.u_count_sync.sync_meta*]
+# Core to fab: status levels (core in reset, occupied slots, ingress waiting, busy).
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_cdc.core_in_reset_q* u_cdc.core_status_q*}] -to [get_cells {u_cdc.u_in_reset_sync.sync_meta* u_cdc.u_status_sync.sync_meta*}]
+set_false_path -hold -from [get_cells {u_cdc.core_in_reset_q* u_cdc.core_status_q*}] -to [get_cells {u_cdc.u_in_reset_sync.sync_meta* u_cdc.u_status_sync.sync_meta*}]
+
+# SCAN LOCKUPS
+# A chain that changes clock domain passes a lockup latch (DLLx1), whose output reaches the next
+# domain's scan input. In this mode the two clocks are asynchronous, so that path is a crossing like
+# the others: it is bounded and has no hold check. The latches exist only after scan stitching.
+set lockup_latches [get_cells -quiet -filter "ref_name =~ DLLx*"]
+if {[llength $lockup_latches] > 0} {
+  set_max_delay $crossing_bound -ignore_clock_latency -from $lockup_latches
+  set_false_path -hold -from $lockup_latches
+}
