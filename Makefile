@@ -309,7 +309,7 @@ REL14_FLOW_ARGS = FLOW_VARIANT=$(REL14_VARIANT) FLOW_NETLIST=$(CURDIR)/$(REL14_S
 $(REL14_RTL_FILES) &: $(ECO_RTL_FILES) $(REL14_PATCHES)
 	$(MAKE) rel14-sources
 
-.PHONY: rel14-sources rel14-bench rel14-bench-sim rel14-layout rel14-spares rel14-spares-bad rel14-picture signoff-r14
+.PHONY: rel14-sources rel14-bench rel14-bench-sim rel14-layout rel14-place rel14-spares rel14-spares-bad rel14-picture signoff-r14
 
 rel14-sources: $(ECO_RTL_FILES)
 	rm -rf $(REL14_SRC); mkdir -p $(REL14_SRC)
@@ -326,6 +326,9 @@ rel14-bench-sim: $(REL14_RTL_FILES)
 
 rel14-layout: $(REL14_SYNTH_DIR)/aru.v $(SYNTH_DIR)/aru.v
 	$(MAKE) layout $(REL14_FLOW_ARGS)
+
+rel14-place: $(REL14_SYNTH_DIR)/aru.v $(SYNTH_DIR)/aru.v
+	$(MAKE) place $(REL14_FLOW_ARGS)
 
 # SPARES
 # The spare list (name, kind, cell, place) beside the layout, for an ECO to read, and the check of the
@@ -438,14 +441,16 @@ rel141-sources: $(REL14_RTL_FILES)
 rel141-bench: $(REL141_RTL_FILES)
 	signoff run signoff/aru_r141.toml --only lock,design,bench --out $(SIGNOFF_OUT)/r141_bench
 
-# Release 1.4.1's layout is release 1.4's with a metal change, which CI does not build, so its early
-# check reads the synthesized netlist.
+# Release 1.4.1's layout is release 1.4's with a metal change, so its early check reads release 1.4's
+# placed layout, which CI builds for it. On the synthesized netlist, before the scan stitch, the
+# exceptions on scan_in match no path.
 .PHONY: rel141-ci rel141-early
 rel141-ci: $(REL141_RTL_FILES)
 	signoff run signoff/aru_r141.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/r141_ci
 
-rel141-early: $(REL141_SYNTH_DIR)/aru.v
-	signoff run signoff/aru_r141.toml --early $(REL141_SYNTH_DIR)/aru.v --out $(SIGNOFF_OUT)/r141_early
+rel141-early:
+	$(MAKE) rel14-place
+	signoff run signoff/aru_r141.toml --early $(FLOW_DIR)/aru_placed_$(REL14_VARIANT).def --out $(SIGNOFF_OUT)/r141_early
 
 rel141-bench-sim: $(REL141_RTL_FILES)
 	$(MAKE) bench-sim VERIFY_DIR=build/rel141/verify BENCH_TESTS="$(BENCH_TESTS) error_info multiple" \

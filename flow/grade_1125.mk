@@ -1,3 +1,10 @@
+# POWER GRID
+# The M5 straps at twice the base pitch (flow/pdn.tcl). With the base grid the bank channel's band
+# reached 87.6% of the M3 tracks in a 4.6 um slice at this clock (run r15-1): the band carries every
+# wire that passes between the bank rows, and each M5 strap pair takes M5 tracks and, for its M2 to
+# M5 vias, M3 and M4 under it. Sign-off's IR drop rises from 0.92% to 1.67% of the 3% (run r15-13).
+export PDN_M5_PITCH = 10.8
+
 # CLOCK TREE
 # Sign-off's bar for the port registers is 5% of the grade's 888.888 ps, 44.4 ps; 2 ps are kept back.
 export PORT_REGISTER_SKEW = 42
