@@ -552,7 +552,7 @@ rel15-ci: $(REL15_RTL_FILES)
 	signoff run signoff/aru_1125.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/r15_ci
 
 rel15-flow-check:
-	$(MAKE) -f tools/tools.mk flow-check $(REL15_FLOW_ARGS)
+	$(MAKE) -f tools/tools.mk flow-check $(REL15_FLOW_ARGS) CHECK_SPARES=spare_
 
 rel15-floorplan-check:
 	python3 flow/check_floorplan.py $(FLOW_DIR)/aru_placed_$(REL15_VARIANT).def --netlist $(REL15_RESULTS)/1_2_yosys.v \

@@ -585,3 +585,111 @@ holds at any skew.
      - The protocol model keeps the first error and derives bit 3 from the
        counters when ERROR_INFO is read.
      - model tests of MULTIPLE, the pair in one cycle included
+
+Sixth review: the 1.125 GHz grade of release 1.5
+------------------------------------------------
+
+A review of the grade's plan (:doc:`spec`, the 1.125 GHz grade), from the
+requirements and the specification alone, recomputed its budgets from the
+kit's Liberty views and the figures of the grade's first layout (run
+r15-1) and found the cases below. Cases worked without a fault: the SRAM
+read (629 ps left of the cycle), the read latency and ``head_cycles``, the
+scalar sum loop (53 of 64 cycles), hold at the SRAM pins at FF (+35.6 ps,
+independent of the period), the SRAM power for the IR analysis, the port
+registers' spread in run r15-1 (36.7 of 44.4 ps), the ingress and egress
+budgets and the MTBF arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The plan's only remedy for the grade was a register on the read
+       bundle, ahead of the read rotator. The requirements fix that transfer
+       at one cycle, and the transfer has 280 ps to spare by the budget
+       (+348.9 ps in run r15-1). With the stage the read latency would use
+       all 15 cycles.
+     - medium
+     - Removed. The transfer stays one cycle and the read latency 14.
+     - latency assertions in every bench run; sign-off slack of the
+       release run
+   * - G2
+     - The transfer's margin was quoted as +348.9 ps, but its worst path is
+       the rotator's select, +88.6 ps in run r15-1, which a register on the
+       bundle would not have shortened.
+     - low
+     - The plan quotes the select's margin and names its remedy: a copy of
+       the rotate value beside each rotator slice, which adds no cycle. Not
+       needed.
+     - sign-off slack of the release run
+   * - G3
+     - The sideband list of the added stage left out ``out_last``, which
+       would then mark beat 30.
+     - low
+     - No stage is added (G1), so the sideband keeps its timing.
+     - every bench run (``out_last`` on beat 31)
+   * - G4
+     - The port registers' 40 ps, 42 ps and 44.4 ps named no corner, and in
+       run r15-1 the offset doubles from FF to SS.
+     - low
+     - The plan states that 44.4 ps holds at every corner, that the flow
+       holds 42 ps at both of its corners after the tree, and that the
+       40 ps is the tree builder's target, not an arrival.
+     - sign-off's port-register check at every corner; the flow's check
+       after the tree
+   * - G5
+     - The MTBF was counted per bit. The die carries eight reducers, so at
+       the bound data rates the ``clk_core`` synchronizers gave about 540
+       years a die, and the tau for 1,000 years (14.8 ps) lay below the
+       15 ps assumed.
+     - low
+     - The grade keeps every synchronizer flop LVT through the threshold
+       swap (``VT_SWAP_KEEP``), and the plan rates the die with the release
+       run's resolution times.
+     - the release run's timing (resolution times); estimate only
+   * - G6
+     - The plan said flops stay LVT while its MTBF section said the
+       synchronizers' first stages are RVT after the swap.
+     - low
+     - The plan states that the swap moves flops too, and that the grade's
+       synchronizer flops are kept LVT.
+     - release run's netlist (cell of every ``sync_meta`` and ``sync_q``)
+   * - G7
+     - 0.106 mW was called twice 0.052 mW, and every path was said to lose
+       52.3 ps, which holds only for ``clk_core`` in functional mode.
+     - low
+     - Restated.
+     - plan
+   * - G8
+     - The frozen outline's die area read 31,069.7 um², while 155.088 by
+       200.340 um is 31,070.3 um², the figure the lock holds.
+     - low
+     - Corrected.
+     - sign-off's outline goal (31,070.2 to 31,070.4 um²)
+   * - G9
+     - Run r15-1 leaves a scan hop at +3.8 ps of hold at FF, under the
+       repair's 5 ps margin.
+     - low
+     - The plan states that the margin is judged on the flow's own
+       extraction, so sign-off can find an end a little under it, with
+       positive slack. As in release 1.4 (+3.6 ps).
+     - sign-off hold slack of the release run
+   * - G10
+     - A link that raises ``in_first`` on every beat writes the 128x64 on
+       every accepted beat. The bound of one {max, sum} write every four
+       cycles then fails, and while no lane read is pending every scalar
+       read is refused for as long as that stream lasts. This holds for the
+       base grade too.
+     - low
+     - The plan states that the bound holds for well-formed streams and
+       what a stream of framing errors does. The suggested fix (the write
+       on beat 3 from beat 0's held fields) changes the cycle behaviour at
+       the ports, which the grade must keep as release 1.4.1's, so it is
+       left for a later release of both grades.
+     - open: no bench run sends ``in_first`` on every beat
+

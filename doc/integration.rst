@@ -234,6 +234,46 @@ Software tells the releases apart by the REVISION field of ID (bits 15:8):
 must not read it as ERROR_INFO. Bit 3 of ERROR_INFO reads 0 before REVISION
 0x04.
 
+The 1.125 GHz grade, release 1.5
+--------------------------------
+
+Release 1.5 is the block's second speed grade: release 1.4.1's function
+laid out anew with ``clk_core`` at 888.888 ps (1.125 GHz). It drops into
+the same place as release 1.4.1. The outline, the pins (the two LEFs' pins
+are equal to release 1.2.1's), the ports, the modes, the register map and
+the port budgets in picoseconds (376 ps ingress, 425 ps egress, 1.25 ns AHB
+on the unchanged 400 MHz ``clk_fab``, 2 ns in shift) are the same, and ID
+reads 0x41520404 in both grades. The parts are told apart by their marking,
+not by a register.
+
+What differs is the layout behind the pins: every cell, place and wire is
+the grade's own, so its netlist, SPEF, timing models and hand-off SDCs are
+its own too. The M5 straps of its grid are twice as far apart, so its IR
+drop is 1.67% of the 3% (release 1.4.1: 0.92%), and the share of the
+3% left to the chip's grid is smaller by that much. The clock tree's
+insertion delay and the register arrivals differ a little, which the
+hand-off SDCs state in their heads.
+
+Views for each grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Release, commit
+     - Views (``make`` target, folder)
+   * - 1.0625 GHz, base
+     - 1.4.1
+     - ``make signoff-r141``, ``build/views_r141``
+   * - 1.125 GHz
+     - 1.5
+     - ``make signoff-r15``, ``build/views_r15``
+
+A chip is built with one of the two layouts, and its top is timed with that
+layout's views. The grade's views are timed at 888.888 ps. Its layout also
+meets 1.0625 GHz, because hold does not depend on the period and every port
+budget is absolute.
+
 Software
 --------
 

@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 941.18 ps
+     - core clock, 941.18 ps (888.89 ps in the 1.125 GHz grade)
    * - ``clk_fab``
      - in
      - 1
@@ -306,10 +306,10 @@ read 0 and ignore writes.
      - [15:0] framing errors, saturating; read-only
    * - 0x018
      - ID
-     - 0x415204NN (release 1.4.1), 0x415203NN (1.4), 0x415202NN (1.3),
-       0x415201NN (up to 1.2.1)
-     - [7:0] LANES, [15:8] REVISION (4 in release 1.4.1, 3 in 1.4, 2 in
-       1.3, 1 before), [31:16] 0x4152; read-only
+     - 0x415204NN (releases 1.4.1 and 1.5), 0x415203NN (1.4), 0x415202NN
+       (1.3), 0x415201NN (up to 1.2.1)
+     - [7:0] LANES, [15:8] REVISION (4 in releases 1.4.1 and 1.5, 3 in 1.4,
+       2 in 1.3, 1 before), [31:16] 0x4152; read-only
    * - 0x01C
      - ERROR_INFO
      - 0
@@ -393,6 +393,13 @@ Release 1.4 has release 1.3's registers and function on a new layout, with
 REVISION 3. From release 1.4 each REVISION bit is driven by a tie cell of
 its own with the opposite tie placed beside it, so that a change in metal
 alone can set any value. Release 1.4.1 uses this to set REVISION 4.
+
+Release 1.5 is the 1.125 GHz grade of release 1.4.1, with ``clk_core`` at
+888.89 ps. ID reads 0x41520404 in both, REVISION included, so no register
+tells the two grades apart and the part's marking does. Every behaviour
+seen at the ports and registers is the same in both grades, the read latency
+aside, which the grade may change within its limit of 15 cycles. It is 14
+cycles in both.
 
 Start-up
 ~~~~~~~~

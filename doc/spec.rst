@@ -13,8 +13,9 @@ units) and its running sum l_d (FP32). The block computes
 
 The die carries eight of these reducers, one per scale-up link group. The
 block is hardened flat on ASAP7 as one level, ``aru``, with ``clk_core`` at
-1.0625 GHz (941.18 ps) at the slow corner (SS, 0.63 V, 100 C). Ports,
-registers and the transfer rules seen at them are in :doc:`interface`.
+1.0625 GHz (941.18 ps) at the slow corner (SS, 0.63 V, 100 C). Release 1.5 is
+a second grade at 1.125 GHz (see `The 1.125 GHz grade`_). Ports, registers
+and the transfer rules seen at them are in :doc:`interface`.
 
 Units
 -----
@@ -432,12 +433,17 @@ window with a sticky bit, addition, normalization and rounding). From its
 start to its results it takes 50 cycles when every read of the 128x64 is
 granted at once, and each refused read adds one. With at most one {max, sum}
 write every four cycles the worst case is about 53 cycles, within the 64 of
-one head.
+one head. That bound holds for a well-formed stream. A link that raises
+``in_first`` on every beat starts a new beat 0, and so a {max, sum} write,
+on every accepted beat; while no read of the lanes is pending the scalar
+unit's reads are then refused for as long as that stream lasts. The data
+stay correct, and the slot completes once the stream stops.
 
 Clocks and resets
 -----------------
 
-- ``clk_core``, 941.18 ps, runs the whole data path.
+- ``clk_core``, 941.18 ps (888.89 ps in the 1.125 GHz grade), runs the whole
+  data path.
 - ``clk_fab``, 2.5 ns and asynchronous to ``clk_core``, runs only the
   AHB-Lite slave and the register file.
 - Crossings: the enable and BASE_TAG go from fab to core as quasi-static
@@ -553,7 +559,7 @@ with 10,161 flops):
    * - height / width
      - 1.3001
    * - die, core plus 2.16 um on every side
-     - 155.088 x 200.340 um = 31,069.7 um²
+     - 155.088 x 200.340 um = 31,070.3 um²
    * - bank column with halos
      - 172.68 um, inside the 196.02 um core
 
@@ -611,7 +617,8 @@ M6 and M7 straps, and the main mesh on M8 and M9 with the block's supply pins
 on M9. Signals stay on M2 to M7. The static IR-drop limit is 3% per rail,
 analysed with 4 mW for each 256x64 and 2 mW for the 128x64 at full load.
 When the block sits under a chip grid, the 3% is shared between the levels,
-since their drops add.
+since their drops add. The 1.125 GHz grade spaces the M5 straps at 10.8 um,
+twice the pitch of the base grid (see `The 1.125 GHz grade`_).
 
 Clock tree
 ~~~~~~~~~~
@@ -705,9 +712,9 @@ Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
 Synthesis and repair use LVT, and SLVT where a path needs it; flops and the
-clock tree are LVT. From release 1.2 the final stage moves every other cell to
-the next higher threshold voltage (SLVT to LVT, LVT to RVT) where its slack at
-SS allows, in steps of 200, 100 and 60 ps of slack, keeping 10 ps, and takes
+clock tree start as LVT. From release 1.2 the final stage moves every cell off
+the clock network, flops included, to the next higher threshold voltage (SLVT
+to LVT, LVT to RVT) where its slack at SS allows, in steps of 200, 100 and 60 ps of slack, keeping 10 ps, and takes
 back what a miss or a slew limit runs through; the cells keep their footprint,
 so no wire changes. The standard cells' leakage falls by about half; the
 SRAMs' views give 1.16 mW of leakage at every corner, which no cell change
@@ -720,11 +727,463 @@ The locked cell count, 100,000, is a ceiling twice the estimate, because
 synthesis settings alone move the count by half. The planned size is held by
 the first synthesis's count, recorded in ``runs/``, and by the LANES rule.
 
+The 1.125 GHz grade
+-------------------
+
+Release 1.5 is a second speed grade of the block: release 1.4.1's function
+laid out anew with ``clk_core`` at 888.888 ps (1.125 GHz), 6% faster than
+the base grade's 941.176 ps. It is a drop-in for release 1.4.1, with the same
+outline, pins, ports, function and register map. ID reads 0x41520404 in both
+grades, REVISION 4 included, so no register tells them apart and the part's
+marking does. Every behaviour seen at the ports is the same in both grades,
+the read latency aside, which the grade may change within its limit of 15
+cycles and which stays at 14 (see `Read latency of the grade`_).
+
+The grade changes these limits and goals. Every other requirement is the
+base grade's, among them the 28 ps setup and 8 ps hold uncertainty, the 5%
+derates (10% on the SRAMs), the port budgets in picoseconds (376 ps ingress,
+425 ps egress, 1,250 ps AHB with ``clk_fab`` at 2.5 ns, 2,000 ps in shift at
+5 ns), the 3% IR-drop limit and ``head_cycles`` of 64.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Base grade
+     - 1.125 GHz grade
+   * - ``clk_core`` period, functional mode
+     - 941.176 ps
+     - 888.888 ps
+   * - port registers' spread (5% of the period)
+     - 47.1 ps
+     - 44.4 ps
+   * - SRAM power in the IR-drop analysis, a 256x64 and the 128x64
+     - 4.0 and 2.0 mW
+     - 4.24 and 2.12 mW
+   * - standard-cell leakage at TT, goal
+     - 0.052 mW measured in release 1.4
+     - at most 0.106 mW
+   * - logic power at TT, goal
+     - 20.46 mW measured in release 1.4
+     - at most 22.5 mW (20.46 mW scaled to 1.125 GHz, plus 4%)
+   * - cell area, goal
+     -
+     - at most 9,100 um²
+
+Budgets by path class
+~~~~~~~~~~~~~~~~~~~~~
+
+Every ``clk_core`` path of the functional mode loses 52.3 ps to the grade;
+``clk_fab`` and the shift mode keep their periods. The table gives, for each class at SS,
+the time that its data path has. That is the period less the 28 ps setup
+uncertainty, the capture register's setup time and what the 5% clock
+derates cost, net of the credit for the clock path that launch and capture
+share. In run r15-1 the clock derates cost about 20 ps between registers,
+15 ps where an SRAM clock is at one end, and 30 ps at a port, whose reference
+register shares only the root buffer with the capturing one. The data path
+then carries its own 5% late derate, or 10% inside an SRAM.
+
+The cell figures are from the ASAP7 kit's Liberty views at SS (0.63 V,
+100 C), at 30 to 40 ps slews and 2 fF. The scan flop SDFHx1, which every
+register but the reset synchronizers uses, needs 25 ps of setup and gives
+clock to Q in 70 ps as LVT, and 35 ps and 92 ps as RVT. The reset
+synchronizers' DFFHQNx1 needs 13 ps and gives 68 ps as LVT. The SRAMs' views
+are typical only, with clock to output 218 ps (239.8 ps with the 10% derate)
+and setup and hold 50 ps, so every SRAM figure here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 52
+
+   * - Class
+     - 1.125 GHz
+     - 1.0625 GHz
+     - What the time must hold
+   * - (a) SRAM read into the SRAM output register
+       (``u_bank_sched.g_word*``)
+     - 868.9 ps (est.)
+     - 921.2 ps (est.)
+     - the SRAM's clock to output, 239.8 ps (est.), and the word
+       register's input gate. The early SRAM clock adds time here. It is
+       counted at 48 ps, the least seen at SS (release 1.2).
+   * - (b) bank-to-lane transfer, SRAM output register through the read
+       rotator to the lane input register
+     - 815.9 ps
+     - 868.2 ps
+     - clock to Q (74 ps derated), the 8:1 selection and up to 230 um of
+       repeated wire, about 440 ps at SS in the base plan (see
+       `Read bundle`_) and 462 ps derated. About 280 ps are left.
+   * - (c) one lane stage, edges 4 to 12
+     - 815.9 ps
+     - 868.2 ps
+     - clock to Q and one stage's logic. Release 1.4's worst lane stage
+       had +16.9 ps at the base period, so synthesis and repair must
+       find the 52.3 ps again.
+   * - (d) one cycle of the scalar unit's sum loop
+     - 815.9 ps
+     - 868.2 ps
+     - alignment, addition, or normalization and rounding. The loop keeps
+       its three cycles a multiply-add and the unit its 50 to 53 cycles a
+       head, within the 64 of one head.
+   * - (e) write into the SRAMs, ingress registers to data, address and
+       enable pins
+     - 700.9 ps (est.)
+     - 753.2 ps (est.)
+     - clock to Q, the write rotator and the wire to the farthest bank,
+       against the SRAM's 50 ps setup (est.). The early SRAM clock takes
+       time here. It is counted at 95 ps, the most seen at SS (run
+       r15-1). A launch from a held register, itself built early, gives
+       20 to 28 ps back.
+   * - (f) ingress, ``in_*`` to registers
+     - 512.9 ps inside before uncertainty, 429.9 ps at a register of mean
+       arrival, 389.9 ps at a skid or held register
+     - 565.2, 482.2 and 442.2 ps
+     - the port buffer (a delay cell sized for hold on the payload ports),
+       the wire and the logic. The skid and held registers, built 40 ps
+       early, take that time from their ports. In the base grade the
+       tightest ingress path is ``in_first`` to ``u_ingress.distance[7]``.
+   * - (g) egress, registers to ``out_*`` and ``out_ready`` to registers
+     - 463.9 ps inside before uncertainty, 405.9 ps to a pin, 380.9 ps from
+       ``out_ready``
+     - 516.2, 458.2 and 433.2 ps
+     - clock to Q and the wire to the pin, or ``out_ready``'s logic
+   * - (h) crossings and resets, bounded by one ``clk_core`` period
+     - 863.9 ps
+     - 916.2 ps
+     - clock to Q and the wire to the first synchronizer stage. The
+       bound ignores clock latency and carries no uncertainty.
+
+Measured paths, release layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release layout is run r15-13, signed off in run signoff-23. It is laid
+out with the grade's settings: M5 straps at 10.8 um, port registers within
+42 ps of the mean, a threshold swap that keeps 20 ps of setup at SS but never
+more than the routed layout's worst slack, and synchronizer flops kept LVT
+(see `Clock arrival and threshold voltages`_). Run r15-1, the grade's first
+layout and sign-off, had the base grade's grid and swap margin and is given
+for comparison.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run r15-13
+     - Run r15-1
+   * - worst setup slack, functional mode, at SS, TT and FF
+     - +3.3, +147.8 and +218.9 ps
+     - +15.9, +154.5 and +219.2 ps
+   * - worst hold slack, functional mode, at FF, TT and SS
+     - +4.1, +9.6 and +16.3 ps
+     - +3.8, +10.0 and +13.5 ps
+   * - worst setup slack, shift mode, at SS
+     - +717.3 ps
+     - +711.3 ps
+   * - port registers' spread at SS (bar 44.4 ps)
+     - 37.3 ps (``u_ingress.held_valid``, 253.4 ps against a mean of
+       290.7 ps)
+     - 36.7 ps (the same register, 253.2 ps against 289.9 ps)
+   * - cell area (goal at most 9,100 um²)
+     - 8,842.8 um²
+     - 8,836.2 um²
+   * - standard-cell leakage at TT (goal at most 0.106 mW)
+     - 0.0637 mW
+     - 0.0566 mW
+   * - logic power at TT (goal at most 22.5 mW)
+     - 21.98 mW
+     - 21.86 mW
+   * - static IR drop on VDD and VSS (limit 3%)
+     - 1.54% and 1.67%
+     - 0.74% and 0.92%
+
+Sign-off's report keeps the worst path to each end. Where that path belongs
+to another class, as for class (a), the read rotator's data, the crossings
+and the synchronizers' second stages, the figure comes from a timing query
+on the release netlist with sign-off's extracted parasitics and the grade's
+constraints. On all 42,606 setup and hold ends that both report at SS, the
+query gives sign-off's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 60
+
+   * - Class
+     - Setup at SS, run r15-13
+     - Setup at SS, run r15-1
+     - Worst path, run r15-13
+   * - (a) SRAM read
+     - +535.2 ps (est.)
+     - +511.0 ps (est.)
+     - ``g_bank[1].u_bank.u_macro`` (``rd_out[31]``) to
+       ``u_bank_sched.g_word[1].word[31]``. The worst path into a word
+       register is its load select, +323.9 ps from
+       ``u_bank_sched.read_delayed``.
+   * - (b) bank to lane
+     - +142.0 ps
+     - +88.6 ps
+     - the rotator's select, ``u_bank_sched.rotate[0]`` to
+       ``g_lane[0].u_lane.input_elem[101]``. The data has +334.9 ps
+       (+348.9 ps in run r15-1), ``u_bank_sched.g_word[0].word[49]`` to
+       ``g_lane[3].u_lane.input_elem[65]``.
+   * - (c) lane stage
+     - +12.2 ps
+     - +15.9 ps
+     - a scale set into the stage of edges 3 to 4,
+       ``u_bank_sched.params1[201]`` to ``g_lane[3].u_lane.product_sig[110]``.
+       Inside the lanes the worst is +14.7 ps,
+       ``g_lane[3].u_lane.shift_amount[25]`` to
+       ``g_lane[3].u_lane.align_term[199]`` (edge 5 to 6).
+   * - (d) scalar sum loop
+     - +39.5 ps
+     - +19.2 ps
+     - ``u_scalar.addend_exp[0]`` to ``u_scalar.align_small[0]``. The
+       multiplier has +32.9 ps. The unit's worst path is the global
+       maximum's compare, +27.8 ps (``u_scalar.maximum_bits[31]`` to
+       ``u_scalar.maximum_bits[7]``).
+   * - (e) write into the SRAMs
+     - +59.6 ps (est.)
+     - +27.5 ps (est.)
+     - ``u_ingress.held[67]`` to ``g_bank[3].u_bank.u_macro``
+       (``wd_in[16]``). The 128x64 has +177.5 ps (est.),
+       ``u_ingress.distance[3]`` to ``u_pairs.u_macro`` (``addr_in[5]``).
+   * - (f) ingress
+     - +3.3 ps
+     - +36.0 ps
+     - ``in_slot[0]`` to ``u_ingress.distance[7]``, the block's worst, which
+       passes a hold cell on ``in_slot[0]`` (HB2xp67, 56 ps). ``in_first``
+       to ``u_ingress.distance[7]`` has +25.8 ps, ``in_data[49]`` to
+       ``u_ingress.held[127]`` +129.0 ps and ``in_data[62]`` to
+       ``u_ingress.skid[140]`` +156.5 ps.
+   * - (g) egress
+     - +31.7 ps
+     - +32.7 ps
+     - ``out_ready`` to ``u_egress.count[4]``. The worst output is
+       ``out_valid`` with +198.1 ps.
+   * - (h) crossings and resets
+     - +665.0 ps
+     - +659.0 ps
+     - ``u_cdc.fab_clear_req_q`` to ``u_cdc.u_clear_req_sync.sync_meta``.
+       The resets have +848.9 ps (``rst_core_n`` to
+       ``u_core_reset.stage1_q``) and the lockup latches +690.4 ps.
+
+Read latency of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the read pipeline of 14 cycles, within the 15 allowed. The
+transfer from the SRAM output register through the read rotator to the lane
+input register stays one cycle, as the requirements fix it, so no register
+can go on the read bundle. Its margin is the rotator's select, +142.0 ps in
+run r15-13 (``u_bank_sched.rotate[0]`` to
+``g_lane[0].u_lane.input_elem[101]``) and +88.6 ps in run r15-1. The data
+itself has +334.9 ps. Should the select fall short, each rotator slice gets
+its own copy of the rotate value in a register beside it. The value is known
+at edge 0 and used between edges 2 and 3, so the copies add no cycle. The
+one spare cycle is not spent, and ``head_cycles`` stays 64.
+
+Hold
+~~~~
+
+The 8 ps hold uncertainty and the SRAMs' 50 ps hold window do not scale with
+the period, so the grade keeps the base grade's hold plan: delay cells on the
+ingress payload ports, early SRAM clocks, scan ordered by arrival and one
+repair on the routed layout where an end misses 5 ps. The grade changes
+nothing in hold unless the clock arrival plan moves. The repair's 5 ps margin
+is judged on the flow's own extraction, so sign-off can find an end a little
+below it. Such an end still has positive slack. In run r15-13 the least hold
+slack at FF is +4.1 ps on a scan hop (``g_lane[1].u_lane.total_magnitude[7]``
+to the scan input of ``g_lane[1].u_lane.reduce_carry[8]``), +8.9 ps on a
+functional path (``in_slot[1]`` to ``u_ingress.packet_slot[1]``) and
++25.2 ps at an SRAM pin (``u_ingress.held[18]`` to the 128x64's
+``wd_in[15]``). Run r15-1 had +3.8, +11.7 and +35.6 ps.
+
+Clock arrival and threshold voltages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the base grade's clock arrival plan (see
+`Clock arrival plan`_), with these decisions:
+
+- Port registers. The spread bar is 5% of the period, 44.4 ps, at every
+  corner. After the tree the flow holds every port register within 42 ps of
+  its clock's mean at both of its corners, so 2 ps are kept back. The 40 ps
+  of the ingress registers below is the tree builder's latency target, not
+  an arrival at a corner. In run r15-13 the flow's tree report has every
+  port register within 36.1 ps of the mean at SS and 22.8 ps at FF, and
+  sign-off finds 37.3 ps at SS (``u_ingress.held_valid``).
+- Ingress skid and held registers stay 40 ps early. Their hold at FF does
+  not scale. In run r15-13 they arrive 10 to 15 ps before the mean at FF,
+  and the least payload hold slack is +9.9 ps (``in_data[338]`` to
+  ``u_ingress.skid[416]``), which a balanced arrival would take below the
+  5 ps repair margin. The early arrival costs their setup 23 to 30 ps at
+  SS, and in run r15-13 the held registers keep +129.0 ps and the skid
+  registers +156.5 ps (+36.0 and +84.9 ps in run r15-1). The 40 ps stay as
+  long as these paths keep the swap's setup margin at SS. If they fall
+  short, the path from the port to the held registers is shortened first.
+- SRAM clocks stay aimed at 45 ps before the register mean at FF. In run
+  r15-13 they arrive 43 to 46 ps early at FF and 79 to 85 ps early at SS on
+  the extracted wires, about 1.8 times as much (40 to 49 and 77 to 91 ps in
+  the flow's tree report). Run r15-1 had 48 to 51 and 88 to 95 ps, and
+  release 1.2 had 48 to 58 ps at SS. The read path gains that time
+  (+535.2 ps, est.) and the write paths give it up (+59.6 ps on write data,
+  est.). If a write path falls below the swap's margin at SS, the aim is
+  lowered. Each picosecond at FF then gives about 1.8 ps at SS, and the
+  SRAM pins' +25.2 ps of hold at FF leaves room for about 20 ps before hold
+  cells return.
+- Threshold-voltage swap. The base grade keeps 10 ps of setup at SS in steps
+  of 200, 100 and 60 ps. The grade's leakage goal of 0.106 mW is about twice
+  release 1.4's 0.052 mW, so the grade keeps 20 ps, with the same steps.
+  Run r15-1 used the base grade's 10 ps and ended at +15.9 ps with
+  0.0566 mW; with 20 ps the same layout ends at +25.5 ps (run r15-3). A
+  routed layout with less slack than the margin keeps what it has: the swap
+  then keeps the routed worst slack and never makes it worse. The release
+  layout had +5.7 ps after routing in the flow's own analysis, so the swap
+  kept 5.6 ps. Sign-off, on its own extraction, finds +3.3 ps at SS with
+  0.0637 mW of leakage (run r15-13).
+- Synchronizer flops. The swap moves flops as well as gates, and it had
+  moved every synchronizer flop to RVT. The grade keeps them LVT (the
+  first and second stages of every two-flop synchronizer and of both reset
+  synchronizers), because the resolution time constant follows the
+  threshold and the ``clk_core`` captures have less time to resolve (see
+  below).
+- Power grid. The grade spaces the M5 straps at 10.8 um, twice the base
+  grid's pitch. With the base grid the bank channel's band where banks 1
+  and 5 meet banks 2 and 6 (y = 79 to 108 um) reached 87.59% of the M3
+  tracks in a 4.6 um slice in run r15-1, above the 85% that every layer of
+  every slice must keep to. In the band the east two thirds of the
+  channel's columns were at 95 to 100% of M3 and M5, and the west third at
+  55 to 75%. The band carries every wire that passes between the bank rows
+  (530 nets cross y = 90 um in the channel, against 498 in release 1.4),
+  and each pair of M5 straps takes M5 tracks and, for its vias down to M2,
+  M3 and M4 tracks under it. With the straps at 10.8 um the highest slices
+  in run r15-13 are 84.31% on M3, 78.93% on M5 and 83.09% on M7. Sign-off's
+  IR drop rises from 0.92% (run r15-1) to 1.54% on VDD and 1.67% on VSS
+  (run r15-13), within the 3%. Other attempts are in the run record of
+  release 1.5.
+
+Synchronizer MTBF
+~~~~~~~~~~~~~~~~~
+
+Each two-flop synchronizer is rated as MTBF = exp(t_r / tau) /
+(T_w · f_clk · f_data). The resolution time t_r is the setup slack at SS of
+the path from the first stage to the second in run r15-13, from the timing
+query above, plus the 28 ps uncertainty. It is the capture period less the
+first stage's clock to Q, the gate and wire between the stages and the
+second stage's setup, with the derates counted against it. The worst bit of
+each synchronizer is taken. The base-grade column is the same layout with
+the 52.3 ps of the longer period added on the ``clk_core`` side. Every first
+stage is an LVT SDFHx1, and an LVT DFFHQNx1 in the reset synchronizers. In
+run r15-13 the core reset's second stage is an SLVT DFFHQNx2, which the
+timing repair chose and the swap left as it found it.
+
+The ASAP7 kit gives no metastability figures, so we assume them:
+
+- tau = 12 ps. An LVT INVx1 at SS driving one or two inputs of its own kind
+  takes 8 to 15 ps in the ASAP7 kit's Liberty views, about four fifths of
+  the RVT inverter's 10 to 18 ps. A latch's regeneration time constant is
+  usually below a gate delay, so this errs on the safe side.
+- T_w = 40 ps, the LVT SDFHx1's setup and hold window at SS (up to 28 ps
+  and 5 ps), rounded up. The LVT DFFHQNx1's window (up to 13 ps and 20 ps)
+  fits in it.
+- f_data is the fastest that the source can change. That is once a
+  ``clk_fab`` cycle (400 MHz) for the fab levels and the resets, and once a
+  core cycle for the core's outputs (a Gray count changes one bit at most
+  once a core cycle). Enable, BASE_TAG and the clear request change only on
+  register writes, so their real rate is far lower.
+
+The results are estimates, per bit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 10 10 16 16 16
+
+   * - Synchronizer
+     - Bits
+     - Capture
+     - t_r
+     - MTBF at 1.125 GHz
+     - MTBF at 1.0625 GHz
+     - tau for 1,000 years
+   * - enable
+     - 1
+     - core
+     - 743.2 ps
+     - 1.4 × 10^12 years
+     - 1.1 × 10^14 years
+     - 18.2 ps
+   * - BASE_TAG
+     - 8
+     - core
+     - 701.9 ps
+     - 4.5 × 10^10 years
+     - 3.7 × 10^12 years
+     - 17.2 ps
+   * - clear request
+     - 1
+     - core
+     - 770.7 ps
+     - 1.4 × 10^13 years
+     - 1.1 × 10^15 years
+     - 18.9 ps
+   * - core reset
+     - 1
+     - core
+     - 781.0 ps
+     - 3.2 × 10^13 years
+     - 2.7 × 10^15 years
+     - 19.1 ps
+   * - clear acknowledge
+     - 1
+     - fab
+     - 2,380.8 ps
+     - over 10^60 years
+     - over 10^60 years
+     - 58.2 ps
+   * - Gray counts
+     - 48
+     - fab
+     - 2,349.1 ps
+     - over 10^60 years
+     - over 10^60 years
+     - 57.5 ps
+   * - status, ERROR_INFO included
+     - 24
+     - fab
+     - 2,269.4 ps
+     - over 10^60 years
+     - over 10^60 years
+     - 55.5 ps
+   * - core in reset
+     - 1
+     - fab
+     - 2,303.3 ps
+     - over 10^60 years
+     - over 10^60 years
+     - 56.3 ps
+   * - fab reset
+     - 1
+     - fab
+     - 2,408.9 ps
+     - over 10^60 years
+     - over 10^60 years
+     - 60.5 ps
+
+The ``clk_fab`` captures have about 2.3 ns to resolve and hold 1,000 years a
+bit up to a tau of 55 ps. The ``clk_core`` captures are the ones to watch.
+A die carries eight of these reducers, so 88 ``clk_core`` bits. At the bound
+rates their failure rates add up to an MTBF of about 6.9 × 10^8 years for the
+die at 1.125 GHz, against 5.7 × 10^10 years at 1.0625 GHz. The die's MTBF
+falls to 1,000 years at a tau of 15.6 ps (16.8 ps at 1.0625 GHz), 30% above
+the 12 ps assumed, and the real rate of register writes adds a wide margin
+to that. Should tau prove larger, the remedy is a third stage on the
+``clk_core`` side, which is not planned.
+
 Releases
 --------
 
 Software tells the releases apart by ID.REVISION (ID bits 15:8, see
-:doc:`interface`).
+:doc:`interface`). Release 1.5 reads as release 1.4.1 and is told apart by
+the part's marking (see `The 1.125 GHz grade`_).
 
 .. list-table::
    :header-rows: 1
@@ -746,6 +1205,10 @@ Software tells the releases apart by ID.REVISION (ID bits 15:8, see
    * - 1.4.1
      - ERROR_INFO[3] MULTIPLE built from spare cells, and REVISION 4, by a
        metal-only ECO of release 1.4's layout
+     - 4
+   * - 1.5
+     - release 1.4.1's function laid out anew at 888.888 ps, the 1.125 GHz
+       grade
      - 4
 
 From release 1.4 each of the eight REVISION bits is driven by a tie cell of

@@ -77,10 +77,17 @@ proc bounded {direction object} {
 }
 
 # check_setup's report: a heading line for each kind of problem, then its objects indented.
+# Spare flops (CHECK_SPARES, a prefix of instance names) have their clock on a tie cell until a
+# change uses them, so their clock pins are taken off the unclocked list. The timer's notes on the
+# kit's Liberty views (STA-1122, an arc that a view lacks) are not constraint problems.
 proc unbounded_problems {lines} {
   set kept {}
   set section other
+  set spares [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : ""}]
   foreach line $lines {
+    if {[string match {\[WARNING STA-1122\]*} $line]} {
+      continue
+    }
     if {![string match {[ \t]*} $line]} {
       set heading $line
       set heading_kept 0
@@ -88,6 +95,8 @@ proc unbounded_problems {lines} {
         set section input
       } elseif {[regexp {unconstrained endpoints} $line]} {
         set section endpoint
+      } elseif {$spares ne "" && [regexp {unclocked register/latch pins} $line]} {
+        set section unclocked
       } else {
         set section other
         lappend kept $line
@@ -97,6 +106,10 @@ proc unbounded_problems {lines} {
     set name [string trim $line]
     if {$section eq "input" && [bounded -from [get_ports $name]]} {
       puts "bounded by set_max_delay alone: port $name"
+      continue
+    }
+    if {$section eq "unclocked" && [string match ${spares}* $name]} {
+      puts "spare, clock tied until used: $name"
       continue
     }
     if {$section eq "endpoint" && [bounded -to [get_pins $name]]} {

@@ -9,6 +9,12 @@ export PDN_M5_PITCH = 10.8
 # Sign-off's bar for the port registers is 5% of the grade's 888.888 ps, 44.4 ps; 2 ps are kept back.
 export PORT_REGISTER_SKEW = 42
 
+# ROUTED ECO
+# The repair round on the routed layout's extracted wires closes setup to 20 ps at SS. With the flow's
+# margin of 0 the routed layout kept +5.7 ps, and sign-off found +3.3 ps (run r15-13); the round
+# then added 36 cells and reached +21.2 ps with no new wiring fault (run r15-18).
+export ROUTED_SETUP_MARGIN = 20
+
 # FINISH
 # The grade's leakage goal is release 1.1's 0.106 mW, so the threshold swap keeps 20 ps at SS, and
 # the synchronizer flops stay LVT for their resolution time (specification, the 1.125 GHz grade).

@@ -16,6 +16,23 @@ aru,setup_slack_ns,0.016374
 aru,synth_cells,50123
 aru,timed_endpoints,52672
 aru,wire_length_um,393131
+aru_1125,bench_head_cycles,64
+aru_1125,block_leakage_mw,1.23048
+aru_1125,cell_area_um2,8842.71
+aru_1125,cell_leakage_mw,0.0703803
+aru_1125,core_area_um2,29553.5
+aru_1125,die_area_um2,31070.3
+aru_1125,excepted_endpoints,380
+aru_1125,exceptions,31
+aru_1125,hold_slack_ns,0.004275
+aru_1125,logic_power_mw,21.8893
+aru_1125,max_delays_ns,1.83006
+aru_1125,period_ns,0.888888
+aru_1125,power_mw,86.9201
+aru_1125,setup_slack_ns,0.02229
+aru_1125,synth_cells,51172
+aru_1125,timed_endpoints,53016
+aru_1125,wire_length_um,395707
 aru_eco,bench_head_cycles,64
 aru_eco,block_leakage_mw,1.2088
 aru_eco,cell_area_um2,8619.36
