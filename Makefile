@@ -69,6 +69,7 @@ VIEWS_MODELS = VIEWS_DEF=$(abspath $(VIEWS_DEF)) MODELS_DIR=$(VIEWS_OUT) \
 VIEWS_HANDOFF = VIEWS_DEF=$(abspath $(VIEWS_DEF)) VIEWS_DIR=$(VIEWS_OUT) \
   timeout 1800 openroad -no_init -no_splash -threads 1 -exit flow/handoff_sdc.tcl
 VIEWS_MODEL_CHECK = VIEWS_DIR=$(VIEWS_OUT) timeout 1800 sta -no_init -no_splash -threads 1 -exit flow/check_models.tcl
+VIEWS_PORT_ENDS = VIEWS_DIR=$(VIEWS_OUT) timeout 1800 sta -no_init -no_splash -threads 1 -exit flow/port_endpoint.tcl
 VIEWS_SUFFIX = `[ $$mode = func ] || echo $${mode}_``echo $$corner | tr A-Z a-z`
 
 views:
@@ -129,10 +130,14 @@ views-check:
 	done; done; \
 	for mode in func shift; do for corner in SS TT FF; do \
 	  suffix=$(VIEWS_SUFFIX); \
-	  MODEL_MODE=$$mode MODEL_CORNER=$$corner MODEL_WORK=$(VIEWS_OUT)/check/signoff_$$suffix \
-	    SIGNOFF_TIMING=$(abspath $(SIGNOFF_TIMING)) SIGNOFF_PORTS_FUNC='$(MODELS_PORTS_FUNC)' \
-	    SIGNOFF_PORTS_SHIFT='$(MODELS_PORTS_SHIFT)' \
-	    $(VIEWS_MODEL_CHECK) > $(VIEWS_DIR)/check/signoff_$$suffix.log 2>&1 & jobs="$$jobs $$!"; \
+	  ( MODEL_MODE=$$mode MODEL_CORNER=$$corner PORT_ENDS=$(VIEWS_OUT)/check/port_ends_$$suffix.tsv \
+	      SIGNOFF_PORTS_FUNC='$(MODELS_PORTS_FUNC)' SIGNOFF_PORTS_SHIFT='$(MODELS_PORTS_SHIFT)' \
+	      $(VIEWS_PORT_ENDS) > $(VIEWS_DIR)/check/port_ends_$$suffix.log 2>&1 && \
+	    MODEL_MODE=$$mode MODEL_CORNER=$$corner MODEL_WORK=$(VIEWS_OUT)/check/signoff_$$suffix \
+	      PORT_ENDS=$(VIEWS_OUT)/check/port_ends_$$suffix.tsv \
+	      SIGNOFF_TIMING=$(abspath $(SIGNOFF_TIMING)) SIGNOFF_PORTS_FUNC='$(MODELS_PORTS_FUNC)' \
+	      SIGNOFF_PORTS_SHIFT='$(MODELS_PORTS_SHIFT)' \
+	      $(VIEWS_MODEL_CHECK) > $(VIEWS_DIR)/check/signoff_$$suffix.log 2>&1 ) & jobs="$$jobs $$!"; \
 	done; done; \
 	for job in $$jobs; do wait $$job || status=1; done; \
 	cat $(VIEWS_DIR)/handoff_check_*.log | grep -E '^(PASS|FAIL|Error)' | tee $(VIEWS_DIR)/handoff_check.txt; \

@@ -211,17 +211,31 @@ if {![file exists $load_records]} {
 # sta.tsv has the worst path of each endpoint; a port's slack is the worst of those it starts or ends.
 if {[info exists ::env(SIGNOFF_TIMING)]} {
   set signoff {}
+  set ends {}
   set stream [open $::env(SIGNOFF_TIMING)/$mode/$corner/sta.tsv]
   while {[gets $stream line] >= 0} {
     set fields [split $line \t]
     if {[lindex $fields 0] ne "slack"} continue
     lassign $fields - side role is_port slack end start
     set port [expr {$is_port ? $end : $start}]
-    set key [list $port [expr {$side eq "max" ? "setup" : "hold"}]]
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    set key [list $port $check]
     set slack [expr {$slack * 1000.0}]
     if {![dict exists $signoff $key] || $slack < [dict get $signoff $key]} { dict set signoff $key $slack }
+    dict set ends [list $end $check] [list $slack $start]
   }
   close $stream
+
+  # An input port's worst end, and the worst path there, in the hand-off views (flow/port_endpoint.tcl).
+  set port_ends {}
+  if {[info exists ::env(PORT_ENDS)]} {
+    set stream [open $::env(PORT_ENDS)]
+    while {[gets $stream line] >= 0} {
+      lassign [split $line \t] port check end port_slack end_slack end_start
+      dict set port_ends [list $port $check] [list $end $port_slack $end_slack $end_start]
+    }
+    close $stream
+  }
   set table [open $work/signoff_${mode}_[string tolower $corner].tsv w]
   foreach {port check} $::env(SIGNOFF_PORTS_[string toupper $mode]) {
     if {![dict exists $signoff [list $port $check]]} {
@@ -243,6 +257,21 @@ if {[info exists ::env(SIGNOFF_TIMING)]} {
     set reference [dict get $signoff [list $port $check]]
     set difference [expr {$slack - $reference}]
     set verdict [expr {abs($difference) <= $tolerance ? "PASS" : "FAIL"}]
+
+    # Where sign-off keeps another start's path at the port's worst end, its report has no figure for
+    # the port's own worst path. The model is then held to that path in the hand-off views, and the
+    # views to sign-off's figure at that end.
+    if {$verdict eq "FAIL" && [dict exists $port_ends [list $port $check]]} {
+      lassign [dict get $port_ends [list $port $check]] end port_slack end_slack end_start
+      if {$end_start ne $port && [dict exists $ends [list $end $check]]} {
+        lassign [dict get $ends [list $end $check]] end_reference reference_start
+        set verdict [expr {$reference_start eq $end_start && abs($end_slack - $end_reference) <= $tolerance
+          && abs($slack - $port_slack) <= $tolerance ? "PASS" : "FAIL"}]
+        puts [format "%s %s %s %s %s at its worst end %s: model %.3f ps, the port's path in the views %.3f ps;\
+          there the worst path starts at %s, views %.3f ps, sign-off %.3f ps from %s" $verdict $mode $corner $port \
+          $check $end $slack $port_slack $end_start $end_slack $end_reference $reference_start]
+      }
+    }
     if {$verdict eq "FAIL"} { set failed 1 }
     puts [format "%s %s %s %s %s against sign-off: model %.3f ps, sign-off %.3f ps, difference %.3f" \
       $verdict $mode $corner $port $check $slack $reference $difference]

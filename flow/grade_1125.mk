@@ -17,6 +17,7 @@ export ROUTED_SETUP_MARGIN = 20
 
 # FINISH
 # The grade's leakage goal is release 1.1's 0.106 mW, so the threshold swap keeps 20 ps at SS, and
-# the synchronizer flops stay LVT for their resolution time (specification, the 1.125 GHz grade).
+# the synchronizer flops are left out of it for their resolution time (specification, the 1.125 GHz
+# grade).
 export VT_SWAP_SETUP_MARGIN = 20
 export VT_SWAP_KEEP = *sync_meta* *sync_q* u_core_reset.stage* u_fab_reset.stage*
