@@ -857,116 +857,121 @@ and setup and hold 50 ps, so every SRAM figure here is an estimate.
 Measured paths, release layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release layout is run r15-13, signed off in run signoff-23. It is laid
+The release layout is run r15-18, signed off in run signoff-24. It is laid
 out with the grade's settings: M5 straps at 10.8 um, port registers within
-42 ps of the mean, a threshold swap that keeps 20 ps of setup at SS but never
-more than the routed layout's worst slack, and synchronizer flops kept LVT
-(see `Clock arrival and threshold voltages`_). Run r15-1, the grade's first
-layout and sign-off, had the base grade's grid and swap margin and is given
-for comparison.
+42 ps of the mean, a repair round on the routed layout that closes setup to
+20 ps at SS, a threshold swap that keeps 20 ps of setup at SS but never more
+than the routed layout's worst slack, and synchronizer flops kept at the
+threshold that synthesis and repair gave them (see `Clock arrival and
+threshold voltages`_). Run r15-1, the grade's first layout and sign-off, had
+the base grade's grid and swap margin and is given for comparison.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Run r15-13
+     - Run r15-18
      - Run r15-1
    * - worst setup slack, functional mode, at SS, TT and FF
-     - +3.3, +147.8 and +218.9 ps
+     - +22.3, +152.7 and +218.3 ps
      - +15.9, +154.5 and +219.2 ps
    * - worst hold slack, functional mode, at FF, TT and SS
-     - +4.1, +9.6 and +16.3 ps
+     - +4.3, +10.2 and +15.9 ps
      - +3.8, +10.0 and +13.5 ps
    * - worst setup slack, shift mode, at SS
-     - +717.3 ps
+     - +717.1 ps
      - +711.3 ps
    * - port registers' spread at SS (bar 44.4 ps)
      - 37.3 ps (``u_ingress.held_valid``, 253.4 ps against a mean of
        290.7 ps)
      - 36.7 ps (the same register, 253.2 ps against 289.9 ps)
    * - cell area (goal at most 9,100 um²)
-     - 8,842.8 um²
+     - 8,842.7 um²
      - 8,836.2 um²
    * - standard-cell leakage at TT (goal at most 0.106 mW)
-     - 0.0637 mW
+     - 0.0704 mW
      - 0.0566 mW
    * - logic power at TT (goal at most 22.5 mW)
-     - 21.98 mW
+     - 21.89 mW
      - 21.86 mW
    * - static IR drop on VDD and VSS (limit 3%)
-     - 1.54% and 1.67%
+     - 1.53% and 1.67%
      - 0.74% and 0.92%
 
 Sign-off's report keeps the worst path to each end. Where that path belongs
 to another class, as for class (a), the read rotator's data, the crossings
 and the synchronizers' second stages, the figure comes from a timing query
 on the release netlist with sign-off's extracted parasitics and the grade's
-constraints. On all 42,606 setup and hold ends that both report at SS, the
-query gives sign-off's figures.
+constraints. On all 42,606 setup and hold ends that both report, at SS and
+at FF, the query gives sign-off's figures.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 12 12 60
 
    * - Class
-     - Setup at SS, run r15-13
+     - Setup at SS, run r15-18
      - Setup at SS, run r15-1
-     - Worst path, run r15-13
+     - Worst path, run r15-18
    * - (a) SRAM read
-     - +535.2 ps (est.)
+     - +527.1 ps (est.)
      - +511.0 ps (est.)
-     - ``g_bank[1].u_bank.u_macro`` (``rd_out[31]``) to
-       ``u_bank_sched.g_word[1].word[31]``. The worst path into a word
-       register is its load select, +323.9 ps from
+     - ``g_bank[1].u_bank.u_macro`` (``rd_out[19]``) to
+       ``u_bank_sched.g_word[1].word[19]``. The worst path into a word
+       register is its load select, +268.0 ps from
        ``u_bank_sched.read_delayed``.
    * - (b) bank to lane
-     - +142.0 ps
+     - +91.5 ps
      - +88.6 ps
      - the rotator's select, ``u_bank_sched.rotate[0]`` to
-       ``g_lane[0].u_lane.input_elem[101]``. The data has +334.9 ps
+       ``g_lane[0].u_lane.input_elem[101]``. The data has +270.7 ps
        (+348.9 ps in run r15-1), ``u_bank_sched.g_word[0].word[49]`` to
        ``g_lane[3].u_lane.input_elem[65]``.
    * - (c) lane stage
-     - +12.2 ps
+     - +25.6 ps
      - +15.9 ps
-     - a scale set into the stage of edges 3 to 4,
-       ``u_bank_sched.params1[201]`` to ``g_lane[3].u_lane.product_sig[110]``.
-       Inside the lanes the worst is +14.7 ps,
-       ``g_lane[3].u_lane.shift_amount[25]`` to
-       ``g_lane[3].u_lane.align_term[199]`` (edge 5 to 6).
+     - the first half of the product with 1/L (edge 10 to 11),
+       ``g_lane[3].u_lane.round_recip_man[2]`` to
+       ``g_lane[3].u_lane.scaled_low[32]``. The alignment (edge 5 to 6)
+       has +29.0 ps, ``g_lane[3].u_lane.shift_amount[30]`` to
+       ``g_lane[3].u_lane.align_term[219]``, and a scale set into the
+       stage of edges 3 to 4 +30.4 ps, ``u_bank_sched.params0[156]`` to
+       ``g_lane[0].u_lane.product_sig[63]``.
    * - (d) scalar sum loop
-     - +39.5 ps
+     - +35.7 ps
      - +19.2 ps
-     - ``u_scalar.addend_exp[0]`` to ``u_scalar.align_small[0]``. The
-       multiplier has +32.9 ps. The unit's worst path is the global
-       maximum's compare, +27.8 ps (``u_scalar.maximum_bits[31]`` to
-       ``u_scalar.maximum_bits[7]``).
+     - ``u_scalar.addend_exp[0]`` to ``u_scalar.align_small[4]``. The
+       multiplier has +31.3 ps. The unit's worst path is a Newton step's
+       next operand, summed from the partial products, +27.1 ps
+       (``u_scalar.partial[51]`` to ``u_scalar.multiplier_b[21]``). The
+       global maximum's compare has +104.8 ps.
    * - (e) write into the SRAMs
-     - +59.6 ps (est.)
+     - +32.5 ps (est.)
      - +27.5 ps (est.)
-     - ``u_ingress.held[67]`` to ``g_bank[3].u_bank.u_macro``
-       (``wd_in[16]``). The 128x64 has +177.5 ps (est.),
+     - ``u_ingress.held[67]`` to ``g_bank[7].u_bank.u_macro``
+       (``wd_in[29]``). The 128x64 has +152.9 ps (est.),
        ``u_ingress.distance[3]`` to ``u_pairs.u_macro`` (``addr_in[5]``).
    * - (f) ingress
-     - +3.3 ps
+     - +22.3 ps
      - +36.0 ps
-     - ``in_slot[0]`` to ``u_ingress.distance[7]``, the block's worst, which
-       passes a hold cell on ``in_slot[0]`` (HB2xp67, 56 ps). ``in_first``
-       to ``u_ingress.distance[7]`` has +25.8 ps, ``in_data[49]`` to
-       ``u_ingress.held[127]`` +129.0 ps and ``in_data[62]`` to
-       ``u_ingress.skid[140]`` +156.5 ps.
+     - ``in_first`` to ``u_ingress.distance[7]``, the block's worst.
+       ``in_slot[0]`` to ``u_ingress.distance[7]`` has +54.6 ps. Its hold
+       cell, 56 ps at SS in run r15-13, was moved by the routed repair from
+       the port to the branch into ``u_ingress.packet_slot[0]``.
+       ``in_data[49]`` to ``u_ingress.held[127]`` has +88.9 ps and
+       ``in_data[62]`` to ``u_ingress.skid[140]`` +128.7 ps.
    * - (g) egress
-     - +31.7 ps
+     - +29.8 ps
      - +32.7 ps
-     - ``out_ready`` to ``u_egress.count[4]``. The worst output is
-       ``out_valid`` with +198.1 ps.
+     - ``out_ready`` to ``u_bank_sched.credit_ready``. The worst output
+       is ``out_valid`` with +153.5 ps.
    * - (h) crossings and resets
-     - +665.0 ps
+     - +664.8 ps
      - +659.0 ps
      - ``u_cdc.fab_clear_req_q`` to ``u_cdc.u_clear_req_sync.sync_meta``.
-       The resets have +848.9 ps (``rst_core_n`` to
-       ``u_core_reset.stage1_q``) and the lockup latches +690.4 ps.
+       The resets have +842.1 ps (``rst_core_n`` to
+       ``u_core_reset.stage1_q``) and the lockup latches +632.6 ps.
 
 Read latency of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -974,10 +979,10 @@ Read latency of the grade
 The grade keeps the read pipeline of 14 cycles, within the 15 allowed. The
 transfer from the SRAM output register through the read rotator to the lane
 input register stays one cycle, as the requirements fix it, so no register
-can go on the read bundle. Its margin is the rotator's select, +142.0 ps in
-run r15-13 (``u_bank_sched.rotate[0]`` to
+can go on the read bundle. Its margin is the rotator's select, +91.5 ps in
+run r15-18 (``u_bank_sched.rotate[0]`` to
 ``g_lane[0].u_lane.input_elem[101]``) and +88.6 ps in run r15-1. The data
-itself has +334.9 ps. Should the select fall short, each rotator slice gets
+itself has +270.7 ps. Should the select fall short, each rotator slice gets
 its own copy of the rotate value in a register beside it. The value is known
 at edge 0 and used between edges 2 and 3, so the copies add no cycle. The
 one spare cycle is not spent, and ``head_cycles`` stays 64.
@@ -991,12 +996,12 @@ ingress payload ports, early SRAM clocks, scan ordered by arrival and one
 repair on the routed layout where an end misses 5 ps. The grade changes
 nothing in hold unless the clock arrival plan moves. The repair's 5 ps margin
 is judged on the flow's own extraction, so sign-off can find an end a little
-below it. Such an end still has positive slack. In run r15-13 the least hold
-slack at FF is +4.1 ps on a scan hop (``g_lane[1].u_lane.total_magnitude[7]``
-to the scan input of ``g_lane[1].u_lane.reduce_carry[8]``), +8.9 ps on a
-functional path (``in_slot[1]`` to ``u_ingress.packet_slot[1]``) and
-+25.2 ps at an SRAM pin (``u_ingress.held[18]`` to the 128x64's
-``wd_in[15]``). Run r15-1 had +3.8, +11.7 and +35.6 ps.
+below it. Such an end still has positive slack. In run r15-18 the least hold
+slack at FF is +4.3 ps on a scan hop (``u_ingress.skid[152]`` to the scan
+input of ``u_ingress.held[229]``), +11.4 ps on a functional path
+(``in_slot[6]`` to ``u_ingress.packet_slot[6]``) and +28.9 ps at an SRAM
+pin (``u_ingress.held[18]`` to the 128x64's ``wd_in[15]``). Run r15-1 had
++3.8, +11.7 and +35.6 ps.
 
 Clock arrival and threshold voltages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1008,27 +1013,29 @@ The grade keeps the base grade's clock arrival plan (see
   corner. After the tree the flow holds every port register within 42 ps of
   its clock's mean at both of its corners, so 2 ps are kept back. The 40 ps
   of the ingress registers below is the tree builder's latency target, not
-  an arrival at a corner. In run r15-13 the flow's tree report has every
-  port register within 36.1 ps of the mean at SS and 22.8 ps at FF, and
-  sign-off finds 37.3 ps at SS (``u_ingress.held_valid``).
+  an arrival at a corner. Run r15-18 keeps the clock tree of run r15-13.
+  The flow's tree report has every port register within 36.1 ps of the
+  mean at SS and 22.8 ps at FF, and sign-off finds 37.3 ps at SS
+  (``u_ingress.held_valid``).
 - Ingress skid and held registers stay 40 ps early. Their hold at FF does
-  not scale. In run r15-13 they arrive 10 to 15 ps before the mean at FF,
-  and the least payload hold slack is +9.9 ps (``in_data[338]`` to
-  ``u_ingress.skid[416]``), which a balanced arrival would take below the
-  5 ps repair margin. The early arrival costs their setup 23 to 30 ps at
-  SS, and in run r15-13 the held registers keep +129.0 ps and the skid
-  registers +156.5 ps (+36.0 and +84.9 ps in run r15-1). The 40 ps stay as
-  long as these paths keep the swap's setup margin at SS. If they fall
-  short, the path from the port to the held registers is shortened first.
+  not scale. In run r15-18 they arrive 10 to 15 ps before the mean at FF,
+  and the least payload hold slack is +16.4 ps (``in_data[328]`` to
+  ``u_ingress.skid[406]``, 9.9 ps early), which a balanced arrival would
+  take to about 6.5 ps, close to the 5 ps repair margin. The early arrival
+  costs their setup 23 to 30 ps at SS, and in run r15-18 the held
+  registers keep +88.9 ps and the skid registers +128.7 ps (+36.0 and
+  +84.9 ps in run r15-1). The 40 ps stay as long as these paths keep the
+  swap's setup margin at SS. If they fall short, the path from the port to
+  the held registers is shortened first.
 - SRAM clocks stay aimed at 45 ps before the register mean at FF. In run
-  r15-13 they arrive 43 to 46 ps early at FF and 79 to 85 ps early at SS on
+  r15-18 they arrive 43 to 46 ps early at FF and 79 to 85 ps early at SS on
   the extracted wires, about 1.8 times as much (40 to 49 and 77 to 91 ps in
   the flow's tree report). Run r15-1 had 48 to 51 and 88 to 95 ps, and
   release 1.2 had 48 to 58 ps at SS. The read path gains that time
-  (+535.2 ps, est.) and the write paths give it up (+59.6 ps on write data,
+  (+527.1 ps, est.) and the write paths give it up (+32.5 ps on write data,
   est.). If a write path falls below the swap's margin at SS, the aim is
   lowered. Each picosecond at FF then gives about 1.8 ps at SS, and the
-  SRAM pins' +25.2 ps of hold at FF leaves room for about 20 ps before hold
+  SRAM pins' +28.9 ps of hold at FF leaves room for about 24 ps before hold
   cells return.
 - Threshold-voltage swap. The base grade keeps 10 ps of setup at SS in steps
   of 200, 100 and 60 ps. The grade's leakage goal of 0.106 mW is about twice
@@ -1036,16 +1043,22 @@ The grade keeps the base grade's clock arrival plan (see
   Run r15-1 used the base grade's 10 ps and ended at +15.9 ps with
   0.0566 mW; with 20 ps the same layout ends at +25.5 ps (run r15-3). A
   routed layout with less slack than the margin keeps what it has: the swap
-  then keeps the routed worst slack and never makes it worse. The release
-  layout had +5.7 ps after routing in the flow's own analysis, so the swap
-  kept 5.6 ps. Sign-off, on its own extraction, finds +3.3 ps at SS with
-  0.0637 mW of leakage (run r15-13).
+  then keeps the routed worst slack and never makes it worse. With a
+  routed repair margin of 0, run r15-13 had +5.7 ps after routing in the
+  flow's own analysis, the swap kept 5.6 ps and sign-off found +3.3 ps.
+  The grade's repair round on the routed layout therefore closes setup to
+  20 ps at SS. In the release layout (run r15-18) it added 36 cells and
+  reached +21.2 ps, and the swap kept 20 ps (+20.1 ps in the flow's
+  analysis). Sign-off, on its own extraction, finds +22.3 ps at SS with
+  0.0704 mW of leakage.
 - Synchronizer flops. The swap moves flops as well as gates, and it had
-  moved every synchronizer flop to RVT. The grade keeps them LVT (the
-  first and second stages of every two-flop synchronizer and of both reset
-  synchronizers), because the resolution time constant follows the
-  threshold and the ``clk_core`` captures have less time to resolve (see
-  below).
+  moved every synchronizer flop to RVT. The grade keeps them at the
+  threshold that synthesis and repair gave them (the first and second
+  stages of every two-flop synchronizer and of both reset synchronizers).
+  All are LVT but the core reset's second stage, which the timing repair
+  made SLVT. None is swapped, because the resolution time constant follows
+  the threshold and the ``clk_core`` captures have less time to resolve
+  (see below).
 - Power grid. The grade spaces the M5 straps at 10.8 um, twice the base
   grid's pitch. With the base grid the bank channel's band where banks 1
   and 5 meet banks 2 and 6 (y = 79 to 108 um) reached 87.59% of the M3
@@ -1056,24 +1069,24 @@ The grade keeps the base grade's clock arrival plan (see
   (530 nets cross y = 90 um in the channel, against 498 in release 1.4),
   and each pair of M5 straps takes M5 tracks and, for its vias down to M2,
   M3 and M4 tracks under it. With the straps at 10.8 um the highest slices
-  in run r15-13 are 84.31% on M3, 78.93% on M5 and 83.09% on M7. Sign-off's
-  IR drop rises from 0.92% (run r15-1) to 1.54% on VDD and 1.67% on VSS
-  (run r15-13), within the 3%. Other attempts are in the run record of
-  release 1.5.
+  are 84.31% on M3, 78.93% on M5 and 83.09% on M7 in run r15-18, whose
+  global route is that of run r15-13. Sign-off's IR drop rises from 0.92%
+  (run r15-1) to 1.53% on VDD and 1.67% on VSS (run r15-18), within the
+  3%. Other attempts are in the run record of release 1.5.
 
 Synchronizer MTBF
 ~~~~~~~~~~~~~~~~~
 
 Each two-flop synchronizer is rated as MTBF = exp(t_r / tau) /
 (T_w · f_clk · f_data). The resolution time t_r is the setup slack at SS of
-the path from the first stage to the second in run r15-13, from the timing
+the path from the first stage to the second in run r15-18, from the timing
 query above, plus the 28 ps uncertainty. It is the capture period less the
 first stage's clock to Q, the gate and wire between the stages and the
 second stage's setup, with the derates counted against it. The worst bit of
 each synchronizer is taken. The base-grade column is the same layout with
 the 52.3 ps of the longer period added on the ``clk_core`` side. Every first
 stage is an LVT SDFHx1, and an LVT DFFHQNx1 in the reset synchronizers. In
-run r15-13 the core reset's second stage is an SLVT DFFHQNx2, which the
+run r15-18 the core reset's second stage is an SLVT DFFHQNx2, which the
 timing repair chose and the swap left as it found it.
 
 The ASAP7 kit gives no metastability figures, so we assume them:
@@ -1107,24 +1120,24 @@ The results are estimates, per bit:
    * - enable
      - 1
      - core
-     - 743.2 ps
-     - 1.4 × 10^12 years
+     - 742.6 ps
+     - 1.3 × 10^12 years
      - 1.1 × 10^14 years
      - 18.2 ps
    * - BASE_TAG
      - 8
      - core
-     - 701.9 ps
-     - 4.5 × 10^10 years
-     - 3.7 × 10^12 years
+     - 701.7 ps
+     - 4.4 × 10^10 years
+     - 3.6 × 10^12 years
      - 17.2 ps
    * - clear request
      - 1
      - core
-     - 770.7 ps
-     - 1.4 × 10^13 years
-     - 1.1 × 10^15 years
-     - 18.9 ps
+     - 769.7 ps
+     - 1.3 × 10^13 years
+     - 1.0 × 10^15 years
+     - 18.8 ps
    * - core reset
      - 1
      - core
@@ -1149,10 +1162,10 @@ The results are estimates, per bit:
    * - status, ERROR_INFO included
      - 24
      - fab
-     - 2,269.4 ps
+     - 2,250.1 ps
      - over 10^60 years
      - over 10^60 years
-     - 55.5 ps
+     - 55.0 ps
    * - core in reset
      - 1
      - fab
@@ -1171,8 +1184,8 @@ The results are estimates, per bit:
 The ``clk_fab`` captures have about 2.3 ns to resolve and hold 1,000 years a
 bit up to a tau of 55 ps. The ``clk_core`` captures are the ones to watch.
 A die carries eight of these reducers, so 88 ``clk_core`` bits. At the bound
-rates their failure rates add up to an MTBF of about 6.9 × 10^8 years for the
-die at 1.125 GHz, against 5.7 × 10^10 years at 1.0625 GHz. The die's MTBF
+rates their failure rates add up to an MTBF of about 6.8 × 10^8 years for the
+die at 1.125 GHz, against 5.6 × 10^10 years at 1.0625 GHz. The die's MTBF
 falls to 1,000 years at a tau of 15.6 ps (16.8 ps at 1.0625 GHz), 30% above
 the 12 ps assumed, and the real rate of register writes adds a wide margin
 to that. Should tau prove larger, the remedy is a third stage on the

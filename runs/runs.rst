@@ -515,3 +515,210 @@ fix and the figures before and after.
      - 0
      - 8,742 / 8,742
      - :doc:`release-141`
+   * - r15-1
+     - grade, base settings: routed and signed off (r15_try1), channel slice M3 87.59% fails the own check
+     - +15.9 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - 0
+     - 0
+     - 8,836
+     - :doc:`release-15`
+   * - r15-2
+     - repair margin 20 ps from placement: stopped at global route
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - 
+     - :doc:`release-15`
+   * - r15-3
+     - swap keeping 20 ps: sign-off timing and power
+     - +25.5 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - 0
+     - 0
+     - 
+     - :doc:`release-15`
+   * - r15-4
+     - banks' output registers held to their side of the band: stopped at global route
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - 
+     - :doc:`release-15`
+   * - r15-5
+     - SRAM clocks 30 ps early: final stage failed (swap margin above the routed 19.0 ps)
+     - +19.0
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 
+     - :doc:`release-15`
+   * - r15-6, r15-7, r15-8
+     - bank-side cells with and without later SRAM clocks: stopped at global route
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - 
+     - :doc:`release-15`
+   * - r15-9
+     - routing adjustment over the band: stopped at global route
+     - 
+     - 
+     - 
+     - 448
+     - 
+     - 
+     - :doc:`release-15`
+   * - r15-10
+     - global placement without timing: channel M3 91.7%
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`release-15`
+   * - r15-11
+     - swap 20 ps, synchronizer flops kept: channel as r15-1
+     - +20.8
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 
+     - :doc:`release-15`
+   * - r15-12
+     - ingress ports' first cells in the band: stopped at global route
+     - 
+     - 
+     - 
+     - 2
+     - 
+     - 
+     - :doc:`release-15`
+   * - r15-13
+     - M5 straps at 10.8 um: channel 84.31% passes; sign-off signoff-23
+     - +3.3 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - 0
+     - 0
+     - 8,843
+     - :doc:`release-15`
+   * - r15-14 to r15-16
+     - fewer M5 straps over the channel alone: channel M3 86.4 to 86.9%
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`release-15`
+   * - r15-17
+     - longest crossing nets held to M4 to M7: channel M3 86.5 to 87.1%
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`release-15`
+   * - r15-18
+     - r15-13 with the routed repair closing setup to 20 ps: the release layout; sign-off signoff-24
+     - +22.3 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 0
+     - 0
+     - 8,843
+     - :doc:`release-15`
+   * - signoff-23
+     - sign-off of r15-13 in the working tree: SIGNOFF PASS, 28 passed
+     - +3.3 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - 0
+     - 0
+     - 8,843
+     - :doc:`release-15`
+   * - signoff-24
+     - sign-off of r15-18 in the working tree with --record: SIGNOFF PASS, 28 passed
+     - +22.3 func, +717.1 shift (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 0
+     - 0
+     - 8,843
+     - :doc:`release-15`
+   * - ci-12
+     - CI on a99c960: failed at the early check of release 1.4.1 on its synthesized netlist, 10.3 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release-15`
+   * - ci-13
+     - CI on aabeec2: failed at the grade's placed-layout check (spare flops unclocked), 18.8 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release-15`
+   * - ci-14
+     - CI, green (commit a3bd1b3, the release 1.5 commit), 20.0 minutes with four layout threads beside a sign-off run; the grade's flow through placement, the sign-off subset with coverage on three configurations
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release-15`
+   * - signoff-26
+     - make signoff-13 on a clean checkout of a3bd1b3: release 1.2.1 SIGNOFF PASS (29 passed, DEF MD5 4f3feb5b...), release 1.3 SIGNOFF PASS (30 passed, DEF MD5 7c34a372...); every own check passed; 73 minutes beside signoff-25
+     - +16.4 / +17.0 (sign-off)
+     - 0
+     - +5.8 / +5.8 (sign-off)
+     - 0
+     - 0
+     - 8,584 / 8,619
+     - :doc:`release-15`
+   * - signoff-25
+     - make signoff on a clean checkout of a3bd1b3: releases 1.4 and 1.4.1 SIGNOFF PASS (29 and 30 passed, DEFs as signoff-22), release 1.5 SIGNOFF PASS (29 passed, record equal, DEF MD5 6d25c4df...); every own check passed but the grade's views check (HANDOFF FAIL on in_first hold, the check's reference); 119 minutes beside signoff-26
+     - +22.3 func, +717.1 shift (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 0
+     - 0
+     - 8,843
+     - :doc:`release-15`
+   * - signoff-25b
+     - make views-check with the check of cf6372c on signoff-25's views and report: HANDOFF PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release-15`
+   * - signoff-27
+     - make signoff on a clean checkout of cf6372c, the release 1.5 commit: started on a clean checkout and not finished when this was written
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release-15`
