@@ -33,7 +33,7 @@ aru_1125: 29 passed`` for the grade. Every own check passed there but the
 hand-off models' check, whose reference for ``in_first``'s hold missed the
 port's own path; cf6372c fixes the check, which then passes on the same
 views (signoff-25b). ``make signoff`` on cf6372c is run signoff-27:
-started on a clean checkout and not finished when this was written. ``make signoff-13`` on a3bd1b3 (run signoff-26) rebuilt and
+``SIGNOFF PASS`` for releases 1.4 (29 passed), 1.4.1 (30 passed) and 1.5 (``SIGNOFF PASS aru_1125: 29 passed``, record equal), ``HANDOFF PASS`` for each, and ``make signoff: releases 1.4, 1.4.1 and 1.5, every step ran and passed`` (104 minutes; routed DEFs as in signoff-25). ``make signoff-13`` on a3bd1b3 (run signoff-26) rebuilt and
 signed off releases 1.2.1 and 1.3. The grade's targets and results are in
 the README.
 

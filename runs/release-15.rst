@@ -42,7 +42,7 @@ Sign-off runs
   ``SIGNOFF PASS aru: 29 passed`` and ``SIGNOFF PASS aru_eco: 30 passed``,
   every own check passing.
 - signoff-27, ``make signoff`` on a clean checkout of cf6372c, the
-  release 1.5 commit: started on a clean checkout and not finished when this was written.
+  release 1.5 commit: ``SIGNOFF PASS`` for releases 1.4 (29 passed), 1.4.1 (30 passed) and 1.5 (``SIGNOFF PASS aru_1125: 29 passed``, record equal), ``HANDOFF PASS`` for each, and ``make signoff: releases 1.4, 1.4.1 and 1.5, every step ran and passed`` (104 minutes; routed DEFs as in signoff-25); the models' ``in_first`` hold is checked at its worst end, ``u_scoreboard.frame_event``.
 - ci-14, CI on a clean clone of a3bd1b3: passed in 20.0 minutes with four
   layout threads, beside signoff-25. cf6372c changes only the views check,
   which CI does not run.
@@ -50,7 +50,7 @@ Sign-off runs
 Excerpts: ``runs/reports/signoff-24-aru_1125.txt``,
 ``signoff-25-aru_r14.txt``, ``signoff-25-aru_r141.txt``,
 ``signoff-25-aru_1125.txt``, ``signoff-25b-views-check.txt``,
-``signoff-26-aru.txt`` and ``signoff-26-aru_eco.txt``.
+``signoff-26-aru.txt``, ``signoff-26-aru_eco.txt`` and ``signoff-27-aru_1125.txt``.
 
 .. image:: release15_layout.png
    :alt: release 1.5: the routed layout of the 1.125 GHz grade

@@ -714,7 +714,7 @@ fix and the figures before and after.
      - 
      - :doc:`release-15`
    * - signoff-27
-     - make signoff on a clean checkout of cf6372c, the release 1.5 commit: started on a clean checkout and not finished when this was written
+     - make signoff on a clean checkout of cf6372c, the release 1.5 commit: releases 1.4, 1.4.1 and 1.5 SIGNOFF PASS (29, 30 and 29 passed, records equal, DEFs as signoff-25), HANDOFF PASS for each, every own check passed; 104 minutes
      - 
      - 
      - 
