@@ -30,7 +30,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
   FLOW_VARIANT=$(FLOW_VARIANT) FLOW_TOOL_HOOK=$(CURDIR)/tools/repair.tcl FLOW_ECO_HOOK=$(CURDIR)/tools/routed_eco.tcl \
-  PNR_EXE=$(PNR_EXE) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FUNC_SDC=$(FLOW_FUNC_SDC) FLOW_OUTLINE=$(FLOW_DIR)/outline.mk \
+  PNR_EXE=$(PNR_EXE) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FUNC_SDC=$(FLOW_FUNC_SDC) FLOW_OUTLINE=$(FLOW_OUTLINE_FILE) \
   FLOW_THREADS=$(FLOW_THREADS) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' 'CTS_EXTRA_ARGS=$(FLOW_CTS_ARGS)' \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -39,6 +39,8 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk W
 
 # A new netlist or constraint file starts the variant's layout over, and the outline follows the
 # netlist: the variant's own, or OUTLINE_NETLIST where a later release keeps the frozen outline.
+# FLOW_OUTLINE_FILE is where the outline is written: the two-lane derivative has its own.
+FLOW_OUTLINE_FILE ?= $(FLOW_DIR)/outline.mk
 OUTLINE_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 # Synthesis runs first unless another netlist is given.
 flow-inputs: $(if $(filter $(CURDIR)/$(SYNTH_DIR)/aru.v,$(FLOW_NETLIST)),$(SYNTH_DIR)/aru.v)
@@ -52,7 +54,7 @@ flow-inputs: $(if $(filter $(CURDIR)/$(SYNTH_DIR)/aru.v,$(FLOW_NETLIST)),$(SYNTH
 	  cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc && \
 	  cp $(FLOW_FUNC_SDC) $(FLOW_RESULTS)/func.sdc; \
 	fi
-	python3 flow/outline.py $(OUTLINE_NETLIST) -o $(FLOW_DIR)/outline.mk --report $(FLOW_DIR)/outline.txt
+	python3 flow/outline.py $(OUTLINE_NETLIST) -o $(FLOW_OUTLINE_FILE) --report $(FLOW_OUTLINE_FILE:.mk=.txt)
 
 # FROM=floorplan or FROM=place restarts at that stage after a change to its scripts.
 floorplan: flow-inputs
