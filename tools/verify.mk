@@ -18,13 +18,15 @@ xcheck:
 # The same twelve runs that sign-off's bench check runs in Verilator; each must end in BENCH PASS.
 BENCH_TESTS := shuffle corner numeric protocol backpressure errors window enable core_reset fab_reset ahb workload
 BENCH_FILES ?= $(SIM_MODELS) $(RTL_FILES) tb/aru_tb.sv
+# The two-lane derivative's runs add +lanes=2.
+BENCH_PLUSARGS ?=
 
 bench-sim:
 	mkdir -p $(VERIFY_DIR)
 	printf '%s\n' $(BENCH_FILES) > $(VERIFY_DIR)/bench.f
 	failed=; for test in $(BENCH_TESTS); do \
 	  timeout 900 poppy sim -f $(VERIFY_DIR)/bench.f --top aru_tb --seed 1 --threads 4 --timescale 1ns/1ps \
-	    +test=$$test +period_ns=0.941176 > $(VERIFY_DIR)/bench_$$test.log 2>&1; status=$$?; \
+	    +test=$$test +period_ns=0.941176 $(BENCH_PLUSARGS) > $(VERIFY_DIR)/bench_$$test.log 2>&1; status=$$?; \
 	  result=$$(grep -E '^BENCH (PASS|FAIL)' $(VERIFY_DIR)/bench_$$test.log | tail -1); \
 	  echo "$$test: exit $$status, $${result:-no BENCH line}"; \
 	  if [ $$status -ne 0 ] || [ "$$result" != "BENCH PASS" ]; then failed="$$failed $$test"; fi; \
