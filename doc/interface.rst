@@ -306,10 +306,10 @@ read 0 and ignore writes.
      - [15:0] framing errors, saturating; read-only
    * - 0x018
      - ID
-     - 0x415204NN (releases 1.4.1 and 1.5), 0x415203NN (1.4), 0x415202NN
-       (1.3), 0x415201NN (up to 1.2.1)
-     - [7:0] LANES, [15:8] REVISION (4 in releases 1.4.1 and 1.5, 3 in 1.4,
-       2 in 1.3, 1 before), [31:16] 0x4152; read-only
+     - 0x41520404 (releases 1.4.1 and 1.5), 0x41520402 (1.6),
+       0x415203NN (1.4), 0x415202NN (1.3), 0x415201NN (up to 1.2.1)
+     - [7:0] LANES, [15:8] REVISION (4 in releases 1.4.1, 1.5 and 1.6, 3
+       in 1.4, 2 in 1.3, 1 before), [31:16] 0x4152; read-only
    * - 0x01C
      - ERROR_INFO
      - 0
@@ -400,6 +400,13 @@ tells the two grades apart and the part's marking does. Every behaviour
 seen at the ports and registers is the same in both grades, the read latency
 aside, which the grade may change within its limit of 15 cycles. It is 14
 cycles in both.
+
+Release 1.6 is the two-lane derivative of release 1.4.1, a second part at
+the base grade's clock on a smaller outline. It has the same registers,
+ports and transfer rules. ID reads 0x41520402, so ID[7:0] tells it apart.
+The read latency is 15 cycles, the limit, because the two halves of a group
+leave the lanes one cycle apart and enter the egress FIFO as one beat; each
+head still takes 64 cycles.
 
 Start-up
 ~~~~~~~~

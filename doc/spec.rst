@@ -1191,12 +1191,231 @@ the 12 ps assumed, and the real rate of register writes adds a wide margin
 to that. Should tau prove larger, the remedy is a third stage on the
 ``clk_core`` side, which is not planned.
 
+The two-lane derivative
+-----------------------
+
+Release 1.6 is a second part for the chip's lower-cost products: release
+1.4.1's function with LANES = 2, at the base grade's clock (941.176 ps), on
+an outline of its own. Its ports, port order, pin edges and layers, register
+map, clocks, modes and constraints are release 1.4.1's. Each head still takes
+64 cycles, because each group is read once and the SRAM output registers hold
+it a second cycle (see `Read pipeline, LANES = 2`_). ID reads 0x41520402
+(REVISION 4, LANES 2), so software tells the parts apart by ID[7:0]. The
+derivative is not a drop-in for release 1.4.1, since its outline and pin
+positions differ.
+
+The derivative keeps the base grade's limits, with these changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Release 1.4.1
+     - Release 1.6
+   * - LANES, ID
+     - 4, 0x41520404
+     - 2, 0x41520402
+   * - cell count, locked ceiling
+     - 100,000
+     - 70,000 (twice the two-lane synthesis)
+   * - die area
+     - 31,070.3 um², frozen
+     - its own outline, goal at most 27,000 um²
+   * - cell area, goal
+     - at most 8,840.0 um²
+     - at most 6,500 um² (release 1.4's 8,742 um² scaled by 0.708, the
+       ratio of the synthesized areas, plus 5%)
+   * - standard-cell leakage at TT, goal
+     - at most 0.0795 mW
+     - at most 0.045 mW
+   * - logic power at TT on the workload, goal
+     - at most 21.06 mW
+     - at most 20.46 mW, release 1.4's figure
+   * - read latency
+     - 14 cycles
+     - 15 cycles, the limit
+   * - hold cells, at most
+     - 1,708
+     - 1,319 (1,708 scaled by the flop count)
+
+Each head's lane work is the same at two lanes, spread over twice the
+cycles, so logic power falls far less than area.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows from the derivative's own netlist by the base's rule
+(see `Outline`_): height 1.3 times width, 48% starting utilization with every
+flop counted as a scan flop, the width snapped to eight sites and the height
+to two rows, and 2.16 um from core to die on every side. The rule is applied
+at RTL freeze to the two-lane synthesized netlist (``flow/outline.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - synthesized netlist
+     - 34,780 cells and 9 macros, 7,914 flops
+   * - cell area, synthesized
+     - 5,258.9 um²
+   * - added by scan flops (0.0729 um² a flop)
+     - 576.9 um²
+   * - macros
+     - 5,979.1 um²
+   * - core, (5,258.9 + 576.9 + 5,979.1) / 0.48, snapped
+     - 137.376 x 178.740 um = 24,554.6 um² (48.12%)
+   * - height / width
+     - 1.3011
+   * - die, core plus 2.16 um on every side
+     - 141.696 x 183.060 um = 25,939.0 um² (base 31,070.3 um²)
+   * - bank column with halos
+     - 172.68 um, inside the 178.74 um core
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan keeps the base's data flow from the link on the west to the
+output on the east.
+
+- Banks. The two bank columns are the base's, from the core's south-west
+  corner: the outer column flush with the west edge with pins east, a
+  15.12 um channel, and the inner column with pins west. Every bank still
+  takes every ingress word and feeds every lane, so no other order shortens
+  a path, and the channel keeps all 1,112 bank signal pins in one place.
+- The 128x64. A column now leaves 6.06 um of the core's height, less than
+  the 21.6 um memory. We keep it where the data flow puts it in the base: at
+  the west end of the north strip, against the inner column and flush with
+  the north edge, pins east (MY). It now stands beside bank 7 instead of
+  above the column's corner, its non-pin side to bank 7's non-pin side.
+  Its write data and address come from the ingress registers in the
+  channel, which reach it across the inner column's north end, and its
+  reads go to the scalar unit beside it in the north strip. A place on the
+  north edge further east would lengthen the writes by the distance moved
+  and gain nothing for the reads. A place in the channel or over the
+  column's end is not possible (the channel is 15.12 um, the memory
+  16.72 um wide).
+- Logic region. East of the inner column the region is 88.8 um wide
+  (102.2 um in the base). The two lanes lie below the north strip as two
+  horizontal bands, each with its rotator slice and input registers on its
+  west side, and the egress FIFO and output registers at the east edge.
+
+Read bundle of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At two lanes the read rotator takes only the low 32 bits of each SRAM output
+register, because the word's upper half is moved down in the register for
+the second cycle. The bundle that crosses the inner column is therefore 256
+bits, half the base's, and stays on M6 next to the 73 bits into the 128x64.
+The logic region is narrower and lower, so the longest bank-to-lane route,
+from the south end of the channel to the north lane's west end, is about
+170 um (230 um in the base). This one-cycle transfer no longer drives the
+floorplan. The new two-lane path, from the word register's upper half into
+its lower half, stays within one bank's stretch of the channel.
+
+Bank channel of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The channel holds what it holds in the base: the ingress registers, the
+write rotator, the per-bank address registers and the SRAM output registers,
+with the write data and the read data passing along it. Two lanes change
+none of these, so the channel's demand is the base's on a core 17.28 um
+lower, with the banks at the base's heights. The band where banks 1 and 5
+meet banks 2 and 6 is kept clear of cells from y = 79 to 108 um, as in the
+base, and for the same cause. The derivative is designed to keep every
+layer of every 4.6 um slice of the channel at or below 85% with the base
+grid's M5 pitch of 5.4 um. The record says which nets fill the channel, by
+kind (``flow/channel_nets.py``).
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every port is on the base's edge, on the base's layers and in the base's
+order along it, spread over the new edges by the base's rule:
+
+- 590 ingress pins on M6 along the west edge, one every 0.303 um over the
+  178.74 um of core height (0.332 um in the base). M6 tracks are 0.064 um
+  apart, so the pins take 21% of the edge's 2,793 tracks.
+- 140 egress pins on M4 and M6 along the east edge.
+- About 125 pins on M5 and M7 along the north edge, from 35% to 95% of the
+  core width: AHB, scan, clocks and resets.
+- Nothing on the south edge.
+
+The abstract's pins are compared with release 1.2.1's: the same names,
+directions, layers and widths, each on the same edge and in the same order
+along it.
+
+Power grid of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the base grid's straps and pitches (M5 at 5.4 um, M6 and
+M7 at 5.4 um, M8 and M9 at 10.8 um, supply pins on M9), laid over the new
+outline from its origin. The analysis puts 34 mW in the SRAMs and about
+20 mW of logic on a core of 24,555 um², 17% less area than the base's
+29,553 um², so the drop is expected to rise from release 1.4's figure by
+about a fifth, well within the 3%.
+
+Clock arrival plan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base's plan (see `Clock arrival plan`_) applies unchanged, since the
+clock, the port budgets and the SRAMs are the base's: the root buffer at the
+core's centre, port registers within 45 ps of the mean (bar 47.1 ps), the
+ingress skid and held registers built 40 ps early, the SRAM clock pins fed
+from the root's net and aimed 45 ps before the register mean at FF, scan
+chains from later clock leaves to earlier ones, and hold repaired once on
+the routed layout where an end misses 5 ps. The tree is smaller (7,914
+flops against 10,161), so its latency and the port registers' spread are
+expected to fall.
+
+Budgets by path class of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The period is the base's, so each class has the time of the 1.0625 GHz
+column in `Budgets by path class`_. Two classes are new at two lanes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Class
+     - Time at SS
+     - What the time must hold
+   * - (a2) word register's upper half into its lower half
+       (``u_bank_sched.g_word*.word``)
+     - 868.2 ps
+     - clock to Q and a 2:1 selection inside one bank's word register,
+       with the load select from ``u_bank_sched.read_delayed``
+   * - (g2) egress staging, ``g_lane*`` output registers into
+       ``u_egress`` staging and FIFO
+     - 868.2 ps
+     - clock to Q, the wire from the lanes' east ends and the FIFO's
+       write selection
+
+Read latency of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last element of a group reaches the egress register at edge 15 (see
+`Read pipeline, LANES = 2`_), which is the requirement's limit. No register
+can be added to a read path, so a failing read path is fixed by its logic or
+its placement.
+
+Hold of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+Hold at FF follows the base's plan: delay cells on the ingress payload
+ports, early SRAM clocks against the SRAMs' 50 ps hold window (typical
+view only), scan ordered by arrival and one repair on the routed layout.
+The limit of 1,319 hold cells scales the base's 1,708 by the flop count.
+
 Releases
 --------
 
 Software tells the releases apart by ID.REVISION (ID bits 15:8, see
 :doc:`interface`). Release 1.5 reads as release 1.4.1 and is told apart by
-the part's marking (see `The 1.125 GHz grade`_).
+the part's marking (see `The 1.125 GHz grade`_). Release 1.6 reads
+REVISION 4 with LANES 2 in ID bits 7:0 (see `The two-lane derivative`_).
 
 .. list-table::
    :header-rows: 1
@@ -1222,6 +1441,10 @@ the part's marking (see `The 1.125 GHz grade`_).
    * - 1.5
      - release 1.4.1's function laid out anew at 888.888 ps, the 1.125 GHz
        grade
+     - 4
+   * - 1.6
+     - release 1.4.1's function with LANES = 2 on an outline of its own, the
+       two-lane derivative
      - 4
 
 From release 1.4 each of the eight REVISION bits is driven by a tie cell of
