@@ -10,6 +10,7 @@ include tools/eco13.mk
 include tools/rel14.mk
 include tools/rel141.mk
 include tools/rel15.mk
+include tools/rel16.mk
 
 SIGNOFF_CONFIG := signoff/aru.toml
 SIGNOFF_OUT := build/signoff
@@ -21,11 +22,12 @@ SIGNOFF_OUT := build/signoff
 # layout through placement, equivalence of the placed netlist, the early sign-off of the placed
 # design, the floorplan check and the SRAM leakage constant of the cell-leakage goal. Release 1.3's
 # patched model tests and bench run too, and the bench of release 1.4. The newest configurations,
-# release 1.4.1's and the 1.125 GHz grade's, get the same sign-off subset and an early check, and the
-# grade's flow runs through placement with the same checks.
+# release 1.4.1's, the 1.125 GHz grade's and the two-lane derivative's, get the same sign-off subset
+# and an early check, and the grade's and the derivative's flows run through placement with the same
+# checks.
 ci: model-test vectors-check signoff-ci bench-sim place flow-check equiv-placed early floorplan-check xcheck sram-leakage sram-leakage-bad \
   eco-model-test eco-bench rel14-bench rel141-ci rel141-early rel15-ci rel15-place rel15-flow-check rel15-floorplan-check \
-  rel15-equiv-placed rel15-early
+  rel15-equiv-placed rel15-early rel16-ci rel16-place rel16-flow-check rel16-floorplan-check rel16-equiv-placed rel16-early
 
 model-test:
 	python3 model/test_aru_model.py
@@ -210,7 +212,8 @@ eco-bench-sim: $(ECO_RTL_FILES)
 
 # SIGN-OFF
 # make signoff builds and signs off release 1.4 from a clean checkout (signoff-r14), then release
-# 1.4.1 from its routed layout (signoff-r141), then the 1.125 GHz grade, release 1.5 (signoff-r15).
+# 1.4.1 from its routed layout (signoff-r141), then the 1.125 GHz grade, release 1.5 (signoff-r15),
+# then the two-lane derivative, release 1.6 (signoff-r16).
 # Releases 1.2.1 and 1.3 are rebuilt and signed off by make signoff-13, from the same sources.
 # In each target synthesis and the layout must finish. The views, the sign-off run and the checks of
 # our own then all run, so that one pass lists every miss, and the target fails if any of them failed.
@@ -224,8 +227,9 @@ signoff:
 	$(MAKE) signoff-r14 || failed="$$failed release-1.4"; \
 	$(MAKE) signoff-r141 || failed="$$failed release-1.4.1"; \
 	$(MAKE) signoff-r15 || failed="$$failed release-1.5"; \
+	$(MAKE) signoff-r16 || failed="$$failed release-1.6"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: releases 1.4, 1.4.1 and 1.5, every step ran and passed"
+	echo "make signoff: releases 1.4, 1.4.1, 1.5 and 1.6, every step ran and passed"
 
 .PHONY: signoff-13
 signoff-13:
@@ -620,6 +624,157 @@ signoff-r15:
 	$(MAKE) rel15-spares || failed="$$failed r15-spares"; \
 	if [ -n "$$failed" ]; then echo "make signoff-r15: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-r15: every step ran and passed; the sign-off verdict is the command's own line above"
+
+# RELEASE 1.6, THE TWO-LANE DERIVATIVE
+# Release 1.4.1's function with LANES = 2, laid out by the full flow on an outline that its own
+# netlist gives. Its sources are release 1.4.1's copies with the patches in rel16/; synthesis and the
+# equivalence job are in tools/rel16.mk, and the derivative's flow settings in flow/derivative_l2.mk.
+REL16_SRC := build/rel16/src
+REL16_PATCHES := $(sort $(wildcard rel16/*.patch))
+REL16_VARIANT ?= r16
+REL16_RESULTS := $(FLOW_DIR)/results/asap7/aru/$(REL16_VARIANT)
+REL16_REPORTS := $(FLOW_DIR)/reports/asap7/aru/$(REL16_VARIANT)
+REL16_VIEWS := build/views_r16
+REL16_RTL_LIST = $(shell python3 -c 'import json; print(" ".join(json.load(open("rel16/design.json"))["files"]))')
+REL16_SIM_MODELS = $(addprefix $(REL16_SRC)/,$(SIM_MODELS))
+REL16_CHAINS := $(FLOW_DIR)/scan_chains_final_$(REL16_VARIANT).txt
+REL16_SPARES := $(REL16_RESULTS)/spares.csv
+REL16_OUTLINE := $(FLOW_DIR)/outline_$(REL16_VARIANT).mk
+# The spare grid's rows are 22 um apart. The core's centre row lies in the bank channel's band, and on
+# release 1.4's 25 um grid its cluster there moved more than half a pitch and was dropped, which left a
+# cell in the band 25.7 um from the nearest cluster (run r16-3).
+REL16_SPARE_GRID := 25 22
+REL16_FLOW_ARGS = FLOW_VARIANT=$(REL16_VARIANT) FLOW_NETLIST=$(CURDIR)/$(REL16_SYNTH_DIR)/aru.v \
+  FLOW_DERIVATIVE=l2 FLOW_OUTLINE_FILE=$(REL16_OUTLINE) \
+  'SPARE_GRID=$(REL16_SPARE_GRID)' 'KEEP_CELLS=$(REL14_KEEP_CELLS)'
+
+$(REL16_RTL_FILES) &: $(REL141_RTL_FILES) $(REL16_PATCHES)
+	$(MAKE) rel16-sources
+
+.PHONY: rel16-sources rel16-bench rel16-bench-sim rel16-place rel16-layout rel16-paths rel16-spares rel16-picture
+
+rel16-sources: $(REL141_RTL_FILES)
+	rm -rf $(REL16_SRC); mkdir -p $(REL16_SRC)
+	cp -r $(REL141_SRC)/rtl $(REL141_SRC)/tb $(REL141_SRC)/model $(REL141_SRC)/sim $(REL16_SRC)/
+	for patch in $(REL16_PATCHES); do patch -s -p1 -d $(REL16_SRC) < $$patch || exit 1; done
+	grep -q 'parameter int LANES = 2' $(REL16_SRC)/rtl/aru.sv
+
+rel16-bench: $(REL16_RTL_FILES)
+	signoff run signoff/aru_l2.toml --only lock,design,bench --out $(SIGNOFF_OUT)/r16_bench
+
+rel16-place: $(REL16_SYNTH_DIR)/aru.v
+	$(MAKE) place $(REL16_FLOW_ARGS)
+
+rel16-layout: $(REL16_SYNTH_DIR)/aru.v
+	$(MAKE) layout $(REL16_FLOW_ARGS)
+
+rel16-bench-sim: $(REL16_RTL_FILES)
+	$(MAKE) bench-sim VERIFY_DIR=build/rel16/verify BENCH_TESTS="$(BENCH_TESTS) error_info multiple" BENCH_PLUSARGS=+lanes=2 \
+	  BENCH_FILES="$(REL16_SIM_MODELS) $(REL16_RTL_LIST) $(REL16_SRC)/tb/aru_tb.sv"
+
+# CI on the derivative: the sign-off subset, and the placed layout's constraints, floorplan, spares'
+# keep-outs, early check and equivalence.
+.PHONY: rel16-ci rel16-flow-check rel16-floorplan-check rel16-equiv-placed rel16-early
+rel16-ci: $(REL16_RTL_FILES)
+	signoff run signoff/aru_l2.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/r16_ci
+
+rel16-flow-check:
+	$(MAKE) -f tools/tools.mk flow-check $(REL16_FLOW_ARGS) CHECK_SPARES=spare_
+
+rel16-floorplan-check:
+	python3 flow/check_floorplan.py $(FLOW_DIR)/aru_placed_$(REL16_VARIANT).def --netlist $(REL16_RESULTS)/1_2_yosys.v \
+	  --settings flow/config.mk $(REL16_OUTLINE) --chains $(FLOW_DIR)/scan_chains_$(REL16_VARIANT).txt --spares spare_
+
+rel16-equiv-placed:
+	$(MAKE) -f tools/tools.mk placed-netlist $(REL16_FLOW_ARGS)
+	$(MAKE) rel16-equiv REL16_EQUIV_NETLIST=$(FLOW_DIR)/aru_placed_$(REL16_VARIANT).v
+
+rel16-early:
+	signoff run signoff/aru_l2.toml --early $(FLOW_DIR)/aru_placed_$(REL16_VARIANT).def --out $(SIGNOFF_OUT)/r16_early
+
+# Any stage of the flow on the derivative, such as rel16-flow-grt.
+rel16-flow-%: $(REL16_SYNTH_DIR)/aru.v
+	$(MAKE) flow-$* $(REL16_FLOW_ARGS)
+
+# The worst setup path of each class at a stage (PATH_STAGE=3_place, 4_cts or 5_1_grt).
+rel16-paths:
+	$(MAKE) -f tools/tools.mk path-classes $(REL16_FLOW_ARGS)
+
+
+# ABSTRACT PIN ORDER
+# An outline of another size moves the pins, so a derivative's abstract is held to release 1.2.1's
+# by name, direction, use, layer, width, edge and order along the edge (compare_lef_pins.py --order).
+# lef-order-bad passes only if the unchanged pair passes and a copy of the new abstract with two
+# neighbouring west pins swapped fails on one of them.
+LEF_ORDER_REF ?= $(BASE_LEF_DIR)/aru.lef
+LEF_ORDER_NEW ?= $(REL16_VIEWS)/aru.lef
+LEF_ORDER_BAD := build/lef_order_bad
+.PHONY: lef-order-bad
+lef-order-bad:
+	rm -rf $(LEF_ORDER_BAD); mkdir -p $(LEF_ORDER_BAD)
+	python3 flow/compare_lef_pins.py --order $(LEF_ORDER_REF) $(LEF_ORDER_NEW)
+	python3 flow/compare_lef_pins.py --write-swapped $(LEF_ORDER_BAD)/aru.lef $(LEF_ORDER_NEW) | tee $(LEF_ORDER_BAD)/swap.txt
+	set -- $$(sed -n 's/.* has \(.*\) and \(.*\) swapped on the west edge$$/\1 \2/p' $(LEF_ORDER_BAD)/swap.txt); \
+	test $$# = 2 || { echo "lef-order-bad: no swapped pair"; exit 1; }; \
+	if python3 flow/compare_lef_pins.py --order $(LEF_ORDER_REF) $(LEF_ORDER_BAD)/aru.lef > $(LEF_ORDER_BAD)/order.txt; then \
+	  cat $(LEF_ORDER_BAD)/order.txt; echo "lef-order-bad: the swapped pins were not caught"; exit 1; fi; \
+	cat $(LEF_ORDER_BAD)/order.txt; \
+	grep -q -F -e "$$1: " -e "$$2: " $(LEF_ORDER_BAD)/order.txt || { echo "lef-order-bad: the failure names neither $$1 nor $$2"; exit 1; }; \
+	echo "lef-order-bad: the swapped pins failed, as they should"
+
+rel16-spares:
+	python3 flow/check_spares.py $(REL16_RESULTS)/6_final.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	  --list $(REL16_SPARES) --max-distance 25 --min-share 1.0 --revision
+
+# What fills the bank channel, by kind and layer, in the routed layout and in the band where banks 1
+# and 5 meet banks 2 and 6.
+.PHONY: rel16-channel-nets
+rel16-channel-nets:
+	python3 flow/channel_nets.py $(REL16_RESULTS)/6_final.def --report build/rel16/channel_nets.txt
+	python3 flow/channel_nets.py $(REL16_RESULTS)/6_final.def --slice 79 108 --report build/rel16/channel_nets_band.txt
+
+# The layout picture of release 1.6, written by this target as runs/release16_layout.png: the routed
+# layout that make rel16-layout draws, 640 pixels wide with 256 colours.
+rel16-picture:
+	test -f $(FLOW_DIR)/aru_routed_$(REL16_VARIANT).png
+	convert $(FLOW_DIR)/aru_routed_$(REL16_VARIANT).png -strip -resize 640x -colors 256 PNG8:runs/release16_layout.png
+
+# The derivative's views, sign-off and own checks, after release 1.5's. Its outline is its own, so
+# the abstract's pins are held to release 1.2.1's by name, direction, layer, width, edge and order
+# along the edge, and that comparison is seen to fail on two swapped pins.
+REL16_MAX_HOLD_CELLS := 1319
+.PHONY: signoff-r16
+signoff-r16:
+	$(MAKE) rel16-sources
+	$(MAKE) rel16-layout
+	failed=; \
+	test -s $(BASE_LEF_DIR)/aru.lef || $(MAKE) base-lef || failed="$$failed base-lef"; \
+	python3 $(REL16_SRC)/model/test_aru_model.py || failed="$$failed r16-model"; \
+	$(MAKE) rel16-bench-sim || failed="$$failed r16-bench-sim"; \
+	$(MAKE) views FLOW_VARIANT=$(REL16_VARIANT) VIEWS_DIR=$(REL16_VIEWS) || failed="$$failed r16-views"; \
+	signoff run signoff/aru_l2.toml || failed="$$failed r16-signoff"; \
+	$(MAKE) views-check FLOW_VARIANT=$(REL16_VARIANT) VIEWS_DIR=$(REL16_VIEWS) SIGNOFF_REPORT=$(SIGNOFF_OUT)/aru_l2/report.json \
+	  || failed="$$failed r16-views-check"; \
+	python3 flow/compare_lef_pins.py --order $(BASE_LEF_DIR)/aru.lef $(REL16_VIEWS)/aru.lef || failed="$$failed r16-lef-pins"; \
+	$(MAKE) lef-order-bad LEF_ORDER_REF=$(BASE_LEF_DIR)/aru.lef LEF_ORDER_NEW=$(REL16_VIEWS)/aru.lef || failed="$$failed r16-lef-pins-bad"; \
+	$(MAKE) rel16-equiv || failed="$$failed r16-equiv"; \
+	python3 flow/scan_shift_sim.py $(REL16_RESULTS)/6_final.v $(REL16_CHAINS) --work build/rel16/scan --spares spare_ \
+	  || failed="$$failed r16-scan-shift"; \
+	python3 flow/check_floorplan.py $(REL16_RESULTS)/6_final.def --netlist $(REL16_RESULTS)/1_2_yosys.v \
+	  --settings flow/config.mk $(REL16_OUTLINE) --chains $(REL16_CHAINS) --spares spare_ || failed="$$failed r16-floorplan"; \
+	python3 flow/check_targets.py $(REL16_RESULTS)/6_final.def || failed="$$failed r16-targets"; \
+	python3 flow/backend_cells.py $(REL16_RESULTS)/6_final.def $(REL16_RESULTS)/6_final.v $(REL16_RESULTS)/1_2_yosys.v \
+	  --max-hold-cells $(REL16_MAX_HOLD_CELLS) --json build/rel16/backend_cells.json || failed="$$failed r16-hold-cells"; \
+	python3 flow/congestion.py $(REL16_REPORTS)/5_congestion_map.txt --slice-limit 85 || failed="$$failed r16-channel-slices"; \
+	sed -n '/congestion_map.tcl/,$$p' $(FLOW_DIR)/logs/asap7/aru/$(REL16_VARIANT)/5_1_grt.log | grep -x -E 'PASS|FAIL.*' | tail -1 \
+	  | grep -qx PASS || failed="$$failed r16-congestion"; \
+	$(MAKE) rel16-channel-nets || failed="$$failed r16-channel-nets"; \
+	$(MAKE) xcheck VERIFY_DIR=build/rel16/verify XCHECK_FILES="$(REL16_SIM_MODELS) $(REL16_RTL_LIST) tb/aru_xcheck_tb.sv" \
+	  || failed="$$failed r16-xcheck"; \
+	$(MAKE) sram-leakage SRAM_NETLIST=$(REL16_SYNTH_DIR)/aru.v || failed="$$failed r16-sram-leakage"; \
+	$(MAKE) rel16-spares || failed="$$failed r16-spares"; \
+	if [ -n "$$failed" ]; then echo "make signoff-r16: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-r16: every step ran and passed; the sign-off verdict is the command's own line above"
 
 clean:
 	rm -rf build/*

@@ -79,3 +79,9 @@ include $(FLOW_SCRIPTS)backend.mk
 ifneq ($(FLOW_GRADE),)
 include $(FLOW_SCRIPTS)grade_$(FLOW_GRADE).mk
 endif
+
+# DERIVATIVES
+# The two-lane derivative's own settings, by stage, replace the ones above.
+ifneq ($(FLOW_DERIVATIVE),)
+include $(FLOW_SCRIPTS)derivative_$(FLOW_DERIVATIVE).mk
+endif
