@@ -733,11 +733,14 @@ rel16-channel-nets:
 	python3 flow/channel_nets.py $(REL16_RESULTS)/6_final.def --report build/rel16/channel_nets.txt
 	python3 flow/channel_nets.py $(REL16_RESULTS)/6_final.def --slice 79 108 --report build/rel16/channel_nets_band.txt
 
-# The layout picture of release 1.6, written by this target as runs/release16_layout.png: the routed
-# layout that make rel16-layout draws, 640 pixels wide with 256 colours.
+# The layout pictures of release 1.6, written by this target as runs/release16_layout.png, the routed
+# layout that make rel16-layout draws, and runs/release16_placed.png, the placed layout's cells and
+# macros, each 640 pixels wide with 256 colours.
 rel16-picture:
 	test -f $(FLOW_DIR)/aru_routed_$(REL16_VARIANT).png
 	convert $(FLOW_DIR)/aru_routed_$(REL16_VARIANT).png -strip -resize 640x -colors 256 PNG8:runs/release16_layout.png
+	$(MAKE) -f tools/tools.mk placed-picture FLOW_VARIANT=$(REL16_VARIANT)
+	convert $(FLOW_DIR)/aru_placed_$(REL16_VARIANT).png -strip -resize 640x -colors 256 PNG8:runs/release16_placed.png
 
 # The derivative's views, sign-off and own checks, after release 1.5's. Its outline is its own, so
 # the abstract's pins are held to release 1.2.1's by name, direction, layer, width, edge and order

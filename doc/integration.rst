@@ -12,6 +12,8 @@ Lane count and throughput
   LANES = 4 and 34,868 at LANES = 2 (run synth-1). The released netlist has
   50,123 cells after synthesis and 54,056 placed, with the clock tree,
   repair buffers and scan cells (release 1.2, run signoff-10).
+- Release 1.6, the two-lane derivative, has LANES = 2 and 34,780 cells
+  after synthesis (see `The two-lane derivative, release 1.6`_).
 - The sustained workload (128 heads back to back, ``out_ready`` high)
   measures 64 cycles a head over heads 32 to 96 (``FIGURE head_cycles 64``
   in sign-off's bench check, signoff-10). At 1.0625 GHz that is one head
@@ -273,6 +275,81 @@ A chip is built with one of the two layouts, and its top is timed with that
 layout's views. The grade's views are timed at 888.888 ps. Its layout also
 meets 1.0625 GHz, because hold does not depend on the period and every port
 budget is absolute.
+
+The two-lane derivative, release 1.6
+------------------------------------
+
+Release 1.6 is a second part for the chip's lower-cost products, not a
+drop-in for release 1.4.1. It has release 1.4.1's function, ports, port
+order, pin edges and layers, register map, clocks, modes and constraints,
+with LANES = 2 on an outline of its own:
+
+- Die 141.696 x 183.060 um (25,939.0 um²), core 137.376 x 178.740 um,
+  2.16 um from the die edge on every side (release 1.4.1: 155.088 x
+  200.340 um, 31,070.3 um²). The outline follows from the derivative's own
+  synthesized netlist by the base's rule (:doc:`spec`, The two-lane
+  derivative).
+- The abstract's pins have release 1.2.1's names, directions, layers and
+  widths, each on the same edge and in the same order along it, spread over
+  the shorter edges. Ingress pins are one every 0.303 um on M6 along the
+  west edge (0.332 um in release 1.4.1). A top that abuts the link
+  controller to the west and the output ring to the east keeps its
+  connections in the same order, with shorter spacing.
+- ID reads 0x41520402: ID[7:0] is LANES, which tells the parts apart, and
+  REVISION is 4 as in release 1.4.1.
+- The read latency is 15 cycles, the limit, against 14 in release 1.4.1.
+  Each head still takes 64 cycles, so the throughput per copy is the same.
+- The port budgets, uncertainties and shift mode are release 1.4.1's, and
+  the IR-drop analysis takes the same SRAM power.
+
+Area and power beside the base, each from its own sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4.1 (signoff-22)
+     - Release 1.6
+   * - die area
+     - 31,070.3 um²
+     - 25,938.9 um²
+   * - cell area
+     - 8,742.1 um²
+     - 6,272.9 um²
+   * - standard-cell leakage at TT
+     - 0.0521 mW
+     - 0.0296 mW
+   * - logic power, workload at TT
+     - 20.47 mW
+     - 20.36 mW
+   * - static IR drop, worst rail
+     - 0.87%
+     - 0.86%
+
+Logic power falls far less than area, because each head's lane work is the
+same at two lanes, spread over twice the cycles.
+
+Views for each part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release
+     - Views (``make`` target, folder)
+   * - four lanes, 1.0625 GHz
+     - 1.4.1
+     - ``make signoff-r141``, ``build/views_r141``
+   * - four lanes, 1.125 GHz
+     - 1.5
+     - ``make signoff-r15``, ``build/views_r15``
+   * - two lanes, 1.0625 GHz
+     - 1.6
+     - ``make signoff-r16``, ``build/views_r16``
+
+A chip is built with one part's layout and timed with that part's views;
+the derivative's LEF, netlists, SPEF, timing models and hand-off SDCs are
+its own.
 
 Software
 --------

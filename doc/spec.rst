@@ -73,7 +73,10 @@ LANES is 2 or 4. Three lanes give nothing over two, because a 64-bit bank
 word holds four elements. Both values sustain one head per 64 cycles and
 keep the read latency within 15 cycles, so the choice moves area only. The
 first synthesis counts the cells and LANES is set to the value that comes
-nearest 50,000 cells (see `Size and lane count`_).
+nearest 50,000 cells (see `Size and lane count`_). That gives LANES = 4 for
+the block. Release 1.6 is a smaller second part for the chip's lower-cost
+products and takes LANES = 2 by that choice (see `The two-lane
+derivative`_).
 
 Numerics
 --------
@@ -1287,8 +1290,9 @@ output on the east.
 - The 128x64. A column now leaves 6.06 um of the core's height, less than
   the 21.6 um memory. We keep it where the data flow puts it in the base: at
   the west end of the north strip, against the inner column and flush with
-  the north edge, pins east (MY). It now stands beside bank 7 instead of
-  above the column's corner, its non-pin side to bank 7's non-pin side.
+  the north edge, pins east (MY). In the base it stands north-east of the
+  column's top, clear of the banks. In the derivative it stands beside
+  bank 7, its non-pin side to bank 7's non-pin side.
   Its write data and address come from the ingress registers in the
   channel, which reach it across the inner column's north end, and its
   reads go to the scalar unit beside it in the north strip. A place on the
@@ -1407,7 +1411,10 @@ Hold of the derivative
 Hold at FF follows the base's plan: delay cells on the ingress payload
 ports, early SRAM clocks against the SRAMs' 50 ps hold window (typical
 view only), scan ordered by arrival and one repair on the routed layout.
-The limit of 1,319 hold cells scales the base's 1,708 by the flop count.
+The limit of 1,319 hold cells is a little under the base's 1,708 scaled by
+the flop count (1,330). Most of the base's hold cells stood in front of the
+ingress registers and the SRAMs, which the derivative keeps, so the limit
+is tight rather than proportional.
 
 Releases
 --------

@@ -51,6 +51,23 @@ aru_eco,setup_slack_ns,0.017035
 aru_eco,synth_cells,50166
 aru_eco,timed_endpoints,53016
 aru_eco,wire_length_um,397261
+aru_l2,bench_head_cycles,64
+aru_l2,block_leakage_mw,1.18975
+aru_l2,cell_area_um2,6249.41
+aru_l2,cell_leakage_mw,0.0296467
+aru_l2,core_area_um2,24554.6
+aru_l2,die_area_um2,25938.9
+aru_l2,excepted_endpoints,380
+aru_l2,exceptions,31
+aru_l2,hold_slack_ns,0.00399
+aru_l2,logic_power_mw,20.3678
+aru_l2,max_delays_ns,0.941176
+aru_l2,period_ns,0.941176
+aru_l2,power_mw,81.5509
+aru_l2,setup_slack_ns,0.010915
+aru_l2,synth_cells,34780
+aru_l2,timed_endpoints,41392
+aru_l2,wire_length_um,293991
 aru_r14,bench_head_cycles,64
 aru_r14,block_leakage_mw,1.21215
 aru_r14,cell_area_um2,8742.14
