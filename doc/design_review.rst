@@ -1,8 +1,8 @@
 Design review
 =============
 
-Two reviews of the plan, and a third of release 1.2's clock arrival plan,
-each made by reading the requirements or the specification and the plan
+Two reviews of the plan, a third of release 1.2's clock arrival plan and
+later ones of each release's plan, each made by reading the requirements or the specification and the plan
 alone, with nothing run, found the cases below. Every finding came
 with a concrete failing case. The plan in :doc:`spec` carries each fix, and the last column
 names the test or run that shows it. Test names are the runs of the
@@ -693,3 +693,151 @@ budgets and the MTBF arithmetic.
        left for a later release of both grades.
      - open: no bench run sends ``in_first`` on every beat
 
+
+Seventh review: the two-lane derivative of release 1.6
+------------------------------------------------------
+
+A review of the derivative's plan (:doc:`spec`, The two-lane derivative),
+from the specification alone, worked the cases below through the plan with
+numbers. The cases were the farthest bank to the farthest lane in one
+cycle, the 15-cycle latency and the egress sideband on the first beat, 64
+cycles a head on the single-port banks, the 128x64's place, pin density in
+the west and the port registers' spread, IR drop and the channel's tracks.
+The last column gives the test or run that covers each, with figures from
+the release layout (run r16-5, signed off in run signoff-28).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - Farthest bank to the farthest lane in one cycle. By the plan's
+       geometry a south word register to the north lane's west end is
+       about 177 um in a straight line and about 210 um routed, more than
+       the plan's 170 um; about 320 ps of class (b)'s 868.2 ps would be
+       left.
+     - low
+     - None needed. In the release layout the lanes' input registers lie
+       at y = 30 to 104 um, and the farthest pair (bank 0's
+       ``word[16]`` to lane 1's ``input_elem``) is 135.3 um apart. The
+       worst path into a lane input is the rotator's select, +148.2 ps at
+       SS; no path of the bundle itself is the worst to its end.
+     - sign-off slack at SS, signoff-28
+   * - D2
+     - The last element of a group reaches the egress register at edge
+       15, the limit, with no cycle to spare.
+     - low
+     - None: the plan says so and adds no register to a read path.
+     - the RTL's latency assertion in every bench run at ``+lanes=2``
+       (sign-off bench, 16 of 16; the four-state bench, 14 of 14)
+   * - D3
+     - The plan does not say which half carries the egress sideband, how
+       the staging register knows a first half, or that a parameter set is
+       not freed while the second half's beat is still to be written.
+     - medium
+     - The read pipeline of LANES = 2 gives both halves as one beat; the
+       head's fields go to the egress with the head's first read, not from
+       the set at the FIFO write. No RTL change.
+     - every bench run at ``+lanes=2`` checks every beat, sideband
+       included, against the model, with 128 heads back to back
+       (``workload``) and ``out_ready`` toggling (``backpressure``)
+   * - D4
+     - At two lanes a read cannot follow a read. If a barred read does not
+       count as a contest, a read can wait two cycles, against the
+       interface's rule that neither waits more than one.
+     - low
+     - Throughput holds: 32 write and 32 read cycles a head. The
+       interface's one-cycle rule is stated for four lanes and is not
+       restated or asserted for two.
+     - ``head_cycles`` 64 at ``+lanes=2`` (sign-off bench); open: no
+       assertion of the one-cycle rule at two lanes
+   * - D5
+     - The 128x64 beside bank 7: its writes cross the inner column's
+       north end and the memory itself; its reads go to the scalar unit.
+     - low
+     - None needed. The write into the 128x64 keeps +123.5 ps at SS
+       (``u_ingress.distance[4]`` to ``addr_in[4]``, est.), and its least
+       hold slack at FF is +42.2 ps.
+     - sign-off slack, signoff-28
+   * - D6
+     - North pins from 35% of the core width stand over the 128x64 and
+       must reach the logic over it on M5 and M7.
+     - low
+     - Kept, as in the base: 25 of the 124 north pins stand over it (17
+       in releases 1.2.1 to 1.5), and the routed layout has no DRC
+       marker. The pins keep the base's rule, so their order and layers
+       stay release 1.2.1's.
+     - sign-off drc and routing, signoff-28; the floorplan check
+   * - D7
+     - 590 west pins at 0.303 um take 21% of the M6 tracks, and about 96
+       face the band kept clear of cells.
+     - low
+     - None needed: the pins are placed on free tracks, and the band's
+       slices stay under 85%.
+     - sign-off routing and drc; the channel slices (83.08% at most)
+   * - D8
+     - The ingress registers' 40 ps early target does not shrink with the
+       tree, so the port registers' spread could near the 47.1 ps bar.
+     - low
+     - None needed: the flow holds 45 ps after the tree.
+     - sign-off's port-register spread, 32.3 ps (signoff-28)
+   * - D9
+     - 54 mW on a core 17% smaller raises the power density by about a
+       fifth; the plan had no reference figure.
+     - low
+     - The reference is release 1.4.1's 0.87%.
+     - sign-off IR drop, 0.86% (signoff-28)
+   * - D10
+     - The channel's demand is the base's or more, and the only base-grid
+       figure in the plan (87.59% in run r15-1, at the faster clock)
+       fails the 85% rule; the plan named no mechanism.
+     - medium
+     - The mechanism is the base's band kept clear of cells, judged again
+       on this floorplan: without it the band reaches 88.1% (M3) and
+       89.5% (M7) with an overflow of 1 (run r16-2). The census of the
+       channel's wire by kind is in the run record.
+     - the channel slices, 83.08% at most (M3), overflow 0;
+       ``make rel16-channel-nets``
+   * - D11
+     - 1,708 scaled by 7,914 / 10,161 flops is 1,330, not 1,319, and the
+       base's hold cells stand where the derivative keeps the same ports
+       and SRAMs.
+     - low
+     - The limit of 1,319 is kept, a little tighter than the scaling.
+     - ``flow/backend_cells.py``: 624 hold cells
+   * - D12
+     - The area ratio of this synthesis is 0.700 without macros, not
+       0.708, which would give 6,426 um² rather than 6,500 um².
+     - low
+     - The goal is kept at 6,500 um²; the release is under both.
+     - sign-off's cell area, 6,249.4 um²
+   * - D13
+     - The Units section set LANES by the cell count alone, and the
+       interface listed no ID or latency for release 1.6.
+     - low
+     - Both are stated.
+     - plan
+   * - D14
+     - The plan placed the base's 128x64 "above the column's corner",
+       while the base puts it north-east of the column's top.
+     - low
+     - Restated.
+     - plan
+   * - D15
+     - The 128x64's clock feed was not stated.
+     - low
+     - It hangs on the north spine buffer, as in the base, and arrives
+       50.4 ps before the register mean at FF in the flow's tree report
+       (120.0 against 170.4 ps), against the 45 ps aim.
+     - sign-off hold at its pins, +42.2 ps at FF
+   * - D16
+     - The two new classes, (a2) and (g2).
+     - low
+     - None needed.
+     - sign-off slack: word register ends +50.2 ps (the load select from
+       ``u_bank_sched.read_delayed``), egress internal +84.1 ps

@@ -4,13 +4,30 @@ Releases
 Each release of Rethel-ARU is a commit on main, tagged where the repository
 keeps tags. This note keeps every release's change, its sign-off, what was
 open at the time and its own targets and results, each figure with the run
-that made it. The targets and results of the current grades, releases 1.4.1
-and 1.5, are in the README.
+that made it. The targets and results of the current parts, releases 1.4.1,
+1.5 and 1.6, are in the README.
 
 In every release the views themselves (GDS, abstract LEF, Liberty models at
 SS, TT and FF for each mode, netlists, SPEF and the stand-alone SDCs) are
 build results and are not committed: ``make views`` writes them into
 ``build/views``.
+
+Release 1.6
+-----------
+
+Release 1.6 is the two-lane derivative, a second part for the chip's
+lower-cost products: release 1.4.1's function with LANES = 2 at the base
+grade's clock, on an outline of 141.696 x 183.060 um that its own
+synthesized netlist gives by the base's rule. Its ports, port order, pin
+edges and layers, register map and clocks are release 1.4.1's; ID reads
+0x41520402 and the read latency is 15 cycles. Its own settings are in
+``flow/derivative_l2.mk`` and its spare grid in the Makefile. Its plan is
+the specification's section on the derivative, its review the design
+review's seventh, and its run record ``runs/release-16.rst``.
+
+Release 1.6 is commit 9cac880. Its release layout (run r16-5) was signed
+off in the working tree in run signoff-28, ``SIGNOFF PASS aru_l2: 28
+passed``, with ``HANDOFF PASS`` and every own check passing.
 
 Release 1.5
 -----------

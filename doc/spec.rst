@@ -1416,6 +1416,96 @@ the flop count (1,330). Most of the base's hold cells stood in front of the
 ingress registers and the SRAMs, which the derivative keeps, so the limit
 is tight rather than proportional.
 
+Measured, release layout of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release layout is run r16-5, signed off in run signoff-28. Its settings
+are the base's, judged again on this floorplan, and a spare grid with rows
+22 um apart (see the run record of release 1.6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Run r16-5
+   * - worst setup slack, functional mode, at SS, TT and FF
+     - +10.9, +162.5 and +240.0 ps
+   * - worst hold slack at FF, TT and SS
+     - +4.0, +11.0 and +17.8 ps
+   * - worst setup slack, shift mode, at SS
+     - +680.5 ps
+   * - port registers' spread at SS (bar 47.1 ps)
+     - 32.3 ps
+   * - cell area (goal at most 6,500 um²)
+     - 6,249.4 um²
+   * - standard-cell leakage at TT (goal at most 0.045 mW)
+     - 0.0296 mW (1.1897 mW with the SRAMs)
+   * - logic power at TT (goal at most 20.46 mW)
+     - 20.37 mW
+   * - static IR drop (limit 3%)
+     - 0.86%
+   * - bank channel, highest 4.6 um slice (limit 85%)
+     - 83.08% (M3, y = 85.0 to 89.6 um), overflow 0
+   * - hold cells (limit 1,319)
+     - 624
+
+Worst setup paths at SS by class, from sign-off's report (the worst path to
+each end):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Class
+     - Slack
+     - Worst path
+   * - (a2) word register
+     - +50.2 ps
+     - the load select, ``u_bank_sched.read_delayed`` to
+       ``u_bank_sched.g_word[7].word[23]``
+   * - (b) bank to lane
+     - +148.2 ps
+     - the rotator's select, ``u_bank_sched.rotate[2]`` to
+       ``g_lane[1].u_lane.input_elem[37]``
+   * - (c) lane stage
+     - +18.3 ps
+     - the alignment, ``g_lane[1].u_lane.shift_amount[0]`` to
+       ``g_lane[1].u_lane.align_term[27]``
+   * - (d) scalar unit
+     - +23.1 ps
+     - the multiplier, ``u_scalar.multiplier_b[20]`` to
+       ``u_scalar.partial[107]``
+   * - (e) write into the SRAMs
+     - +24.5 ps (est.)
+     - ``u_ingress.held[67]`` to bank 4's ``wd_in[43]``; the 128x64
+       +123.5 ps (est.)
+   * - (f) ingress
+     - +10.9 ps
+     - ``in_first`` to ``u_ingress.distance[6]``, the block's worst, as
+       in the base; held registers +84.5 ps, skid registers +124.6 ps
+   * - (g) egress
+     - +21.8 ps
+     - ``out_ready`` to ``u_egress.count[4]``; the worst output is
+       ``out_valid`` with +176.2 ps
+   * - (g2) egress internal
+     - +84.1 ps
+     - ``u_egress.read_pointer[0]`` to ``u_egress.out_data[10]``
+   * - (h) crossings and resets
+     - +430.0 ps
+     - ``u_core_reset.stage2_q`` to
+       ``u_cdc.u_clear_req_sync.sync_meta``
+
+The lanes' input registers lie at y = 30 to 62 um (lane 0) and 69 to
+104 um (lane 1), west of the lanes, and the farthest word register is
+135.3 um from its lane input. Of the 124 north pins, 25 stand over the
+128x64 (17 in the base), and the routed layout has no DRC marker. The
+128x64's clock arrives 50.4 ps before the register mean at FF in the flow's
+tree report, and its least hold slack is +42.2 ps. The least hold slack at
+FF is on a scan hop (``u_egress.g_entry[7].value[5]`` to the scan input of
+``u_egress.g_entry[5].value[5]``); on a functional path it is +12.1 ps
+(``in_device[1]`` to ``u_ingress.packet_device[1]``).
+
 Releases
 --------
 

@@ -722,3 +722,57 @@ fix and the figures before and after.
      - 
      - 
      - :doc:`release-15`
+   * - r16-1
+     - release 1.6, the base's settings on the derivative's outline: routed; sign-off setup +14.4, hold +4.1
+     - +14.4 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - 0
+     - 0
+     - 6,273
+     - :doc:`release-16`
+   * - r16-2
+     - r16-1 without the band kept clear: channel M3 88.1%, M7 89.5%; stopped at global route
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - 
+     - :doc:`release-16`
+   * - r16-3
+     - the release variant with r16-1's settings: byte-identical to r16-1; spares check failed (25.68 um)
+     - +14.4 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - 0
+     - 0
+     - 6,273
+     - :doc:`release-16`
+   * - r16-4
+     - spare rows 22 um apart, through placement: farthest cell 21.44 um from a cluster
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release-16`
+   * - r16-5
+     - r16-3 with the 25 x 22 um spare grid: the release layout; sign-off signoff-28
+     - +10.9 (sign-off)
+     - 0
+     - +4.0 (sign-off)
+     - 0
+     - 0
+     - 6,249
+     - :doc:`release-16`
+   * - signoff-28
+     - sign-off of r16-5 in the working tree with --record: SIGNOFF PASS aru_l2, 28 passed; views VIEWS PASS, views check HANDOFF PASS, every own check passed
+     - +10.9 func, +680.5 shift (sign-off)
+     - 0
+     - +4.0 (sign-off)
+     - 0
+     - 0
+     - 6,249
+     - :doc:`release-16`
