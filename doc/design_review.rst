@@ -751,9 +751,12 @@ the release layout (run r16-5, signed off in run signoff-28).
        count as a contest, a read can wait two cycles, against the
        interface's rule that neither waits more than one.
      - low
-     - Throughput holds: 32 write and 32 read cycles a head. The
-       interface's one-cycle rule is stated for four lanes and is not
-       restated or asserted for two.
+     - No RTL change. The scheduler's turn bit records the last grant of
+       either kind, so after a read the barred cycle grants a write when
+       one waits, and the next cycle goes to the read: R, W, R, W. A
+       read that meets a write right after an idle cycle waits one cycle.
+       This rests on reading the RTL (``u_bank_sched``), not on an
+       assertion.
      - ``head_cycles`` 64 at ``+lanes=2`` (sign-off bench); open: no
        assertion of the one-cycle rule at two lanes
    * - D5

@@ -5,7 +5,9 @@ Release 1.6 is a second part: release 1.4.1's function with LANES = 2 at
 the base grade's clock, on an outline that its own netlist gives. Its
 sources are release 1.4.1's patched copies with one patch of its own, the
 top's LANES default (``rel16/rtl.patch``). No path report of the
-derivative called for an RTL change. Figures below come from run
+derivative called for an RTL change. The constraints are the base grade's
+functional and shift SDC, unchanged, since the clock, the port budgets and
+the shift mode are the base's. Figures below come from run
 signoff-28 (sign-off of run r16-5, the release layout, in the working
 tree) unless a line names another run.
 
@@ -248,9 +250,9 @@ Open, weak or unchecked
 - Logic power is 20.37 mW against the goal of 20.46 mW, 0.09 mW under it.
 - Hold at FF is +4.0 ps, on a scan hop, under the repair's 5 ps margin as
   the flow's extraction judges it.
-- The interface's rule that a waiting read or write waits at most one
-  cycle is stated for four lanes and is not asserted at two (review
-  finding D4).
+- That a waiting read or write waits at most one cycle for the banks at
+  two lanes rests on reading the scheduler's RTL; no assertion covers it
+  (review finding D4).
 - The bench and model are release 1.4.1's, run with ``+lanes=2``; every
   run passes, so no two-lane miss is listed.
 - The outline rule's 1.3 ratio makes the core 6.06 um taller than a bank
