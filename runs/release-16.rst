@@ -20,6 +20,10 @@ Sign-off runs
   views-check`` against this report ``HANDOFF PASS``. Every own check of
   ``make signoff-r16`` passed on the same layout in the working tree.
   Excerpt: ``runs/reports/signoff-28-aru_l2.txt``.
+- ci-15, CI on a clean clone of 9cac880, the release commit: passed in
+  28.1 minutes with four layout threads, beside signoff-29, with the
+  derivative's sign-off subset, its flow through placement and the placed
+  checks, equivalence of the placed netlist and the early check.
 
 .. image:: release16_layout.png
    :alt: release 1.6: the routed layout of the two-lane derivative

@@ -776,3 +776,12 @@ fix and the figures before and after.
      - 0
      - 6,249
      - :doc:`release-16`
+   * - ci-15
+     - CI, green (commit 9cac880, the release 1.6 commit), 28.1 minutes with four layout threads beside signoff-29; the derivative's sign-off subset, its flow through placement with the placed checks, equivalence and early check added
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release-16`
