@@ -11,6 +11,7 @@ include tools/rel14.mk
 include tools/rel141.mk
 include tools/rel15.mk
 include tools/rel16.mk
+include tb/sched.mk
 
 SIGNOFF_CONFIG := signoff/aru.toml
 SIGNOFF_OUT := build/signoff

@@ -755,10 +755,11 @@ the release layout (run r16-5, signed off in run signoff-28).
        either kind, so after a read the barred cycle grants a write when
        one waits, and the next cycle goes to the read: R, W, R, W. A
        read that meets a write right after an idle cycle waits one cycle.
-       This rests on reading the RTL (``u_bank_sched``), not on an
-       assertion.
-     - ``head_cycles`` 64 at ``+lanes=2`` (sign-off bench); open: no
-       assertion of the one-cycle rule at two lanes
+       A monitor bound into the scheduler checks the rule at two lanes.
+     - ``make sched-check``: in the ``workload``, ``backpressure`` and
+       ``shuffle`` runs at ``+lanes=2`` (5,224 contests) no read waited
+       and no write waited more than one cycle; ``make sched-check-bad``
+       (writes always win) fails it; ``head_cycles`` 64 (sign-off bench)
    * - D5
      - The 128x64 beside bank 7: its writes cross the inner column's
        north end and the memory itself; its reads go to the scalar unit.

@@ -244,6 +244,13 @@ Checks seen to fail
   fails and names both pins, and it passes on the abstract itself. The
   exact comparison of the two LEFs fails on all 856 pins, as it must for
   another outline.
+- ``make sched-check`` (run sched-1) binds a monitor into the scheduler
+  and runs ``workload``, ``backpressure`` and ``shuffle`` at
+  ``+lanes=2``: 3,983, 1,106 and 135 contests for the banks, no read
+  waited, and no write waited more than one cycle (review finding D4).
+  ``make sched-check-bad`` makes writes always win on a copy of the RTL;
+  the monitor reports a read waiting two cycles and more, and the bench
+  stops on ``head_cycles`` 95.
 - The spares check failed on run r16-3 (above).
 - Sign-off's power, ir and goals checks failed on run r16-1 while the
   workload named the bench run without ``lanes=2``.
@@ -254,9 +261,6 @@ Open, weak or unchecked
 - Logic power is 20.37 mW against the goal of 20.46 mW, 0.09 mW under it.
 - Hold at FF is +4.0 ps, on a scan hop, under the repair's 5 ps margin as
   the flow's extraction judges it.
-- That a waiting read or write waits at most one cycle for the banks at
-  two lanes rests on reading the scheduler's RTL; no assertion covers it
-  (review finding D4).
 - The bench and model are release 1.4.1's, run with ``+lanes=2``; every
   run passes, so no two-lane miss is listed.
 - The outline rule's 1.3 ratio makes the core 6.06 um taller than a bank

@@ -785,3 +785,12 @@ fix and the figures before and after.
      - 
      - 
      - :doc:`release-16`
+   * - sched-1
+     - make sched-check and sched-check-bad on release 1.6's RTL: no read or write waited more than one cycle for the banks in 5,224 contests at two lanes; the copy where writes always win failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release-16`
