@@ -309,7 +309,7 @@ Area and power beside the base, each from its own sign-off run:
 
    * - Figure
      - Release 1.4.1 (signoff-22)
-     - Release 1.6
+     - Release 1.6 (signoff-28)
    * - die area
      - 31,070.3 um²
      - 25,938.9 um²
