@@ -27,7 +27,11 @@ review's seventh, and its run record ``runs/release-16.rst``.
 
 Release 1.6 is commit 9cac880. Its release layout (run r16-5) was signed
 off in the working tree in run signoff-28, ``SIGNOFF PASS aru_l2: 28
-passed``, with ``HANDOFF PASS`` and every own check passing.
+passed``, with ``HANDOFF PASS`` and every own check passing. ``make
+signoff`` on a clean checkout of 9cac880 is run signoff-29: releases 1.4,
+1.4.1 and 1.5 rebuilt byte for byte and signed off, and ``SIGNOFF PASS
+aru_l2: 29 passed`` with the record equal and every own check passing
+(148 minutes). CI passed on it (ci-15).
 
 Release 1.5
 -----------

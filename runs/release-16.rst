@@ -20,6 +20,17 @@ Sign-off runs
   views-check`` against this report ``HANDOFF PASS``. Every own check of
   ``make signoff-r16`` passed on the same layout in the working tree.
   Excerpt: ``runs/reports/signoff-28-aru_l2.txt``.
+- signoff-29, ``make signoff`` on a clean checkout of 9cac880, the release
+  commit, 148 minutes beside ci-15. Releases 1.4, 1.4.1 and 1.5 were
+  rebuilt byte for byte (routed DEF MD5 c3d098a4..., 55958d79... and
+  6d25c4df...) and gave ``SIGNOFF PASS`` with 29, 30 and 29 passed. The
+  derivative's layout came out as run r16-5's (MD5
+  b561b2f2352c24196aa08b712e8a791e), and sign-off gave ``SIGNOFF PASS
+  aru_l2: 29 passed``, the record equal, with every figure as in
+  signoff-28. ``HANDOFF PASS`` for each release, every own check passing
+  (the pin comparison by edge and order and its swapped pair among them),
+  and ``make signoff: releases 1.4, 1.4.1, 1.5 and 1.6, every step ran and
+  passed``. Excerpt: ``runs/reports/signoff-29-aru_l2.txt``.
 - ci-15, CI on a clean clone of 9cac880, the release commit: passed in
   28.1 minutes with four layout threads, beside signoff-29, with the
   derivative's sign-off subset, its flow through placement and the placed

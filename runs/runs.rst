@@ -794,3 +794,12 @@ fix and the figures before and after.
      - 
      - 
      - :doc:`release-16`
+   * - signoff-29
+     - make signoff on a clean checkout of 9cac880, the release 1.6 commit: releases 1.4, 1.4.1 and 1.5 SIGNOFF PASS (29, 30 and 29 passed, DEFs as signoff-27), release 1.6 SIGNOFF PASS aru_l2 (29 passed, record equal, DEF MD5 b561b2f2...), HANDOFF PASS for each, every own check passed; 148 minutes beside ci-15
+     - +10.9 func, +680.5 shift (sign-off, 1.6)
+     - 0
+     - +4.0 (sign-off, 1.6)
+     - 0
+     - 0
+     - 6,249
+     - :doc:`release-16`
