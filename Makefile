@@ -734,6 +734,13 @@ rel16-channel-nets:
 	python3 flow/channel_nets.py $(REL16_RESULTS)/6_final.def --report build/rel16/channel_nets.txt
 	python3 flow/channel_nets.py $(REL16_RESULTS)/6_final.def --slice 79 108 --report build/rel16/channel_nets_band.txt
 
+# Where the write rotator, the held registers and the channel's cells stand along the channel, in
+# release 1.4's routed layout and in the derivative's, zone by zone around the band.
+.PHONY: rel16-channel-cells
+rel16-channel-cells:
+	python3 flow/channel_cells.py r14=$(REL14_RESULTS)/6_final.def r16=$(REL16_RESULTS)/6_final.def --band 79 108 \
+	  --report build/rel16/channel_cells.txt
+
 # The layout pictures of release 1.6, written by this target as runs/release16_layout.png, the routed
 # layout that make rel16-layout draws, and runs/release16_placed.png, the placed layout's cells and
 # macros, each 640 pixels wide with 256 colours.

@@ -181,10 +181,57 @@ signal wire inside the channel by kind and layer. Over the whole channel
 The write rotator fills the channel's vertical layers. In release 1.4's
 layout it is 31.9% of the channel's wire and 46.5% of the band's, on the
 same logic (25,264 um against 31,133 um of its wire inside the channel).
-The channel is the base's and the core 17.28 um lower; why the rotator's
-wire there grew by a fifth was not examined. The
+The channel is the base's and the core 17.28 um lower. The
 band's slices keep 1.9 points of margin at the base grid's pitch (83.08%
 on M3), against 0.7 points in release 1.5 with M5 at twice the pitch.
+
+Why the rotator's wire grew was looked at after the release, on the routed
+layouts of release 1.4 and of run r16-5 as ``make signoff`` rebuilt them in
+signoff-29, with ``make rel16-channel-cells`` (``flow/channel_cells.py``).
+It cuts the channel along y at the band and at the banks' top edge
+(173.76 um in both):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel zone
+     - Release 1.4: cell area um², rotator pins, held flops
+     - Release 1.6
+   * - below the band
+     - 427.3, 3,852, 496
+     - 478.0, 4,615, 577
+   * - the band (kept clear)
+     - 7.8, 46, 3
+     - 10.3, 56, 5
+   * - above the band, beside the banks
+     - 427.8, 4,271, 530
+     - 412.0, 3,491, 491
+   * - above the banks
+     - 92.8, 1, 163
+     - 33.8, 0, 69
+
+- The rotator is placed in the channel in both layouts: 99.5% and 98.6%
+  of its wire lies there, so the channel's share is its whole wire
+  (25,387 against 31,585 um) and no rotator logic moved into the channel.
+  The cells are the same in number (8,170 against 8,162 pins).
+- In release 1.4 the channel runs 24.4 um past the banks' top edge, and
+  163 held flops stand there. In release 1.6 that room is 7.1 um and holds
+  69. The area below the band grew by 50.7 um², and 81 more held flops and
+  763 more rotator pins stand there; 780 fewer rotator pins stand above the
+  band.
+- The rotator's nets of fanout 2 to 4, its mux trees, span 20.2 um in y on
+  average against 13.2 um, and carry 24,433 against 15,843 um of wire.
+  Those with pins on both sides of the band are 239 nets and 16,520 um
+  against 143 nets and 7,879 um; the others carry 7,913 against 7,963 um.
+  Over all fanouts the wire of nets across the band grew from 13,071 to
+  18,575 um, 5,504 um of the rotator's growth of 6,198 um, and the
+  rotator's share of the band's wire rose from 46.5% to 53.7%.
+
+So the growth comes with the rotator's shift to the south, which follows
+the held registers that lost their room north of the banks. That the lost
+room is the cause is not shown: no run placed release 1.6 with room north
+of the banks, and why the placer moved the rotator south rather than
+beside the upper banks was not traced.
 
 Release 1.6 beside release 1.4.1
 --------------------------------
