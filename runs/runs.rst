@@ -803,3 +803,30 @@ fix and the figures before and after.
      - 0
      - 6,249
      - :doc:`release-16`
+   * - ci-16
+     - CI on 98ea378, the commit after the release note, failed after 428 s: make rel141-sources stopped because release 1.4.1's bench patch no longer applied to tb/README, whose end 76f3198 had extended (the patch's last hunk ends the file); fixed in 985bd73 by moving that paragraph
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release-16`
+   * - ci-17
+     - CI, green (commit 985bd73, the fix of ci-16), 25.0 minutes with four layout threads beside signoff-30
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release-16`
+   * - channel-1
+     - make rel16-channel-cells on signoff-29's routed layouts of releases 1.4 and 1.6: the derivative's write rotator stands further south, and 5,504 um of its 6,198 um growth is wire of nets across the band
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release-16`
