@@ -31,7 +31,11 @@ passed``, with ``HANDOFF PASS`` and every own check passing. ``make
 signoff`` on a clean checkout of 9cac880 is run signoff-29: releases 1.4,
 1.4.1 and 1.5 rebuilt byte for byte and signed off, and ``SIGNOFF PASS
 aru_l2: 29 passed`` with the record equal and every own check passing
-(148 minutes). CI passed on it (ci-15).
+(148 minutes). CI passed on it (ci-15). CI failed on the later commit
+98ea378 (ci-16), since release 1.4.1's bench patch no longer applied to
+tb/README; 985bd73 fixes that, and ``make signoff`` on a clean checkout of
+it (signoff-30, 143 minutes) rebuilt all four releases byte for byte with
+``SIGNOFF PASS`` for each and every own check passing.
 
 Release 1.5
 -----------

@@ -821,6 +821,15 @@ fix and the figures before and after.
      - 
      - 
      - :doc:`release-16`
+   * - ci-18
+     - CI, green (commit 3ce5abc, with the channel census), 24.8 minutes with four layout threads beside signoff-30
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release-16`
    * - channel-1
      - make rel16-channel-cells on signoff-29's routed layouts of releases 1.4 and 1.6: the derivative's write rotator stands further south, and 5,504 um of its 6,198 um growth is wire of nets across the band
      - 
@@ -829,4 +838,13 @@ fix and the figures before and after.
      - 
      - 
      - 
+     - :doc:`release-16`
+   * - signoff-30
+     - make signoff on a clean checkout of 985bd73, the fix of ci-16: releases 1.4, 1.4.1, 1.5 and 1.6 SIGNOFF PASS (29, 30, 29 and 29 passed, aru_l2 record equal), HANDOFF PASS for each, every own check passed, the four routed DEFs byte-identical to signoff-29's; 143 minutes beside ci-17 and ci-18
+     - +10.9 func, +680.5 shift (sign-off, 1.6)
+     - 0
+     - +4.0 (sign-off, 1.6)
+     - 0
+     - 0
+     - 6,249
      - :doc:`release-16`
