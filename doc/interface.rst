@@ -307,9 +307,11 @@ read 0 and ignore writes.
    * - 0x018
      - ID
      - 0x41520404 (releases 1.4.1 and 1.5), 0x41520402 (1.6),
-       0x415203NN (1.4), 0x415202NN (1.3), 0x415201NN (up to 1.2.1)
-     - [7:0] LANES, [15:8] REVISION (4 in releases 1.4.1, 1.5 and 1.6, 3
-       in 1.4, 2 in 1.3, 1 before), [31:16] 0x4152; read-only
+       0x41520504 (1.7), 0x415203NN (1.4), 0x415202NN (1.3), 0x415201NN
+       (up to 1.2.1)
+     - [7:0] LANES, [15:8] REVISION (5 in release 1.7, 4 in releases 1.4.1,
+       1.5 and 1.6, 3 in 1.4, 2 in 1.3, 1 before), [31:16] 0x4152;
+       read-only
    * - 0x01C
      - ERROR_INFO
      - 0
@@ -408,6 +410,38 @@ The read latency is 15 cycles, the limit, because the two halves of a group
 leave the lanes one cycle apart and enter the egress FIFO as one beat; each
 head still takes 64 cycles.
 
+Release 1.7
+~~~~~~~~~~~
+
+Release 1.7 is the two-port derivative of release 1.4.1, a drop-in with the
+same outline, pins, ports, registers and transfer rules. ID reads 0x41520504
+(REVISION 5, LANES 4), so software tells it from release 1.4.1 by REVISION.
+The {max, sum} pairs are held in a memory with a write port and a read port,
+so the scalar unit's reads never wait, and it takes exactly 50 cycles from
+its start to its results.
+
+On the same traffic the cycle timing at the ports is release 1.4.1's except
+where a scalar read would have waited behind a {max, sum} write, which in
+release 1.4.1 happens whenever a beat 0 is written in a cycle in which the
+scalar unit reads. A head's parameters can then be ready earlier and its
+merge can start earlier, and from that point ``out_valid`` and ``in_ready``
+can change in other cycles. Data, head order, counters and ERROR_INFO are
+the same.
+
+A link that raises ``in_first`` on every beat no longer holds the output:
+
+- each beat after the first abandons the packet begun by the beat before
+  it, and FRAME_COUNT counts it,
+- the abandoned packets never complete, so their heads wait until the
+  packets are sent again,
+- heads whose packets had all arrived before the stream, from the oldest
+  head not yet sent up to the first incomplete one, are sent during it. With
+  ``out_ready`` held high the last beat of the k-th of them, in tag order,
+  leaves within 64·k + 100 cycles of the stream's first beat.
+
+In releases up to 1.6 such a stream can hold the scalar unit, and so the
+output, for as long as it lasts.
+
 Start-up
 ~~~~~~~~
 
@@ -459,7 +493,8 @@ Where requests meet
      - one goes per cycle; when both wait they alternate, and neither waits
        more than one cycle for the other
    * - {max, sum} write and scalar read on the 128x64
-     - the write goes; the read waits one cycle
+     - the write goes; the read waits one cycle. From release 1.7 each has
+       its own port and both go
    * - duplicate and late copy
      - a packet is one or the other: d ≥ 128 counts as a late copy only,
        duplicates are judged only inside the window

@@ -76,7 +76,8 @@ first synthesis counts the cells and LANES is set to the value that comes
 nearest 50,000 cells (see `Size and lane count`_). That gives LANES = 4 for
 the block. Release 1.6 is a smaller second part for the chip's lower-cost
 products and takes LANES = 2 by that choice (see `The two-lane
-derivative`_).
+derivative`_). Release 1.7 keeps LANES = 4 and holds the {max, sum} pairs
+in a two-port memory (see `The two-port derivative`_).
 
 Numerics
 --------
@@ -1506,6 +1507,413 @@ FF is on a scan hop (``u_egress.g_entry[7].value[5]`` to the scan input of
 ``u_egress.g_entry[5].value[5]``); on a functional path it is +12.1 ps
 (``in_device[1]`` to ``u_ingress.packet_device[1]``).
 
+The two-port derivative
+-----------------------
+
+Release 1.7 is release 1.4.1's function with LANES = 4 and the {max, sum}
+pairs held in the kit's two-port memory ``fakeregfile_64x64`` instead of the
+128x64. It runs at the base grade's clocks (``clk_core`` at 941.176 ps) with
+the base grade's budgets and limits, on the frozen outline (die 155.088 x
+200.34 um, core from 2.16 to 152.928 um in x and from 2.16 to 198.18 um in y)
+with release 1.2.1's pins, so it is a drop-in for release 1.4.1. Ports,
+register map, clocks, modes and constraints are release 1.4.1's. ID reads
+0x41520504 (REVISION 5, LANES 4), and software tells the part by REVISION.
+REVISION is set on the tie cells as from release 1.4, each bit from its own
+TIEHI and TIELO pair. Here the macro is called the two-port pairs memory,
+since "register file" already names the AHB slave's registers on ``clk_fab``.
+
+The two-port pairs memory
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 128x64 has one port, which the {max, sum} write of every stored beat 0
+and the scalar unit's eight reads of a head share, and the write goes first
+(see `Memories and addressing`_). A well-formed stream writes it at most once
+every four cycles and costs the scalar unit up to three cycles a head. A link
+that raises ``in_first`` on every beat writes it on every accepted beat, and
+while no lane read is pending the scalar unit's reads are then refused for as
+long as that stream lasts (finding G10 of the design review, section "Sixth
+review: the 1.125 GHz grade of release 1.5"). The 128x64 also uses only half
+its words, since address bit 6 is always 0.
+
+The pairs fill exactly 64 words at address {slot, device}, so the kit's
+64 x 64 two-port macro holds them with a port for each user, in 127.1 um²
+less area. Its figures come from the kit's LEF and Liberty views, which are
+typical only like the SRAMs'.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - ``fakeram7_128x64``
+     - ``fakeregfile_64x64``
+   * - words x bits
+     - 128 x 64, of which 64 are used
+     - 64 x 64
+   * - ports
+     - one, on ``clk``
+     - write on ``wclk`` (``wen_in``, ``waddr_in[5:0]``, ``wdata_in``,
+       ``wmask_in``), read on ``rclk`` (``ren_in``, ``raddr_in[5:0]``,
+       ``rdata_out``)
+   * - size
+     - 16.72 x 21.6 um = 361.2 um²
+     - 8.36 x 28.0 um = 234.1 um², 127.1 um² less
+   * - signal pins
+     - 138 on M4 along the 21.6 um edge, 0.144 um apart
+     - 208 on M4 along the 28 um edge, 0.096 um apart
+   * - supply pins
+     - M4 straps across the width
+     - 39 M4 straps (20 VSS, 19 VDD) across the width, 0.768 um apart
+   * - clock to output, setup and hold
+     - 218, 50 and 50 ps
+     - 218, 50 and 50 ps
+   * - leakage
+     - 128.9 uW
+     - 128.9 uW
+
+The kit's Verilog model of ``fakeregfile_64x64`` has a single port and does
+not match its views, so every simulation of the derivative uses the
+project's own two-port model.
+
+Wrapper of the two-port memory
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``aru_pairs_memory`` replaces ``aru_sram_128x64``. Both clock pins are fed
+by ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 8 72
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``wclk``
+     - in
+     - 1
+     - write clock, ``clk_core``
+   * - ``we``
+     - in
+     - 1
+     - write enable, the granted beat 0 of a stored packet
+   * - ``waddr``
+     - in
+     - 6
+     - write address {slot, device}
+   * - ``wdata``
+     - in
+     - 64
+     - {max, sum}, max in bits 63:32
+   * - ``rclk``
+     - in
+     - 1
+     - read clock, ``clk_core``
+   * - ``re``
+     - in
+     - 1
+     - read enable, the scalar unit's request
+   * - ``raddr``
+     - in
+     - 6
+     - read address {slot, device}
+   * - ``rdata``
+     - out
+     - 64
+     - read data, 218 ps after the ``rclk`` edge that takes the address
+   * - ``scan_en``
+     - in
+     - 1
+     - forces both enables low while high
+
+The write mask is tied to all ones, so every write writes the whole word.
+
+Scheduler of the two-port derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler gives up the contest between the pairs write and the scalar
+reads. The write enable is the granted beat 0 of a stored packet, as the
+128x64's write was, with the address and data taken straight from the held
+register. The scalar unit's read request drives the read port and is granted
+in the cycle it is raised (``ms_gnt`` = ``ms_req``), so scalar reads never
+wait. Nothing else in the scheduler changes: bank-port turns, credits,
+parameter sets and the read pipeline are release 1.4.1's.
+
+Scalar unit timing
+~~~~~~~~~~~~~~~~~~
+
+With every read granted at once, the scalar unit takes exactly 50 cycles from
+the cycle in which ``start`` is high to the cycle in which ``done`` is high
+with the results. A read granted in cycle c is registered in the scheduler
+(``ms_rdata``) and valid in cycle c + 2, captured in the scalar unit in
+c + 3 and stored in c + 4. Counted from the start cycle s:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Cycles
+     - State
+     - Work
+   * - s
+     - IDLE
+     - ``start`` high, slot taken
+   * - s + 1 to s + 8
+     - READ
+     - eight reads, devices 0 to 7
+   * - s + 3 to s + 10
+     - READ
+     - read data valid (two-cycle read latency)
+   * - s + 4 to s + 11
+     - READ
+     - entry captured and decoded
+   * - s + 5 to s + 12
+     - READ
+     - entry stored and folded into the maximum; the last fold ends READ
+   * - s + 13 to s + 40
+     - LOOP
+     - steps 0 to 8 of three phases, then phase 0 of step 9, which rounds
+       the last multiply-add (28 cycles)
+   * - s + 41 to s + 49
+     - RECIPROCAL
+     - ticks 0 to 8, seed and two Newton steps
+   * - s + 50
+     - IDLE
+     - ``done`` high, results registered
+
+An assertion in the RTL holds the 50 cycles from every start.
+
+Collision rule
+~~~~~~~~~~~~~~
+
+A read and a write of one word never meet in one cycle. A write needs a
+granted beat 0 whose arrival bit is clear, and the scalar unit reads only a
+complete slot, whose eight bits stay set until the slot is freed after its
+last merge read, long after the scalar unit has finished with it. The
+nearest read of a written word comes five cycles after the write:
+
+#. cycle w: beat 0 of the slot's last packet is granted and writes the pair
+   of (slot, device),
+#. cycles w + 1 to w + 3: beats 1 to 3 are written, at the earliest one a
+   cycle, and beat 3's grant sets the arrival bit at the end of w + 3,
+#. cycle w + 4: the slot is complete and the scalar unit can start on it,
+#. cycle w + 5: the scalar unit reads device 0 of the slot, and device d in
+   cycle w + 5 + d.
+
+A packet cut by ``in_first`` never sets its arrival bit, so its slot stays
+incomplete until the packet is sent again, and the new beat 0 rewrites the
+word. An assertion in the RTL holds that no cycle enables both ports at one
+address.
+
+Cycle timing and framing-error streams
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the same traffic, release 1.7 gives release 1.4.1's cycle timing except
+where a scalar read would have waited behind a pairs write. In release 1.4.1
+that happens whenever a beat 0 is written in a cycle in which the scalar unit
+reads. Release 1.7 then finishes the scalar unit's work earlier, in exactly
+50 cycles, so a head's parameters can be ready earlier and its merge can
+start earlier. From that point the bank-port turns, and with them
+``in_ready`` and ``out_valid``, can fall in other cycles. Data, head order and the counters are the same.
+
+A stream that raises ``in_first`` on every beat now behaves as follows.
+
+- Each beat after the first cuts the packet that the beat before it began,
+  a framing error that FRAME_COUNT counts, and starts a new one. Each beat 0
+  that is in the window and not a duplicate takes a bank-port write and a
+  pairs write.
+- The cut packets never set their arrival bits, so their heads stay
+  incomplete.
+- Heads whose packets had all arrived before the stream, counted from the
+  oldest head not yet sent up to the first incomplete one, are sent during
+  it. With ``out_ready`` held high, the last beat of the k-th of them
+  (k = 1 to K, in retire order) leaves within 64·k + 100 cycles of the
+  stream's first beat.
+
+The bound follows from the merge order. Count cycles from the one in which the
+stream's first beat is taken. The skid register is then empty, so the last
+beat of an earlier packet is in the held register at the latest and is written
+in cycle 0 or 1. The first head's slot is complete by cycle 2. The scalar
+unit, idle since every older head has been sent, starts on it by cycle 2, and
+its parameters are in a set by cycle 52. The bank port alternates the head's
+reads with the stream's writes, so its 32 reads take at most 64 cycles and end
+by cycle 116, and the last beat leaves 14 cycles after its read, by cycle 130.
+The scalar unit's 50 cycles for the next head overlap this head's merge, and
+the two parameter sets hold the next head's results before this head's last
+read, so each later head's reads start at most two cycles after the previous
+head's last read and end at most 64 cycles after it. The k-th head thus ends
+by 64·k + 66 cycles, and the bench's bound of 64·k + 100 leaves 34 cycles.
+
+Floorplan of the two-port derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The banks, the channel, the lanes and the pins are release 1.4.1's. The
+memory is placed by the data flow where the 128x64 stood: in MY at the top
+of the core, against the inner bank column (x = 50.76 um, the column's east
+edge), with its pins east toward the scalar unit. Its write inputs come from
+the ingress registers in the channel and cross the inner column, and its
+reads go to the scalar unit beside it, as in the base. The corner stays on
+the 2.16 um grid, so the memory spans y = 168.48 to 196.48 um. Its foot lies
+29.7 um below the core's top edge and 5.3 um below bank 7's top, so it
+stands beside bank 7, the non-pin sides of both facing.
+
+- With its halo (0.54 um in x, 1.08 um in y) the memory reaches y =
+  167.40 um, 6.48 um further south than the 128x64's halo. That takes about
+  61 um² (9.44 x 6.48 um) at the north lane's west end, where the lane input
+  registers capture the bank-to-lane transfer. The narrower memory returns
+  about 199 um² of the north strip east of it to the scalar unit.
+- The floorplan check's north strip is 30 um deep over the memory's width,
+  because the 28 um memory does not fit the 25 um strip. Elsewhere the strip
+  stays 25 um.
+- The cost is judged by the placed timing of the lane input class (b) and
+  the scalar read class (a3) below. Both are measured in the derivative's
+  runs, see the release record.
+
+Pin edge of the two-port memory
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All 208 signal pins lie on M4 along the east edge (x = 59.12 um), from
+y = 168.59 to 194.22 um, in groups from south to north: read data, write
+data, read address, write address, write mask, then the enables and clocks.
+At 0.096 um they take every other M4 track (M4 pitch 0.048 um), against
+every third for the 128x64. Each pin is reached on its own M4 track from the
+east and the wire steps up to M5 beside the macro, so the track between two
+pins stays empty. The channel east of the edge is the north lane and scalar
+region, whose own wiring shares those first microns of M4 and M5. The 64 mask
+pins are tied high in the wrapper and need only short wires. Pin access is
+checked on the routed layout of the derivative's runs, see the release
+record.
+
+Power grid of the two-port derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the base grid. The macro grid connects the memory's M4 supply
+pins to the M5 straps that cross it, as for the SRAMs. At the 5.4 um pitch
+one or two strap pairs cross its 8.36 um width. At full load the memory draws
+about 8.5 W/mm² (2 mW over 234.1 um²), against 5.5 to 5.7 W/mm² for the SRAMs
+(4 mW over 702.2 um² for a 256x64, 2 mW over 361.2 um² for the 128x64), the
+densest load on the grid. The IR-drop analysis takes 4 mW for each 256x64
+and 2 mW for the two-port memory. That is full load with a read and a write
+every cycle, each taken as half of the 128x64's access by the
+specification's scaling with depth (4 mW for 256 words, 2 mW for 128). The
+total stays 34 mW and the limit 3%.
+
+Clock arrival plan of the two-port derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base's plan applies (see `Clock arrival plan`_), with two memory clock
+pins in place of the 128x64's one.
+
+- ``wclk`` is clocked as the 128x64's ``clk`` was: from the spine buffer of
+  the north half, through a buffer of its own at the pin, aimed 45 ps before
+  the register mean at FF. Its inputs are launched by ingress registers, the
+  held registers among them built early, and need the 50 ps hold window.
+- ``rclk`` is set from the scalar unit's read path. Its inputs are the
+  scalar unit's read address and enable registers, ordinary registers of the
+  balanced tree that stand beside the memory, and its output goes to the
+  scheduler's ``ms_rdata`` register. An early ``rclk`` gives the read path
+  (218 ps, 239.8 ps derated, and the wire) its time, and it moves the read
+  inputs' 50 ps hold window earlier, which these short paths need. With a
+  balanced ``rclk`` the LVT SDFHx1's clock to Q of about 35 ps at FF would
+  miss the window and the 8 ps uncertainty by about 20 ps, and each of the
+  seven read inputs would take hold cells. The cost is the read inputs'
+  setup, which has most of a period for a compare and a short wire. ``rclk``
+  therefore takes the same aim, from the same spine buffer, through a buffer
+  of its own, so that the delay step can act on either pin alone.
+
+Budgets by path class of the two-port derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The period is the base's, so every class has the time of the 1.0625 GHz
+column in `Budgets by path class`_, by the same method: the period less the
+28 ps setup uncertainty, the capture's setup (25 ps for a flop, 50 ps for a
+memory pin), 15 ps of clock derates where a memory clock is at one end, and
+the early memory clock, counted at 95 ps against a path into the memory and
+48 ps for a path out of it. The data path then carries its own 5% late
+derate, or 10% inside the memory. Three classes are new:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Class
+     - Time at SS
+     - What the time must hold
+   * - (a3) read of the two-port memory into ``u_bank_sched.ms_rdata``
+     - 921.2 ps (est.)
+     - the clock to output, 239.8 ps derated (est.), and the wire from the
+       memory's east edge to the register. From there to the scalar unit's
+       capture register is a register-to-register path of 868.2 ps.
+   * - (e2) write into the two-port memory, ingress registers and the
+       bank-port grant to ``wen_in``, ``waddr_in`` and ``wdata_in``
+     - 753.2 ps (est.)
+     - clock to Q and the wire from the channel across the inner column and
+       the memory on M6 to its east edge. Address and data come straight
+       from the held register, and only the enable waits for the grant. In
+       release 1.4.1 the 128x64's address also passed the grant's
+       selection.
+   * - (e3) scalar read request, ``u_scalar`` registers to ``ren_in`` and
+       ``raddr_in``
+     - 753.2 ps (est.)
+     - clock to Q, the request's compare, the wrapper's scan gate and the
+       short wire from the scalar unit
+
+Hold of the two-port derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold at FF follows the base's plan, and both ports of the memory need its
+50 ps hold window at every corner, with the 8 ps uncertainty on top.
+
+- Write port. Its inputs and ``wclk`` are clocked as the 128x64's were. The
+  least hold slack at the 128x64 was +17.2 ps in release 1.2 (with 155 hold
+  cells), +28.9 ps in run r15-18 and +42.2 ps in run r16-5. The pins stand
+  8.36 um nearer the channel than the 128x64's, which shortens the write wires
+  a little.
+- Read port. The early ``rclk`` above keeps the read address and enable
+  inside the window without hold cells. The read data leaves 196 ps after
+  ``rclk`` (218 ps less the 10% early derate), so the ``ms_rdata`` register
+  has no hold concern.
+
+Hold is repaired once on the routed layout where an end misses 5 ps, within
+the base's limit of 1,708 hold cells.
+
+Utilization of the two-port derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros take 5,852.0 um² (eight 702.2 um² banks and the 234.1 um²
+memory) against 5,979.1 um². At the outline's cell area (the frozen netlist's
+8,199.1 um² with scan flops) the starting utilization falls from 47.97% to
+14,051.1 / 29,553.5 um² = 47.54%. The figure is recorded and not made up
+with cells, since the outline and pins are frozen.
+
+Against release 1.4.1
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - Release 1.4.1
+     - Release 1.7
+   * - pairs memory
+     - ``fakeram7_128x64``, one port, 64 of 128 words used
+     - ``fakeregfile_64x64``, a write and a read port
+   * - macro area, starting utilization
+     - 5,979.1 um², 47.97%
+     - 5,852.0 um², 47.54%
+   * - ID, REVISION
+     - 0x41520404, 4
+     - 0x41520504, 5
+   * - scalar unit, start to results
+     - 50 cycles and one for each refused read, without bound while
+       ``in_first`` rises on every beat
+     - exactly 50 cycles
+   * - cycle timing on the same traffic
+     - a scalar read waits behind a pairs write in its cycle
+     - the same, except that a head whose scalar read would have waited
+       behind a pairs write can be merged earlier
+
 Releases
 --------
 
@@ -1513,6 +1921,7 @@ Software tells the releases apart by ID.REVISION (ID bits 15:8, see
 :doc:`interface`). Release 1.5 reads as release 1.4.1 and is told apart by
 the part's marking (see `The 1.125 GHz grade`_). Release 1.6 reads
 REVISION 4 with LANES 2 in ID bits 7:0 (see `The two-lane derivative`_).
+Release 1.7 reads REVISION 5 with LANES 4 (see `The two-port derivative`_).
 
 .. list-table::
    :header-rows: 1
@@ -1543,6 +1952,10 @@ REVISION 4 with LANES 2 in ID bits 7:0 (see `The two-lane derivative`_).
      - release 1.4.1's function with LANES = 2 on an outline of its own, the
        two-lane derivative
      - 4
+   * - 1.7
+     - release 1.4.1's function with the {max, sum} pairs in a two-port
+       memory, laid out anew on the frozen outline, the two-port derivative
+     - 5
 
 From release 1.4 each of the eight REVISION bits is driven by a tie cell of
 its own (TIEHI or TIELO), with the opposite tie placed beside it. Both are
