@@ -18,8 +18,11 @@ foreach vt {LVT SLVT} {
 # The port driver of the constraints is an RVT buffer, read for its drive alone.
 read_liberty -dont_use *_ASAP7_75t_R $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeram7_128x64.lib
+# The two-port derivative reads its own memories' views (SYNTH_MACROS).
+set macros [expr {[info exists ::env(SYNTH_MACROS)] ? $::env(SYNTH_MACROS) : "fakeram_256x64 fakeram7_128x64"}]
+foreach macro $macros {
+  read_liberty $lib_dir/$macro.lib
+}
 
 # The platform bars the x1p and xp sizes. Scan flops come only from the layout's scan step,
 # and DFFHQx4 has no scan twin to swap it for.
@@ -38,7 +41,7 @@ set sdc_file [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constr
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Clock gates that are always enabled would go without this, and the wrappers' cells stay as placed.
-set_dont_touch [get_cells -quiet -filter "ref_name =~ ICGx* || ref_name =~ DLLx* || ref_name =~ TIE* || ref_name =~ fakeram*"]
+set_dont_touch [get_cells -quiet -filter "ref_name =~ ICGx* || ref_name =~ DLLx* || ref_name =~ TIE* || ref_name =~ fakeram* || ref_name =~ fakeregfile*"]
 
 # SYNTHESIS
 synthesize -stages $out_dir/stages
