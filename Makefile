@@ -11,6 +11,7 @@ include tools/rel14.mk
 include tools/rel141.mk
 include tools/rel15.mk
 include tools/rel16.mk
+include tools/rel17.mk
 include tb/sched.mk
 
 SIGNOFF_CONFIG := signoff/aru.toml
@@ -60,6 +61,10 @@ early:
 # sign-off as well. The hand-off SDC is written for each mode and corner, from the constraints as
 # sign-off reads them, with the port budgets resolved to numbers, so that it stands alone.
 VIEWS_DIR ?= build/views
+# The views and pictures are made outside the flow, so they take the memories' masters (MACRO_NAMES)
+# from the flow's settings here: flow/config.mk, then the derivative's own file, if it sets them.
+MACRO_SETTINGS := flow/config.mk $(if $(FLOW_DERIVATIVE),flow/derivative_$(FLOW_DERIVATIVE).mk)
+export MACRO_NAMES := $(shell sed -n 's/^export MACRO_NAMES *= *//p' $(MACRO_SETTINGS) | tail -1)
 # The 1.125 GHz grade's views take its own functional constraints.
 VIEWS_FUNC_SDC ?= constraints/aru_func.sdc
 VIEWS_DEF ?= $(FLOW_RESULTS)/6_final.def
@@ -172,7 +177,7 @@ backend-cells:
 # passes only if both fail.
 SRAM_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SRAM_NETLIST := $(SYNTH_DIR)/aru.v
-.PHONY: sram-leakage sram-leakage-bad
+.PHONY: sram-leakage sram-leakage-bad rel17-sram-leakage rel17-sram-leakage-bad
 sram-leakage: $(SRAM_NETLIST)
 	python3 signoff/sram_leakage.py --lib-dir $(SRAM_LIB_DIR) --netlist $(SRAM_NETLIST)
 
@@ -186,6 +191,27 @@ sram-leakage-bad: $(SRAM_NETLIST)
 	  if python3 signoff/sram_leakage.py --lib-dir build/sram_leakage_bad/$$case --netlist $(SRAM_NETLIST); then \
 	    echo "sram-leakage-bad: the $$case view was not caught"; exit 1; fi; \
 	done; echo "sram-leakage-bad: both bad views failed, as they should"
+
+# Release 1.7 holds eight 256x64 and the two-port memory, whose view gives the 128x64's figure, against
+# the derivative's goal. The bad trial changes the two-port memory's view, then leaves it out.
+REL17_SRAM_NETLIST ?= $(REL17_SYNTH_DIR)/aru.v
+REL17_SRAM_LEAKAGE = python3 signoff/sram_leakage.py --netlist $(REL17_SRAM_NETLIST) --config signoff/aru_tp.toml \
+  --macros fakeram_256x64=8 fakeregfile_64x64=1
+REL17_SRAM_BAD := build/sram_leakage_bad_r17
+rel17-sram-leakage: $(REL17_SRAM_NETLIST)
+	$(REL17_SRAM_LEAKAGE) --lib-dir $(SRAM_LIB_DIR)
+
+rel17-sram-leakage-bad: $(REL17_SRAM_NETLIST)
+	rm -rf $(REL17_SRAM_BAD); mkdir -p $(REL17_SRAM_BAD)/changed $(REL17_SRAM_BAD)/missing
+	sed 's/cell_leakage_power : 128.900;/cell_leakage_power : 129.900;/' $(SRAM_LIB_DIR)/fakeregfile_64x64.lib \
+	  > $(REL17_SRAM_BAD)/changed/fakeregfile_64x64.lib
+	! cmp -s $(SRAM_LIB_DIR)/fakeregfile_64x64.lib $(REL17_SRAM_BAD)/changed/fakeregfile_64x64.lib
+	cp $(SRAM_LIB_DIR)/fakeram_256x64.lib $(REL17_SRAM_BAD)/changed/
+	cp $(SRAM_LIB_DIR)/fakeram_256x64.lib $(REL17_SRAM_BAD)/missing/
+	for case in changed missing; do \
+	  if $(REL17_SRAM_LEAKAGE) --lib-dir $(REL17_SRAM_BAD)/$$case; then \
+	    echo "rel17-sram-leakage-bad: the $$case view was not caught"; exit 1; fi; \
+	done; echo "rel17-sram-leakage-bad: both bad views failed, as they should"
 
 # RELEASE 1.3 SOURCES
 # The functional change of release 1.3 is a patch to copies of the RTL, the testbench and the model
@@ -786,6 +812,89 @@ signoff-r16:
 	$(MAKE) rel16-spares || failed="$$failed r16-spares"; \
 	if [ -n "$$failed" ]; then echo "make signoff-r16: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-r16: every step ran and passed; the sign-off verdict is the command's own line above"
+
+# RELEASE 1.7, THE TWO-PORT DERIVATIVE
+# Release 1.4.1's function with the {max, sum} pairs in the two-port memory, laid out by the full flow
+# at the base grade's clocks on the frozen outline and pins. Its sources are release 1.4.1's copies
+# with the patches in rel17/; synthesis and the equivalence job are in tools/rel17.mk, the
+# derivative's bench runs in tb/rel17.mk and its flow settings in flow/derivative_tp.mk.
+REL17_PATCHES := $(sort $(wildcard rel17/*.patch))
+REL17_VARIANT ?= r17
+REL17_RESULTS := $(FLOW_DIR)/results/asap7/aru/$(REL17_VARIANT)
+REL17_REPORTS := $(FLOW_DIR)/reports/asap7/aru/$(REL17_VARIANT)
+REL17_VIEWS := build/views_r17
+REL17_RTL_LIST = $(shell python3 -c 'import json; print(" ".join(json.load(open("rel17/design.json"))["files"]))')
+REL17_SIM_MODELS = $(addprefix $(REL17_SRC)/,sim/asap7_cells.sv sim/fakeram_256x64.sv sim/fakeregfile_64x64.sv)
+REL17_CHAINS := $(FLOW_DIR)/scan_chains_final_$(REL17_VARIANT).txt
+REL17_SPARES := $(REL17_RESULTS)/spares.csv
+# The outline is the base netlist's; with the smaller pairs memory the derivative starts at 47.54% (specification,
+# utilization of the two-port derivative).
+REL17_UTILIZATION := 47.54
+REL17_FLOW_ARGS = FLOW_VARIANT=$(REL17_VARIANT) FLOW_NETLIST=$(CURDIR)/$(REL17_SYNTH_DIR)/aru.v \
+  FLOW_DERIVATIVE=tp OUTLINE_NETLIST=$(CURDIR)/$(SYNTH_DIR)/aru.v \
+  'SPARE_GRID=$(REL14_SPARE_GRID)' 'KEEP_CELLS=$(REL14_KEEP_CELLS)'
+
+$(REL17_RTL_FILES) &: $(REL141_RTL_FILES) $(REL17_PATCHES)
+	$(MAKE) rel17-sources
+
+.PHONY: rel17-sources rel17-bench rel17-place rel17-layout rel17-paths rel17-spares rel17-picture
+
+rel17-sources: $(REL141_RTL_FILES)
+	rm -rf $(REL17_SRC); mkdir -p $(REL17_SRC)
+	cp -r $(REL141_SRC)/rtl $(REL141_SRC)/tb $(REL141_SRC)/model $(REL141_SRC)/sim $(REL17_SRC)/
+	for patch in $(REL17_PATCHES); do patch -s -p1 -d $(REL17_SRC) < $$patch || exit 1; done
+	test -s $(REL17_SRC)/rtl/aru_pairs_memory.sv -a -s $(REL17_SRC)/sim/fakeregfile_64x64.sv
+
+rel17-bench: $(REL17_RTL_FILES)
+	signoff run signoff/aru_tp.toml --only lock,design,bench --out $(SIGNOFF_OUT)/r17_bench
+
+rel17-place: $(REL17_SYNTH_DIR)/aru.v $(SYNTH_DIR)/aru.v
+	$(MAKE) place $(REL17_FLOW_ARGS)
+
+rel17-layout: $(REL17_SYNTH_DIR)/aru.v $(SYNTH_DIR)/aru.v
+	$(MAKE) layout $(REL17_FLOW_ARGS)
+
+# CI on the derivative: the sign-off subset, and the placed layout's constraints, floorplan, spares'
+# keep-outs, early check and equivalence.
+.PHONY: rel17-ci rel17-flow-check rel17-floorplan-check rel17-equiv-placed rel17-early
+rel17-ci: $(REL17_RTL_FILES)
+	signoff run signoff/aru_tp.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/r17_ci
+
+rel17-flow-check:
+	$(MAKE) -f tools/tools.mk flow-check $(REL17_FLOW_ARGS) CHECK_SPARES=spare_
+
+rel17-floorplan-check:
+	python3 flow/check_floorplan.py $(FLOW_DIR)/aru_placed_$(REL17_VARIANT).def --netlist $(REL17_RESULTS)/1_2_yosys.v \
+	  --settings flow/config.mk $(FLOW_DIR)/outline.mk --chains $(FLOW_DIR)/scan_chains_$(REL17_VARIANT).txt --spares spare_ \
+	  --utilization $(REL17_UTILIZATION)
+
+rel17-equiv-placed:
+	$(MAKE) -f tools/tools.mk placed-netlist $(REL17_FLOW_ARGS)
+	$(MAKE) rel17-equiv REL17_EQUIV_NETLIST=$(FLOW_DIR)/aru_placed_$(REL17_VARIANT).v
+
+rel17-early:
+	signoff run signoff/aru_tp.toml --early $(FLOW_DIR)/aru_placed_$(REL17_VARIANT).def --out $(SIGNOFF_OUT)/r17_early
+
+# Any stage of the flow on the derivative, such as rel17-flow-grt.
+rel17-flow-%: $(REL17_SYNTH_DIR)/aru.v $(SYNTH_DIR)/aru.v
+	$(MAKE) flow-$* $(REL17_FLOW_ARGS)
+
+# The worst setup path of each class at a stage (PATH_STAGE=3_place, 4_cts or 5_1_grt).
+rel17-paths:
+	$(MAKE) -f tools/tools.mk path-classes $(REL17_FLOW_ARGS)
+
+rel17-spares:
+	python3 flow/check_spares.py $(REL17_RESULTS)/6_final.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	  --list $(REL17_SPARES) --max-distance 25 --min-share 1.0 --revision
+
+# The layout pictures of release 1.7, written by this target as runs/release17_layout.png, the routed
+# layout that make rel17-layout draws, and runs/release17_placed.png, the placed layout's cells and
+# macros, each 640 pixels wide with 256 colours.
+rel17-picture:
+	test -f $(FLOW_DIR)/aru_routed_$(REL17_VARIANT).png
+	convert $(FLOW_DIR)/aru_routed_$(REL17_VARIANT).png -strip -resize 640x -colors 256 PNG8:runs/release17_layout.png
+	$(MAKE) -f tools/tools.mk placed-picture FLOW_VARIANT=$(REL17_VARIANT) 'MACRO_NAMES=$(REL17_MACROS)'
+	convert $(FLOW_DIR)/aru_placed_$(REL17_VARIANT).png -strip -resize 640x -colors 256 PNG8:runs/release17_placed.png
 
 clean:
 	rm -rf build/*

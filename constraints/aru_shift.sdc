@@ -18,7 +18,9 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # The SRAMs have a typical view only, so they carry a wider derate at every corner.
-set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+# Release 1.7 holds the pairs in the two-port memory, which has a typical view only as well. Each part
+# reads the views of its own memories, so one of the three names matches nothing there.
+set sram_cells [get_lib_cells -quiet {*/fakeram_256x64 */fakeram7_128x64 */fakeregfile_64x64}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 

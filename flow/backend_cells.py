@@ -24,8 +24,7 @@ import sys
 from collections import Counter, defaultdict
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
-LEFS = ["lef/asap7sc7p5t_28_L_1x_220121a.lef", "lef/asap7sc7p5t_28_SL_1x_220121a.lef",
-        "lef/asap7sc7p5t_28_R_1x_220121a.lef", "lef/fakeram_256x64.lef", "lef/fakeram7_128x64.lef"]
+LEFS = sorted(glob.glob(os.path.join(PLATFORM, "lef", "*.lef")))
 DATA_PORTS = ("in_", "out_", "ahb_")
 KIND_ORDER = ["hold cells", "clock buffers and inverters", "setup and design repair buffers", "port buffers",
               "spare cells", "other added cells", "resized cells", "taps and fill"]
@@ -49,9 +48,11 @@ def read_lefs(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    masters[name] = {"size": None, "pins": {}}
+                    masters[name] = {"size": None, "pins": {}, "block": False}
                 elif name and words[0] == "SIZE":
                     masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif name and not pin and words[0] == "CLASS":
+                    masters[name]["block"] = words[1] == "BLOCK"
                 elif name and words[0] == "PIN":
                     pin = words[1]
                 elif name and pin and words[0] == "DIRECTION":
@@ -146,7 +147,7 @@ def read_def(path):
 def regions(places, masters):
     """Boxes of the floorplan's regions from the eight banks' places (um)."""
     banks = [(x, y, x + masters[m]["size"][0], y + masters[m]["size"][1])
-             for m, x, y, _ in places.values() if m == "fakeram_256x64"]
+             for name, (m, x, y, _) in places.items() if name.startswith("g_bank") and masters[m]["block"]]
     if len(banks) != 8:
         fail(f"expected 8 banks in the DEF, found {len(banks)}")
     outer_x = min(box[0] for box in banks)
@@ -218,7 +219,7 @@ def main():
     parser.add_argument("--json", help="write the figures here too")
     args = parser.parse_args()
 
-    masters = read_lefs(args.lef or [os.path.join(PLATFORM, path) for path in LEFS])
+    masters = read_lefs(args.lef or LEFS)
     instances, ports = read_netlist(args.netlist, masters)
     synth, _ = read_netlist(args.synth, masters)
     synth = {name: master for name, (master, _) in synth.items()}
@@ -245,7 +246,7 @@ def main():
             hold_kinds[(master, hold_origin(name))] += 1
             hold_names.append(name)
     total_area = sum(area(master) for name, (master, _) in instances.items()
-                     if not re.match(r"(TAPCELL|FILLER|DECAP|fakeram)", master))
+                     if not re.match(r"(TAPCELL|FILLER|DECAP)", master) and not masters[master]["block"])
 
     # Connectivity: each net's driver and loads.
     loads = defaultdict(list)
@@ -283,7 +284,7 @@ def main():
             if name == "port":
                 continue
             master = instances[name][0]
-            if is_register(master) or master.startswith("fakeram") or master.startswith("ICG"):
+            if is_register(master) or masters[master]["block"] or master.startswith("ICG"):
                 if is_register(master) and pin == "D":
                     port_registers.add(name)
                 continue
@@ -306,7 +307,7 @@ def main():
                 master = instances[load][0]
                 if is_buffer(master):
                     stack.extend(output_nets(load))
-                elif master.startswith("fakeram"):
+                elif masters[master]["block"]:
                     found.append(("SRAM input pins", load))
                 elif is_register(master) and pin == "SI":
                     found.append(("scan inputs", load))

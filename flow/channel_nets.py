@@ -44,7 +44,7 @@ def read_lefs(directory):
                     if words[0] in ("LAYER", "VIA", "MACRO", "SITE", "VIARULE", "NONDEFAULTRULE") and len(words) > 1:
                         block, name = words[0], words[1]
                         if block == "MACRO":
-                            masters[name] = {"size": None, "pins": {}}
+                            masters[name] = {"size": None, "pins": {}, "block": False}
                         elif block == "VIA":
                             vias[name] = set()
                     elif words[0] == "PROPERTYDEFINITIONS":
@@ -61,6 +61,8 @@ def read_lefs(directory):
                 elif block == "MACRO":
                     if words[0] == "SIZE":
                         masters[name]["size"] = (float(words[1]), float(words[3]))
+                    elif words[0] == "CLASS" and not pin:
+                        masters[name]["block"] = words[1] == "BLOCK"
                     elif words[0] == "PIN":
                         pin = words[1]
                     elif words[0] == "DIRECTION" and pin:
@@ -364,9 +366,10 @@ def classify(nets, components, masters):
             fail(f"instance {instance} has no master in the LEFs")
         return master["pins"].get(pin)
 
+    # A macro's clock pins may have any name (the two-port memory's rclk and wclk).
     def sequential(instance):
         master = masters.get(components.get(instance, ""))
-        return master is not None and ("CLK" in master["pins"] or "clk" in master["pins"])
+        return master is not None and ("CLK" in master["pins"] or "clk" in master["pins"] or master["block"])
 
     by_instance = defaultdict(list)
     drivers = {}

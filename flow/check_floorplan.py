@@ -16,6 +16,7 @@ SITE = 0.054
 GRID_Y = 2.16
 CHANNEL = 15.12
 NORTH_STRIP = 25.0
+TALL_STRIP = 30.0            # over a pairs memory taller than the north strip
 CHAINS = 16
 TOP_SIGNAL_LAYER = "M7"
 
@@ -91,6 +92,8 @@ def main():
     parser.add_argument("--settings", nargs="+", required=True, help="flow config and outline make files")
     parser.add_argument("--chains", required=True, help="scan chain list of the stitch step")
     parser.add_argument("--spares", help="name prefix of spare flops, which must be on no chain")
+    parser.add_argument("--utilization", type=float, default=100 * outline.UTILIZATION,
+                        help="planned starting utilization in percent, where the outline is another netlist's")
     args = parser.parse_args()
 
     failures = []
@@ -107,8 +110,8 @@ def main():
     core_width, core_height = core[2] - core[0], core[3] - core[1]
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
-    sizes = outline.lef_sizes([os.path.join(platform, name) for name in os.listdir(platform)
-                               if name.endswith(".lef") and ("_1x_" in name or name.startswith("fakeram"))])
+    blocks = set()
+    sizes = outline.lef_sizes(outline.platform_lefs(platform), blocks)
 
     # OUTLINE
     rows = design["rows"]
@@ -124,7 +127,7 @@ def main():
     cell_area = scan_area = macro_area = 0.0
     for master, _ in outline.netlist_instances(args.netlist):
         width, height = sizes[master]
-        if master.startswith("fakeram"):
+        if master in blocks:
             macro_area += width * height
             continue
         cell_area += width * height
@@ -132,17 +135,21 @@ def main():
         if twin:
             scan_area += (sizes[twin][0] - width) * height
     utilization = (cell_area + scan_area + macro_area) / (core_width * core_height)
-    check(abs(utilization - outline.UTILIZATION) < 0.005,
-          f"starting utilization {100 * utilization:.2f}% (cells with scan {cell_area + scan_area:.0f} um2, "
+    check(abs(utilization - args.utilization / 100) < 0.005,
+          f"starting utilization {100 * utilization:.2f}% against a planned {args.utilization:.2f}% (cells with scan {cell_area + scan_area:.0f} um2, "
           f"macros {macro_area:.0f} um2)")
 
     # MACROS
-    macros = {name: value for name, value in design["components"].items() if value[0].startswith("fakeram")}
-    banks = sorted((name for name, value in macros.items() if value[0] == "fakeram_256x64"),
+    # The banks are the g_bank instances, all of one master. The pairs memory is the other block.
+    macros = {name: value for name, value in design["components"].items() if value[0] in blocks}
+    banks = sorted((name for name in macros if name.startswith("g_bank")),
                    key=lambda name: [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", name)])
-    scalars = [name for name, value in macros.items() if value[0] == "fakeram7_128x64"]
-    check(len(banks) == 8 and len(scalars) == 1, f"{len(banks)} banks and {len(scalars)} scalar memory")
-    bank_width, bank_height = sizes["fakeram_256x64"]
+    scalars = [name for name in macros if name not in banks]
+    bank_masters = {macros[name][0] for name in banks}
+    check(len(banks) == 8 and len(bank_masters) == 1 and len(scalars) == 1,
+          f"{len(banks)} banks of {' '.join(sorted(bank_masters))} and {len(scalars)} scalar memory"
+          f" ({' '.join(macros[name][0] for name in scalars)})")
+    bank_width, bank_height = sizes[macros[banks[0]][0]] if banks else (0.0, 0.0)
     outer = [macros[name] for name in banks[:4]]
     inner = [macros[name] for name in banks[4:]]
     check(all(m[1] / units == core[0] and m[3] == "FN" for m in outer),
@@ -157,9 +164,11 @@ def main():
     for name in scalars:
         master, x, y, orient = macros[name]
         width, height = sizes[master]
-        check(orient == "FN" and y / units + height <= core[3] and core[3] - y / units <= NORTH_STRIP
+        strip = NORTH_STRIP if height <= NORTH_STRIP else TALL_STRIP
+        check(orient == "FN" and y / units + height <= core[3] and core[3] - y / units <= strip
               and abs(x / units - (inner_x[0] + bank_width)) < SITE,
-              f"scalar memory heads the north strip east of the inner column, pins east (MY)")
+              f"scalar memory heads the north strip ({strip:.0f} um deep for its {height:.2f} um) east of the"
+              f" inner column, pins east (MY)")
     check(all(abs((m[2] / units) / GRID_Y - round(m[2] / units / GRID_Y)) < 1e-6 and
               abs((m[1] / units - core[0]) / SITE - round((m[1] / units - core[0]) / SITE)) < 1e-6
               for m in macros.values()), "macros on the site grid and the 2.16 um row and track grid")
@@ -172,7 +181,7 @@ def main():
         keepouts.append((x / units - halo_x, y / units - halo_y, x / units + width + halo_x, y / units + height + halo_y))
     intruders = []
     for name, (master, x, y, _) in design["components"].items():
-        if master.startswith("fakeram"):
+        if master in blocks:
             continue
         width, height = sizes[master]
         box = (x / units, y / units, x / units + width, y / units + height)

@@ -24,8 +24,10 @@ foreach vt {LVT SLVT RVT} {
     read_liberty $lib
   }
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
+set macros [expr {[info exists ::env(MACRO_NAMES)] ? $::env(MACRO_NAMES) : "fakeram_256x64 fakeram7_128x64"}]
+foreach macro $macros {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
 read_verilog $views/aru.v
 link_design aru
 read_sdc $sdc

@@ -62,6 +62,8 @@ def read_lefs(lef_dir):
                     masters[name] = {"size": None, "pins": {}}
                 elif name and words[0] == "SIZE" and len(words) >= 4:
                     masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif name and not pin and words[0] == "CLASS" and len(words) > 1:
+                    masters[name]["block"] = words[1] == "BLOCK"
                 elif name and words[0] == "PIN" and len(words) > 1:
                     pin = words[1]
                 elif name and pin and words[0] == "DIRECTION":
@@ -264,8 +266,7 @@ def main():
 
     # SHARE
     placed = [name for name, (master, *_r) in components.items()
-              if not NOT_PLACED_CELLS.match(master) and not masters[master].get("block")
-              and not master.startswith("fakeram")]
+              if not NOT_PLACED_CELLS.match(master) and not masters[master].get("block")]
     share = 100.0 * len(spares) / len(placed)
     check(share >= args.min_share, f"spares {len(spares)} of {len(placed)} placed standard cells = {share:.2f}%"
           f" (at least {args.min_share}%)")

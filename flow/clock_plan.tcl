@@ -6,9 +6,10 @@
 # flow/cts_prepare.tcl set on their clock pins. Here the SRAMs get theirs. Each SRAM input needs
 # 50 ps of hold at every corner, and all of them are launched by the ingress registers, which are
 # themselves early. The root's net drives one spine buffer for each half of the bank columns and
-# each SRAM gets a buffer at its pin; an SRAM that arrives more than SRAM_CLOCK_TOLERANCE ps before
-# its target, SRAM_CLOCK_EARLY ps before the registers' mean at the fast corner, gets a further
-# buffer in front of its own, up to three.
+# each SRAM clock pin gets a buffer of its own; a pin that arrives more than SRAM_CLOCK_TOLERANCE ps
+# before its target, SRAM_CLOCK_EARLY ps before the registers' mean at the fast corner, gets a
+# further buffer in front of its own, up to three. A memory with several clock pins (the two-port
+# memory's read and write clocks) has each pin fed and aimed at the same target.
 
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
@@ -21,7 +22,7 @@ if {$root_net eq "NULL"} {
 estimate_parasitics -placement
 
 # TARGET
-set register_pins [get_pins -quiet [all_registers -rise_clock clk_core -edge_triggered -clock_pins] -filter "name != clk"]
+set register_pins [register_clock_pins clk_core]
 set register_mean [mean [dict values [clock_arrivals clk_core $register_pins fast]]]
 set early $::env(SRAM_CLOCK_EARLY)
 set tolerance $::env(SRAM_CLOCK_TOLERANCE)
@@ -30,9 +31,10 @@ utl::info FLW 943 "Registers' mean clk_core arrival [format %.1f $register_mean]
 
 # SRAM FEEDS
 # The root buffer's net drives one spine buffer for each half of the bank columns (the south banks
-# 0, 1, 4 and 5; the north banks 2, 3, 6 and 7 with the 128x64), each at the middle of its SRAMs'
-# clock pins, and each SRAM gets a buffer of its own at its pin, so that the long wires are driven
-# by large buffers and the 25 fF pins hang on short ones.
+# 0, 1, 4 and 5; the north banks 2, 3, 6 and 7 with the pairs memory), each at the middle of its
+# SRAMs' clock pins, and each clock pin gets a buffer of its own, so that the long wires are driven
+# by large buffers and the 25 fF pins hang on short ones. The buffer of a memory with several clock
+# pins is named after the pin as well.
 proc add_buffer {block master name input spot} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set output [odb::dbNet_create $block ${name}_net]
@@ -45,10 +47,12 @@ proc add_buffer {block master name input spot} {
 }
 
 set halves {}
+set ::sram_clock_counts {}
 foreach {iterm net_name} $::sram_clock_pins {
   set name [[$iterm getInst] getName]
   set half [expr {[regexp {^g_bank\\?\[[0145]} $name] ? "south" : "north"}]
   dict lappend halves $half $iterm
+  dict incr ::sram_clock_counts [$iterm getInst]
 }
 set sram_buffers {}
 dict for {half pins} $halves {
@@ -63,11 +67,17 @@ dict for {half pins} $halves {
   set spine_net [add_buffer $block BUFx12_ASAP7_75t_L clkbuf_sram_spine_$half $root_net $spot]
   foreach iterm $pins {
     set sram [[$iterm getInst] getName]
+    set pin_name [[$iterm getMTerm] getName]
     set name "clkbuf_sram_[regsub -all {\W+} $sram _]"
+    set label $sram
+    if {[dict get $::sram_clock_counts [$iterm getInst]] > 1} {
+      append name _$pin_name
+      set label $sram/$pin_name
+    }
     set net [add_buffer $block BUFx8_ASAP7_75t_L $name $spine_net [pin_center $iterm]]
     $iterm connect $net
-    dict set sram_buffers $sram [list $name $spine_net [pin_center $iterm] 0]
-    utl::info FLW 945 "$sram clocked through clkbuf_sram_spine_$half and $name."
+    dict set sram_buffers $label [list $name $spine_net [pin_center $iterm] 0 $sram/$pin_name]
+    utl::info FLW 945 "$label clocked through clkbuf_sram_spine_$half and $name."
   }
 }
 global_connect
@@ -75,14 +85,14 @@ detailed_placement
 estimate_parasitics -placement
 
 # DELAY TO THE TARGET
-# An SRAM that arrives too early gets a further buffer between its feed and its own buffer.
+# A clock pin that arrives too early gets a further buffer between its feed and its own buffer.
 for {set round 1} {$round <= 3} {incr round} {
   set added 0
   dict for {sram record} $sram_buffers {
-    lassign $record name feed spot extra
-    set arrival [dict values [clock_arrivals clk_core [get_pins $sram/clk] fast]]
+    lassign $record name feed spot extra pin
+    set arrival [dict values [clock_arrivals clk_core [get_pins $pin] fast]]
     if {[llength $arrival] != 1} {
-      utl::error FLW 946 "No clock arrival at $sram/clk."
+      utl::error FLW 946 "No clock arrival at $pin."
     }
     if {$arrival < $target - $tolerance} {
       incr extra
@@ -90,7 +100,7 @@ for {set round 1} {$round <= 3} {incr round} {
       $input disconnect
       set step_net [add_buffer $block BUFx4_ASAP7_75t_L ${name}_delay$extra $feed $spot]
       $input connect $step_net
-      dict set sram_buffers $sram [list $name $step_net $spot $extra]
+      dict set sram_buffers $sram [list $name $step_net $spot $extra $pin]
       incr added
       utl::info FLW 947 "$sram arrives at [format %.1f $arrival] ps: delay buffer $extra added."
     }
@@ -105,8 +115,9 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # PLAN AS BUILT
 dict for {sram record} $sram_buffers {
-  set fast [dict values [clock_arrivals clk_core [get_pins $sram/clk] fast]]
-  set slow [dict values [clock_arrivals clk_core [get_pins $sram/clk] slow]]
+  set pin [lindex $record 4]
+  set fast [dict values [clock_arrivals clk_core [get_pins $pin] fast]]
+  set slow [dict values [clock_arrivals clk_core [get_pins $pin] slow]]
   utl::info FLW 948 "$sram clock at [format %.1f $fast] ps fast, [format %.1f $slow] ps slow\
     (target [format %.1f $target] ps fast, [lindex $record 3] delay buffers)."
 }

@@ -43,6 +43,17 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
+# Register clock pins of a clock, the macros' clock pins left out.
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 proc pin_center {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -123,7 +134,7 @@ set worst_port 0.0
 foreach corner {slow fast} {
   puts $out "\nCORNER $corner"
   foreach clock {clk_core clk_fab} {
-    set pins [get_pins -quiet [all_registers -rise_clock $clock -edge_triggered -clock_pins] -filter "name != clk"]
+    set pins [register_clock_pins $clock]
     set arrivals [clock_arrivals $clock $pins $corner]
     set times [dict values $arrivals]
     set average [mean $times]
@@ -155,9 +166,12 @@ foreach corner {slow fast} {
       set worst_port [expr {max($worst_port, $farthest)}]
     }
   }
-  foreach inst [get_cells -filter "ref_name =~ fakeram*"] {
-    set arrivals [clock_arrivals clk_core [get_pins -of_objects $inst -filter "name == clk"] $corner]
-    puts $out "  [get_full_name $inst] clock [format %.1f [lindex [dict values $arrivals] 0]] ps"
+  foreach {iterm net_name} $::sram_clock_pins {
+    set pin [sta::db_to_sta_pin $iterm]
+    set arrivals [clock_arrivals clk_core $pin $corner]
+    set name [expr {[dict get $::sram_clock_counts [$iterm getInst]] == 1 ?
+                    [get_full_name [get_cells -of_objects $pin]] : [get_full_name $pin]}]
+    puts $out "  $name clock [format %.1f [lindex [dict values $arrivals] 0]] ps"
   }
 }
 close $out

@@ -3,7 +3,9 @@ export DESIGN_NAME = aru
 export DESIGN_NICKNAME = aru
 
 FLOW_SCRIPTS := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
-MACRO_VIEWS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+# The memories' masters: the two-port derivative replaces the 128x64 (flow/derivative_tp.mk).
+export MACRO_NAMES = fakeram_256x64 fakeram7_128x64
+MACRO_VIEWS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # TOOLS AND INPUTS
 export OPENROAD_EXE = $(PNR_EXE)
@@ -26,7 +28,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_VIEWS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_VIEWS)
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 # ROUTING LAYERS
 # Signals stay on M2 to M7. M8 and M9 carry the supply mesh.
@@ -81,7 +83,7 @@ include $(FLOW_SCRIPTS)grade_$(FLOW_GRADE).mk
 endif
 
 # DERIVATIVES
-# The two-lane derivative's own settings, by stage, replace the ones above.
+# The two-lane (l2) and two-port (tp) derivatives' own settings, by stage, replace the ones above.
 ifneq ($(FLOW_DERIVATIVE),)
 include $(FLOW_SCRIPTS)derivative_$(FLOW_DERIVATIVE).mk
 endif

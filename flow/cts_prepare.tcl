@@ -13,15 +13,44 @@ set_wire_rc -clock -layer M5
 # SRAM CLOCK PINS
 # The tree builder gives macros a tree of their own that arrives far ahead of the registers.
 # Their clock pins are taken off the clock net here and hung on the register tree afterwards.
+# The LEF marks a macro's clock pins as signals, so they are taken from the Liberty view.
+proc clock_pin_names {master_name} {
+  set lib_cell [lindex [get_lib_cells -quiet */$master_name] 0]
+  if {$lib_cell eq ""} {
+    utl::error FLW 921 "No Liberty view of the macro $master_name."
+  }
+  set names {}
+  foreach lib_pin [get_lib_pins -of_objects $lib_cell] {
+    if {[get_property $lib_pin is_clock]} {
+      lappend names [get_property $lib_pin name]
+    }
+  }
+  return $names
+}
+
 set ::sram_clock_pins {}
+set sram_count 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set iterm [$inst findITerm clk]
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  incr sram_count
+  foreach pin_name [clock_pin_names [$master getName]] {
+    set iterm [$inst findITerm $pin_name]
+    if {[$iterm getNet] eq "NULL"} {
+      utl::error FLW 922 "The clock pin [$inst getName]/$pin_name is not connected."
+    }
     lappend ::sram_clock_pins $iterm [[$iterm getNet] getName]
     $iterm disconnect
   }
 }
-utl::info FLW 920 "Clock pins of [expr {[llength $::sram_clock_pins] / 2}] SRAMs set aside for the tree."
+set pin_count [expr {[llength $::sram_clock_pins] / 2}]
+if {$pin_count == $sram_count} {
+  utl::info FLW 920 "Clock pins of $sram_count SRAMs set aside for the tree."
+} else {
+  utl::info FLW 920 "Clock pins of $sram_count SRAMs set aside for the tree ($pin_count pins)."
+}
 
 # CLK_CORE ROOT
 # The port is on the north edge. The tree starts from a buffer at the core centre instead, so the

@@ -5,14 +5,19 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
-proc instances_of {master_name} {
+# Memories are found by their class, so that either pairs memory is placed by the same rules.
+proc blocks {} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} {
+    if {[[$inst getMaster] isBlock]} {
       lappend names [$inst getName]
     }
   }
   return [lsort -dictionary $names]
+}
+
+proc master_of {name} {
+  [[[ord::get_db_block] findInst $name] getMaster] getName
 }
 
 proc master_size {master_name} {
@@ -36,11 +41,19 @@ set grid_y 2.16
 # Every bank takes every ingress word (write rotator) and feeds every lane (read rotator), so no order
 # of the banks shortens a path. Bank k faces bank k + 4 across the channel, from south to north,
 # so a stretch of channel holds the registers of one pair.
-set banks [instances_of fakeram_256x64]
+set banks {}
+set others {}
+foreach name [blocks] {
+  if {[string match "g_bank*" $name]} {
+    lappend banks $name
+  } else {
+    lappend others $name
+  }
+}
 if {[llength $banks] != 8} {
   utl::error FLW 902 "Expected 8 banks, found [llength $banks]"
 }
-lassign [master_size fakeram_256x64] bank_width bank_height
+lassign [master_size [master_of [lindex $banks 0]]] bank_width bank_height
 set bank_pitch [on_grid $bank_height 0 $grid_y up]
 set channel 15.12
 
@@ -53,13 +66,13 @@ for {set k 0} {$k < 4} {incr k} {
 }
 
 # SCALAR MEMORY
-# It heads the north strip, against the inner column and the north edge, with its pins east
-# toward the scalar unit.
-set scalars [instances_of fakeram7_128x64]
+# The pairs memory (the 128x64, or the two-port memory of release 1.7) heads the north strip,
+# against the inner column and the north edge, with its pins east toward the scalar unit.
+set scalars $others
 if {[llength $scalars] != 1} {
   utl::error FLW 903 "Expected one scalar memory, found [llength $scalars]"
 }
-lassign [master_size fakeram7_128x64] scalar_width scalar_height
+lassign [master_size [master_of [lindex $scalars 0]]] scalar_width scalar_height
 set scalar_x [on_grid [expr {$inner_x + $bank_width}] $core_x0 $site up]
 set scalar_y [on_grid [expr {$core_y1 - $scalar_height}] 0 $grid_y down]
 place_macro -macro_name [lindex $scalars 0] -location [list $scalar_x $scalar_y] -orientation MY -exact

@@ -20,7 +20,8 @@ ROW_HALO = 1.08
 
 
 
-def lef_sizes(paths):
+def lef_sizes(paths, blocks=None):
+    """Sizes of the LEFs' masters; the names of those of CLASS BLOCK go into the set blocks."""
     sizes = {}
     for path in paths:
         name = None
@@ -31,7 +32,14 @@ def lef_sizes(paths):
                     name = words[1]
                 elif name and len(words) >= 4 and words[0] == "SIZE":
                     sizes[name] = (float(words[1]), float(words[3]))
+                elif name and len(words) >= 2 and words[0] == "CLASS" and words[1] == "BLOCK" and blocks is not None:
+                    blocks.add(name)
     return sizes
+
+
+def platform_lefs(platform):
+    """Every LEF of the kit: no two of them define a master of the same name."""
+    return sorted(glob.glob(os.path.join(platform, "*.lef")))
 
 
 def netlist_instances(path):
@@ -57,8 +65,8 @@ def main():
     args = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
-    sizes = lef_sizes(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef"))
-                      + glob.glob(os.path.join(platform, "fakeram*.lef")))
+    blocks = set()
+    sizes = lef_sizes(platform_lefs(platform), blocks)
 
     cell_area = scan_area = macro_area = 0.0
     counts = {"cells": 0, "flops": 0, "macros": 0, "banks": 0}
@@ -66,7 +74,7 @@ def main():
         if master not in sizes:
             sys.exit(f"outline: no LEF size for {master} ({name})")
         width, height = sizes[master]
-        if master.startswith("fakeram"):
+        if master in blocks:
             macro_area += width * height
             counts["macros"] += 1
             counts["banks"] += master == BANK

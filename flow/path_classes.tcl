@@ -13,6 +13,8 @@ if {$::env(PATH_PARASITICS) eq "global_routing"} {
 # PATH CLASSES
 # A path's class follows its start and end, in this order.
 proc path_class {start end} {
+  if {[string match u_pairs.u_macro/* $start]} { return pairs_read }
+  if {[string match u_pairs.u_macro/* $end]} { return pairs_input }
   if {[string match *u_macro/* $start]} { return sram_read }
   if {[string match *u_macro/* $end]} { return sram_write }
   if {[string match u_bank_sched.g_word* $start] && [string match g_lane* $end]} { return transfer }

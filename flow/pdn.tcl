@@ -28,6 +28,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRID
 # The core grid's M5 straps run over the SRAMs and take their M4 supply pins.
-define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_128x64} -voltage_domains CORE \
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ni $sram_masters} {
+    lappend sram_masters [$master getName]
+  }
+}
+define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
 add_pdn_connect -grid sram -layers {M4 M5}

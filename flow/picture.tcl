@@ -1,10 +1,12 @@
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+set macros [expr {[info exists ::env(MACRO_NAMES)] ? $::env(MACRO_NAMES) : "fakeram_256x64 fakeram7_128x64"}]
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $lef_dir/fakeram_256x64.lef
-read_lef $lef_dir/fakeram7_128x64.lef
+foreach macro $macros {
+  read_lef $lef_dir/$macro.lef
+}
 read_def $::env(FLOW_DEF)
 
 # Cells, macros and pins only: the supply grid would cover them.

@@ -29,7 +29,13 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format end >> $r
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
 
 # SRAM OUTPUT REGISTERS TO LANE INPUT REGISTERS
-set read_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == output"]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [sta::db_to_sta_inst $inst]
+  }
+}
+set read_pins [get_pins -of_objects $macros -filter "direction == output"]
 set output_registers [get_cells -of_objects [get_fanout -from $read_pins -endpoints_only -levels 4]]
 set output_clocks [get_pins -of_objects $output_registers -filter "name == CLK"]
 report_checks -path_delay max -corner slow -from $output_clocks -group_path_count 5 -format end >> $report

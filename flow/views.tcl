@@ -9,16 +9,19 @@ foreach vt {LVT SLVT RVT} {
     read_liberty $lib
   }
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
+set macros [expr {[info exists ::env(MACRO_NAMES)] ? $::env(MACRO_NAMES) : "fakeram_256x64 fakeram7_128x64"}]
+foreach macro $macros {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
 
 # LAYOUT
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $platform/lef/fakeram_256x64.lef
-read_lef $platform/lef/fakeram7_128x64.lef
+foreach macro $macros {
+  read_lef $platform/lef/$macro.lef
+}
 read_def $::env(VIEWS_DEF)
 
 # PARASITICS

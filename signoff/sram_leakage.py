@@ -8,10 +8,11 @@ written as leakage_power_mw less that figure, so that it bounds the standard cel
 
 This script takes the figure from the SRAMs' Liberty views and the instance counts from the
 netlist, prints it, and fails if a view is missing or unparsed, an SRAM count differs from the
-architecture's (eight 256x64 and one 128x64), or the constant in the goal's formula differs
-from the views' figure.
+architecture's (by default eight 256x64 and one 128x64; a derivative names its own memories with
+--macros), or the constant in the goal's formula differs from the views' figure.
 
     python3 signoff/sram_leakage.py --lib-dir LIBDIR --netlist NETLIST [--config signoff/aru.toml]
+        [--macros fakeram_256x64=8 fakeram7_128x64=1]
 """
 import argparse
 import os
@@ -52,11 +53,11 @@ def cell_leakage_mw(path, cell):
     return float(values[0]) * UNITS_MW[units[0]], units[0], values[0]
 
 
-def instance_counts(netlist):
+def instance_counts(netlist, srams):
     if not os.path.isfile(netlist):
         fail(f"no netlist {netlist}")
-    counts = dict.fromkeys(SRAMS, 0)
-    pattern = re.compile(r"^\s*(" + "|".join(SRAMS) + r")\s+\\?\S+\s*\(")
+    counts = dict.fromkeys(srams, 0)
+    pattern = re.compile(r"^\s*(" + "|".join(map(re.escape, srams)) + r")\s+\\?\S+\s*\(")
     for line in open(netlist):
         match = pattern.match(line)
         if match:
@@ -77,16 +78,30 @@ def goal_constant(config):
     return float(match.group(1))
 
 
+def sram_counts(items):
+    srams = {}
+    for item in items:
+        match = re.fullmatch(r"(\w+)=(\d+)", item)
+        if not match or match.group(1) in srams:
+            fail(f"--macros takes distinct NAME=COUNT items, not {item!r}")
+        srams[match.group(1)] = int(match.group(2))
+    return srams
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--lib-dir", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--config", default="signoff/aru.toml")
+    parser.add_argument("--macros", nargs="+", metavar="NAME=COUNT",
+                        default=[f"{name}={count}" for name, count in SRAMS.items()],
+                        help="the memories' masters and how many of each the architecture places")
     args = parser.parse_args()
 
-    counts = instance_counts(args.netlist)
+    srams = sram_counts(args.macros)
+    counts = instance_counts(args.netlist, srams)
     total = 0.0
-    for cell, expected in SRAMS.items():
+    for cell, expected in srams.items():
         path = os.path.join(args.lib_dir, cell + ".lib")
         each, unit, raw = cell_leakage_mw(path, cell)
         if counts[cell] != expected:

@@ -1,0 +1,95 @@
+{
+  "top": "aru",
+  "files": [
+    "build/rel17/src/rtl/aru_pkg.sv",
+    "build/rel17/src/rtl/aru.sv",
+    "build/rel17/src/rtl/aru_ahb_regs.sv",
+    "build/rel17/src/rtl/aru_bank_sched.sv",
+    "build/rel17/src/rtl/aru_cdc.sv",
+    "build/rel17/src/rtl/aru_clock_gate.sv",
+    "build/rel17/src/rtl/aru_egress.sv",
+    "build/rel17/src/rtl/aru_exp2_table.sv",
+    "build/rel17/src/rtl/aru_ingress.sv",
+    "build/rel17/src/rtl/aru_lane.sv",
+    "build/rel17/src/rtl/aru_read_rotator.sv",
+    "build/rel17/src/rtl/aru_recip_seed.sv",
+    "build/rel17/src/rtl/aru_reset_sync.sv",
+    "build/rel17/src/rtl/aru_scalar.sv",
+    "build/rel17/src/rtl/aru_scoreboard.sv",
+    "build/rel17/src/rtl/aru_pairs_memory.sv",
+    "build/rel17/src/rtl/aru_sram_256x64.sv",
+    "build/rel17/src/rtl/aru_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "aru_tb",
+    "files": [
+      "build/rel17/src/tb/aru_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=shuffle",
+      "+test=corner",
+      "+test=numeric",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=window +then=enable",
+      "+test=core_reset",
+      "+test=fab_reset",
+      "+test=protocol",
+      "+test=ahb",
+      "+test=workload +then=stream",
+      "+test=error_info +then=multiple"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/rel17/src/model/aru_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/aru_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_head_cycles",
+    "claimed": 64
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
