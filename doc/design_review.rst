@@ -845,3 +845,178 @@ the release layout (run r16-5, signed off in run signoff-28).
      - None needed.
      - sign-off slack: word register ends +50.2 ps (the load select from
        ``u_bank_sched.read_delayed``), egress internal +84.1 ps
+
+Eighth review: the two-port derivative of release 1.7
+-----------------------------------------------------
+
+The plan (:doc:`spec`, The two-port derivative) was first checked against
+the flow's scripts and the kit's views (P1 to P5). A review from the
+specification and the kit's views of the three memories alone then worked
+the cases R1 to R18, with nothing run. Cases worked without a fault: no read
+and write of one word meet in one cycle, through framing cuts, duplicates,
+late copies, partial packets, a slot freed and filled again (at least
+74 cycles after its last scalar read) and each domain's reset alone; the
+scalar unit's 50 cycles; the budgets of the new classes; ID and REVISION.
+Figures in the last column come from run r17-3 unless another run is named
+(runs/release-17.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - REVISION 5 gives ID 0x41520504, not 0x41520404.
+     - low
+     - Stated in the specification and the interface.
+     - the bench's ID check (``ahb``); the ties' value in the spares check
+       (``--revision-value 5``), seen to fail when asked for 4
+   * - P2
+     - The memory is 28 um tall and does not fit the 25 um north strip.
+     - medium
+     - The floorplan check uses a 30 um strip over the memory's width.
+     - the floorplan check; placed timing of the transfer class (+742.8 ps)
+       and the memory's read class (+644.5 ps) in run r17-1
+   * - P3
+     - "Register file" already names the AHB registers.
+     - low
+     - The macro is called the two-port pairs memory.
+     - the documents
+   * - P4
+     - The basis of the memory's 2 mW in the IR analysis.
+     - low
+     - Half the 128x64's access for each port, by the scaling with depth.
+     - sign-off's IR analysis with the locked 2 mW
+   * - P5
+     - The clock tree preparation, clock plan, power grid, outline,
+       floorplan check and leakage constant found memories by the name
+       ``fakeram`` or the pin ``clk``, so they would miss this master and
+       its ``rclk`` and ``wclk``.
+     - high
+     - Memories are found by their class and clock pins by the timing
+       view. Release 1.6's layout rebuilt with the new scripts is
+       byte-identical.
+     - the clock plan's arrival at both pins (``rclk`` 129.4 ps,
+       ``wclk`` 130.3 ps at FF against a 125.9 ps target); sign-off's
+       macros and grid checks; the floorplan check; the leakage constant
+       and its bad-input trial on the new view
+   * - R1
+     - The nearest read of a written word is five cycles later for device
+       0, and 5 + d for device d.
+     - none
+     - Holds. A monitor of the distance from each read to its word's last
+       write was suggested and is not built.
+     - the assertion ``read_meets_write`` in every bench run
+   * - R2
+     - Framing cuts, duplicates, late copies and partial packets write
+       only words of incomplete slots.
+     - none
+     - Holds.
+     - ``errors``, ``protocol`` and ``stream``, every head bit-exact
+   * - R3
+     - A slot freed and filled again; the scalar unit works in tag order.
+     - none
+     - Holds. The case of a waiting beat 0 entering in the cycle after the
+       slot is freed is not run on its own.
+     - ``window``, ``shuffle``, ``workload`` and the assertion
+   * - R4
+     - A core reset alone while the scalar unit reads; a fab reset alone.
+     - none
+     - Holds. A sweep of the core reset over each read cycle is not run.
+     - ``core_reset``, ``fab_reset`` and the four-state reset check
+   * - R5
+     - In scan capture (``scan_mode`` 1, ``scan_en`` 0) both ports can be
+       enabled at one address, from scan-loaded state.
+     - low
+     - Open. The assertion is a functional-mode property and the model
+       gives X on the read data then; no capture pattern is simulated.
+     - none
+   * - R6
+     - Exactly 50 cycles from start to results, within 64 a head.
+     - none
+     - Holds.
+     - the assertions ``results_in_fifty`` and ``end_without_results``
+       in every bench run; ``head_cycles`` 64 in ``workload``
+   * - R7
+     - The stream's bound 64·k + 100 holds, but one step of its derivation
+       fails when the stream's beats take no bank write: the scalar unit
+       then sets the pace.
+     - low
+     - The bound stands. Only the stream of in-window beat 0s is run;
+       streams of duplicates or of an early beat 0 are not.
+     - ``stream``: heads 1 to 4 at 128, 192, 256 and 320 cycles against
+       164 to 356; release 1.4.1 fails it at 2,178 to 2,318
+   * - R8
+     - The plan said the counters and ERROR_INFO are release 1.4.1's. A
+       copy arriving between the two releases' retirements of its head is
+       a late copy in release 1.7 and a duplicate in release 1.4.1.
+     - medium
+     - Restated in the specification and the interface: the sum of the
+       counters is the same, their split and KIND can differ.
+     - the documents; no bench run compares the two releases on such a copy
+   * - R9
+     - The memory abuts bank 7 on their non-pin sides, inside its halo, and
+       its own halo ends 0.78 um below the 30 um strip. The inner column
+       stands at 15.14 um, on the site grid, so the memory's x is 50.76 um.
+     - low
+     - Halos keep cells out, and the two obstructions only touch.
+     - the floorplan check; sign-off's placement and macros checks
+   * - R10
+     - In MY 48 of the 64 read data pins lie below the 25 um strip, at the
+       north lane's west end; R180 would put them beside the scalar unit.
+     - low
+     - Tried as run r17-2: placement as good, but global route found an
+       overflow of 1 and M3 at 85.25% in the bank channel's band. MY kept.
+     - runs r17-1 and r17-2
+   * - R11
+     - The plan counted 39 supply straps; the LEF has 37 (19 VSS, 18 VDD).
+     - low
+     - Corrected.
+     - the documents
+   * - R12
+     - Every pin sits 9 nm off its M4 track, and the pins' first microns
+       also take the write wires from M6 and the read data.
+     - medium
+     - Left to the router.
+     - sign-off's routing, DRC and LVS checks
+   * - R13
+     - ``wclk`` hold at FF: shorter write wires and no address multiplexer
+       take margin.
+     - low
+     - The aim is kept.
+     - sign-off's hold slack at FF; the hold-cell count
+   * - R14
+     - ``rclk`` early keeps the read inputs' hold without cells, if the
+       aim is met.
+     - low
+     - The aim is met within 3.5 ps.
+     - the clock plan's arrival at ``rclk``; sign-off's hold slack at FF
+   * - R15
+     - The budgets of the new classes recompute.
+     - none
+     - Holds.
+     - routed timing by class
+   * - R16
+     - The kit's view gives each clock pin the same energy, so two ungated
+       clock pins may draw twice the 128x64's clock power, which the 2 mW
+       does not include.
+     - medium
+     - The IR analysis takes the locked 2 mW. The logic-power goal excludes
+       the memories' power. No run with 4 mW on the memory was made.
+     - sign-off's IR and power checks
+   * - R17
+     - The 47.54% comes from the frozen outline's netlist, not release
+       1.7's.
+     - low
+     - The floorplan check holds the derivative's own netlist to 47.54%
+       within half a point; release 1.4's spare clusters are kept.
+     - the floorplan check (47.70% in run r17-1); the spares check
+   * - R18
+     - REVISION 5 and ID 0x41520504; MULTIPLE is there from REVISION 4.
+     - none
+     - Stated.
+     - the bench's ID check

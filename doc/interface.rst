@@ -416,6 +416,7 @@ Release 1.7
 Release 1.7 is the two-port derivative of release 1.4.1, a drop-in with the
 same outline, pins, ports, registers and transfer rules. ID reads 0x41520504
 (REVISION 5, LANES 4), so software tells it from release 1.4.1 by REVISION.
+ERROR_INFO[3] MULTIPLE is there at REVISION 4 and later.
 The {max, sum} pairs are held in a memory with a write port and a read port,
 so the scalar unit's reads never wait, and it takes exactly 50 cycles from
 its start to its results.
@@ -425,8 +426,11 @@ where a scalar read would have waited behind a {max, sum} write, which in
 release 1.4.1 happens whenever a beat 0 is written in a cycle in which the
 scalar unit reads. A head's parameters can then be ready earlier and its
 merge can start earlier, and from that point ``out_valid`` and ``in_ready``
-can change in other cycles. Data, head order, counters and ERROR_INFO are
-the same.
+can change in other cycles. Data, head order and the sum of the three
+counters are the same. A copy of one of a head's packets that arrives after
+release 1.7 has retired the head, but before release 1.4.1 would have, is
+counted in RANGE_COUNT as a late copy instead of in DUP_COUNT as a
+duplicate, and ERROR_INFO's KIND follows.
 
 A link that raises ``in_first`` on every beat no longer holds the output:
 

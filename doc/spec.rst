@@ -1563,7 +1563,7 @@ typical only like the SRAMs'.
      - 208 on M4 along the 28 um edge, 0.096 um apart
    * - supply pins
      - M4 straps across the width
-     - 39 M4 straps (20 VSS, 19 VDD) across the width, 0.768 um apart
+     - 37 M4 straps (19 VSS, 18 VDD) across the width, 0.768 um apart
    * - clock to output, setup and hold
      - 218, 50 and 50 ps
      - 218, 50 and 50 ps
@@ -1714,7 +1714,11 @@ that happens whenever a beat 0 is written in a cycle in which the scalar unit
 reads. Release 1.7 then finishes the scalar unit's work earlier, in exactly
 50 cycles, so a head's parameters can be ready earlier and its merge can
 start earlier. From that point the bank-port turns, and with them
-``in_ready`` and ``out_valid``, can fall in other cycles. Data, head order and the counters are the same.
+``in_ready`` and ``out_valid``, can fall in other cycles. Data, head order
+and the sum of the error counters are the same, but a copy of a packet that
+arrives between the two releases' retire cycles of its head is a late copy in
+release 1.7 and a duplicate in release 1.4.1 (RANGE_COUNT against DUP_COUNT,
+and ERROR_INFO's KIND).
 
 A stream that raises ``in_first`` on every beat now behaves as follows.
 
