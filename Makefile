@@ -13,6 +13,7 @@ include tools/rel15.mk
 include tools/rel16.mk
 include tools/rel17.mk
 include tb/sched.mk
+include tb/rel17.mk
 
 SIGNOFF_CONFIG := signoff/aru.toml
 SIGNOFF_OUT := build/signoff
@@ -23,13 +24,16 @@ SIGNOFF_OUT := build/signoff
 # Every landing: model tests, the bench with mutants, the bench in the four-state simulator, the
 # layout through placement, equivalence of the placed netlist, the early sign-off of the placed
 # design, the floorplan check and the SRAM leakage constant of the cell-leakage goal. Release 1.3's
-# patched model tests and bench run too, and the bench of release 1.4. The newest configurations,
-# release 1.4.1's, the 1.125 GHz grade's and the two-lane derivative's, get the same sign-off subset
-# and an early check, and the grade's and the derivative's flows run through placement with the same
-# checks.
+# patched model tests and bench run too, and the bench of release 1.4. Release 1.4.1's, the 1.125 GHz
+# grade's and the two-lane and two-port derivatives' configurations get the same sign-off subset, and
+# all but the grade an early check. The two derivatives' flows run through placement with the same
+# checks; the grade's flow runs only in make signoff, to keep CI near 30 minutes. The two-port
+# derivative's in_first stream is run on release 1.4.1's sources, where it must fail.
 ci: model-test vectors-check signoff-ci bench-sim place flow-check equiv-placed early floorplan-check xcheck sram-leakage sram-leakage-bad \
-  eco-model-test eco-bench rel14-bench rel141-ci rel141-early rel15-ci rel15-place rel15-flow-check rel15-floorplan-check \
-  rel15-equiv-placed rel15-early rel16-ci rel16-place rel16-flow-check rel16-floorplan-check rel16-equiv-placed rel16-early
+  eco-model-test eco-bench rel14-bench rel141-ci rel141-early rel15-ci \
+  rel16-ci rel16-place rel16-flow-check rel16-floorplan-check rel16-equiv-placed rel16-early \
+  rel17-ci rel17-stream-r141 rel17-place rel17-flow-check rel17-floorplan-check rel17-equiv-placed rel17-early \
+  rel17-sram-leakage rel17-sram-leakage-bad
 
 model-test:
 	python3 model/test_aru_model.py
@@ -255,8 +259,9 @@ signoff:
 	$(MAKE) signoff-r141 || failed="$$failed release-1.4.1"; \
 	$(MAKE) signoff-r15 || failed="$$failed release-1.5"; \
 	$(MAKE) signoff-r16 || failed="$$failed release-1.6"; \
+	$(MAKE) signoff-r17 || failed="$$failed release-1.7"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: releases 1.4, 1.4.1, 1.5 and 1.6, every step ran and passed"
+	echo "make signoff: releases 1.4, 1.4.1, 1.5, 1.6 and 1.7, every step ran and passed"
 
 .PHONY: signoff-13
 signoff-13:
@@ -885,7 +890,15 @@ rel17-paths:
 
 rel17-spares:
 	python3 flow/check_spares.py $(REL17_RESULTS)/6_final.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
-	  --list $(REL17_SPARES) --max-distance 25 --min-share 1.0 --revision
+	  --list $(REL17_SPARES) --max-distance 25 --min-share 1.0 --revision --revision-value 5
+
+# The ties' value is seen to fail when release 1.4.1's is asked of the derivative's layout.
+.PHONY: rel17-revision-bad
+rel17-revision-bad:
+	if python3 flow/check_spares.py $(REL17_RESULTS)/6_final.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	    --max-distance 25 --min-share 1.0 --revision --revision-value 4 > build/rel17/revision_bad.txt; then \
+	  echo "rel17-revision-bad: REVISION 4 was not caught"; exit 1; fi
+	grep 'FAIL REVISION ties read 5 (expected 4)' build/rel17/revision_bad.txt
 
 # The layout pictures of release 1.7, written by this target as runs/release17_layout.png, the routed
 # layout that make rel17-layout draws, and runs/release17_placed.png, the placed layout's cells and
@@ -895,6 +908,43 @@ rel17-picture:
 	convert $(FLOW_DIR)/aru_routed_$(REL17_VARIANT).png -strip -resize 640x -colors 256 PNG8:runs/release17_layout.png
 	$(MAKE) -f tools/tools.mk placed-picture FLOW_VARIANT=$(REL17_VARIANT) 'MACRO_NAMES=$(REL17_MACROS)'
 	convert $(FLOW_DIR)/aru_placed_$(REL17_VARIANT).png -strip -resize 640x -colors 256 PNG8:runs/release17_placed.png
+
+# The derivative's views, sign-off and own checks, after release 1.6's. The abstract's pins must equal
+# release 1.2.1's.
+.PHONY: signoff-r17
+signoff-r17:
+	$(MAKE) rel17-sources
+	$(MAKE) rel17-layout
+	failed=; \
+	test -s $(BASE_LEF_DIR)/aru.lef || $(MAKE) base-lef || failed="$$failed base-lef"; \
+	python3 $(REL17_SRC)/model/test_aru_model.py || failed="$$failed r17-model"; \
+	$(MAKE) rel17-bench-sim || failed="$$failed r17-bench-sim"; \
+	$(MAKE) rel17-stream-r141 || failed="$$failed r17-stream-r141"; \
+	$(MAKE) views FLOW_VARIANT=$(REL17_VARIANT) VIEWS_DIR=$(REL17_VIEWS) FLOW_DERIVATIVE=tp || failed="$$failed r17-views"; \
+	signoff run signoff/aru_tp.toml || failed="$$failed r17-signoff"; \
+	$(MAKE) views-check FLOW_VARIANT=$(REL17_VARIANT) VIEWS_DIR=$(REL17_VIEWS) FLOW_DERIVATIVE=tp \
+	  SIGNOFF_REPORT=$(SIGNOFF_OUT)/aru_tp/report.json || failed="$$failed r17-views-check"; \
+	python3 flow/compare_lef_pins.py $(BASE_LEF_DIR)/aru.lef $(REL17_VIEWS)/aru.lef || failed="$$failed r17-lef-pins"; \
+	$(MAKE) rel17-equiv || failed="$$failed r17-equiv"; \
+	python3 flow/scan_shift_sim.py $(REL17_RESULTS)/6_final.v $(REL17_CHAINS) --work build/rel17/scan --spares spare_ \
+	  --models $(REL17_SIM_MODELS) || failed="$$failed r17-scan-shift"; \
+	python3 flow/check_floorplan.py $(REL17_RESULTS)/6_final.def --netlist $(REL17_RESULTS)/1_2_yosys.v \
+	  --settings flow/config.mk $(FLOW_DIR)/outline.mk --chains $(REL17_CHAINS) --spares spare_ \
+	  --utilization $(REL17_UTILIZATION) || failed="$$failed r17-floorplan"; \
+	python3 flow/check_targets.py $(REL17_RESULTS)/6_final.def || failed="$$failed r17-targets"; \
+	python3 flow/backend_cells.py $(REL17_RESULTS)/6_final.def $(REL17_RESULTS)/6_final.v $(REL17_RESULTS)/1_2_yosys.v \
+	  --max-hold-cells $(MAX_HOLD_CELLS) --json build/rel17/backend_cells.json || failed="$$failed r17-hold-cells"; \
+	python3 flow/congestion.py $(REL17_REPORTS)/5_congestion_map.txt --slice-limit 85 || failed="$$failed r17-channel-slices"; \
+	sed -n '/congestion_map.tcl/,$$p' $(FLOW_DIR)/logs/asap7/aru/$(REL17_VARIANT)/5_1_grt.log | grep -x -E 'PASS|FAIL.*' | tail -1 \
+	  | grep -qx PASS || failed="$$failed r17-congestion"; \
+	$(MAKE) xcheck VERIFY_DIR=build/rel17/verify XCHECK_FILES="$(REL17_SIM_MODELS) $(REL17_RTL_LIST) tb/aru_xcheck_tb.sv" \
+	  || failed="$$failed r17-xcheck"; \
+	$(MAKE) rel17-sram-leakage || failed="$$failed r17-sram-leakage"; \
+	$(MAKE) rel17-sram-leakage-bad || failed="$$failed r17-sram-leakage-bad"; \
+	$(MAKE) rel17-spares || failed="$$failed r17-spares"; \
+	$(MAKE) rel17-revision-bad || failed="$$failed r17-revision-bad"; \
+	if [ -n "$$failed" ]; then echo "make signoff-r17: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-r17: every step ran and passed; the sign-off verdict is the command's own line above"
 
 clean:
 	rm -rf build/*

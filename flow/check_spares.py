@@ -15,7 +15,8 @@ cluster NN, with the cluster's tie cell spare_cNN_tielo. Checked, each a PASS or
 
 --list writes one line a spare: name, cluster, kind, cell, x and y of its lower left corner (um) and
 its orientation. --revision also reports each ID.REVISION tie cell's distance to the cell it drives
-and to its opposite tie, and fails above --revision-distance um. --write-bad DIR writes two bad
+and to its opposite tie, and fails above --revision-distance um; with --revision-value N it also
+fails unless the ties read N. --write-bad DIR writes two bad
 layouts for the check's own test: the clusters within 30 um of the core's centre taken out, and
 one spare's input moved onto a logic net.
 
@@ -165,6 +166,7 @@ def main():
     parser.add_argument("--used", help="file of spare names that an ECO has wired, one a line")
     parser.add_argument("--revision", action="store_true", help="report the ID.REVISION tie cells")
     parser.add_argument("--revision-distance", type=float, default=3.0)
+    parser.add_argument("--revision-value", type=int, help="the value that the REVISION ties must read")
     parser.add_argument("--write-bad", help="folder for the two bad layouts")
     args = parser.parse_args()
 
@@ -289,6 +291,7 @@ def main():
 
     # REVISION TIES
     if args.revision:
+        bits = {}
         for bit in range(8):
             high = f"u_regs.g_revision[{bit}].u_tie_high"
             low = f"u_regs.g_revision[{bit}].u_tie_low"
@@ -306,6 +309,7 @@ def main():
             if not loads or loads[0] not in components:
                 check(False, f"REVISION bit {bit}: {driver} drives a placed load")
                 continue
+            bits[bit] = int(driver == high)
             dx, dy = centre(driver)
             lx, ly = centre(loads[0])
             ox, oy = centre(opposite)
@@ -314,6 +318,9 @@ def main():
             check(to_load <= args.revision_distance and to_opposite <= args.revision_distance,
                   f"REVISION bit {bit} = {int(driver == high)}: {driver.split('.')[-1]} at ({dx:.2f}, {dy:.2f}),"
                   f" {to_load:.2f} um from {loads[0]}, opposite tie {to_opposite:.2f} um away")
+        if args.revision_value is not None:
+            value = sum(bit_value << bit for bit, bit_value in bits.items()) if len(bits) == 8 else None
+            check(value == args.revision_value, f"REVISION ties read {value} (expected {args.revision_value})")
 
     if args.list:
         with open(args.list, "w") as out:

@@ -1,7 +1,14 @@
 # RELEASE 1.7, THE TWO-PORT DERIVATIVE
 # Release 1.4.1's function at the base grade's clocks on the frozen outline and pins, with the
-# {max, sum} pairs in the two-port memory in place of the 128x64.
+# {max, sum} pairs in the two-port memory in place of the 128x64. Every other setting is the base
+# grade's, each judged again on this floorplan at placement, after the tree and at global route
+# (runs/release-17.rst).
 export MACRO_NAMES = fakeram_256x64 fakeregfile_64x64
+
+# FLOORPLAN
+# The memory stands where the 128x64 stood, in MY against the inner column (flow/macros.tcl). Turned
+# R180, with the read data at its north end, the layout lost its bank channel margin by chance of
+# placement: M3 at 85.25% in the band's slice and an overflow of 1 at global route (run r17-2).
 
 # GDS MERGE
 # The platform lets only the fakeram masters go without a GDS cell, by name.

@@ -75,7 +75,9 @@ if {[llength $scalars] != 1} {
 lassign [master_size [master_of [lindex $scalars 0]]] scalar_width scalar_height
 set scalar_x [on_grid [expr {$inner_x + $bank_width}] $core_x0 $site up]
 set scalar_y [on_grid [expr {$core_y1 - $scalar_height}] 0 $grid_y down]
-place_macro -macro_name [lindex $scalars 0] -location [list $scalar_x $scalar_y] -orientation MY -exact
+# PAIRS_ORIENTATION turns it for a trial; R180 keeps the pins east with their order reversed.
+set scalar_orientation [expr {[info exists ::env(PAIRS_ORIENTATION)] ? $::env(PAIRS_ORIENTATION) : "MY"}]
+place_macro -macro_name [lindex $scalars 0] -location [list $scalar_x $scalar_y] -orientation $scalar_orientation -exact
 
 foreach name [concat $banks $scalars] {
   [$block findInst $name] setPlacementStatus FIRM

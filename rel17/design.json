@@ -65,8 +65,8 @@
       "+test=core_reset",
       "+test=fab_reset",
       "+test=protocol",
-      "+test=ahb",
-      "+test=workload +then=stream",
+      "+test=ahb +then=stream",
+      "+test=workload",
       "+test=error_info +then=multiple"
     ],
     "timescale": "1ns/1ps"
