@@ -102,3 +102,20 @@ aru_r141,setup_slack_ns,0.016945
 aru_r141,synth_cells,50574
 aru_r141,timed_endpoints,53016
 aru_r141,wire_length_um,403500
+aru_tp,bench_head_cycles,64
+aru_tp,block_leakage_mw,1.2099
+aru_tp,cell_area_um2,8736.89
+aru_tp,cell_leakage_mw,0.0498014
+aru_tp,core_area_um2,29553.5
+aru_tp,die_area_um2,31070.3
+aru_tp,excepted_endpoints,380
+aru_tp,exceptions,31
+aru_tp,hold_slack_ns,0.005334
+aru_tp,logic_power_mw,20.6844
+aru_tp,max_delays_ns,0.941176
+aru_tp,period_ns,0.941176
+aru_tp,power_mw,84.9342
+aru_tp,setup_slack_ns,0.016371
+aru_tp,synth_cells,50471
+aru_tp,timed_endpoints,53028
+aru_tp,wire_length_um,395872
