@@ -351,6 +351,148 @@ A chip is built with one part's layout and timed with that part's views;
 the derivative's LEF, netlists, SPEF, timing models and hand-off SDCs are
 its own.
 
+The two-port derivative, release 1.7
+------------------------------------
+
+Release 1.7 is release 1.4.1's function with the {max, sum} pairs held in
+the kit's two-port memory ``fakeregfile_64x64`` (the two-port pairs memory)
+in place of the 128x64 SRAM (:doc:`spec`, The two-port derivative). It is a
+drop-in for release 1.4.1:
+
+- The outline is the frozen one, die 155.088 x 200.340 um = 31,070.3 um²,
+  and the abstract's pins equal release 1.2.1's (``flow/compare_lef_pins.py``
+  on the two LEFs, run by ``make signoff``).
+- Ports, clocks, modes, register map, port budgets and constraints are
+  release 1.4.1's, at the base grade's 1.0625 GHz.
+- ID reads 0x41520504 (REVISION 5, LANES 4), so software tells it from
+  release 1.4.1 by REVISION (:doc:`interface`, Release 1.7).
+
+The memory stands where the 128x64 stood, at the top of the core against the
+inner bank column. Behind the pins every cell, place and wire is laid out
+anew by the full flow.
+
+Cycle timing
+~~~~~~~~~~~~
+
+The pairs write and the scalar unit's reads each have a port of their own,
+so scalar reads never wait and the scalar unit takes exactly 50 cycles from
+start to results (an RTL assertion in every bench run). On the same traffic
+the port timing is release 1.4.1's except where a scalar read would have
+waited behind a pairs write, which in release 1.4.1 happens whenever a beat
+0 is written in a cycle in which the scalar unit reads. There a head's
+merge can start earlier, and from that point ``in_ready`` and ``out_valid``
+can change in other cycles. Data, head order and the sum of the error
+counters are the same. A top-level testbench that compares port cycles
+with release 1.4.1's must allow for this.
+
+A copy of a packet that arrives after release 1.7 has retired its head, but
+before release 1.4.1 would have, is counted as a late copy (RANGE_COUNT)
+instead of a duplicate (DUP_COUNT), and ERROR_INFO's KIND follows.
+
+A link that raises ``in_first`` on every beat no longer holds the output.
+Every beat after the first cuts a packet, which FRAME_COUNT counts, and the
+heads whose packets had all arrived before the stream are sent during it.
+With ``out_ready`` held high, the last beat of the k-th of them leaves
+within 64·k + 100 cycles of the stream's first beat. The bench's stream run
+gives these cycles from the stream's first beat to each waiting head's last
+beat. Release 1.4.1's RTL misses every bound, and FRAME_COUNT reads 2,048 on
+both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Head k
+     - Bound, 64·k + 100
+     - Release 1.7
+     - Release 1.4.1's RTL
+   * - 1
+     - 164
+     - 128
+     - 2,178
+   * - 2
+     - 228
+     - 192
+     - 2,242
+   * - 3
+     - 292
+     - 256
+     - 2,286
+   * - 4
+     - 356
+     - 320
+     - 2,318
+
+Area and power
+~~~~~~~~~~~~~~
+
+Beside release 1.4.1, each from its own sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4.1 (signoff-22)
+     - Release 1.7 (signoff-31)
+   * - cell area
+     - 8,742.1 um²
+     - 8,736.9 um²
+   * - macro area
+     - 5,979.1 um²
+     - 5,852.0 um²
+   * - standard-cell leakage at TT
+     - 0.0521 mW
+     - 0.0498 mW
+   * - logic power, workload at TT
+     - 20.47 mW (est.)
+     - 20.68 mW (est.)
+   * - static IR drop, worst rail
+     - 0.87% (est.)
+     - 1.59% VSS, 1.28% VDD (est.)
+   * - share of the 3% left to the chip grid
+     - 2.13%
+     - 1.41%
+
+The IR drop is worst at the two-port memory (``u_pairs.u_macro``, at (54.94,
+182.4) um), the densest load on the block's grid (:doc:`spec`, Power grid of
+the two-port derivative). At 1.59% of the 3% it leaves the chip grid above
+the block less of the 3% than release 1.4.1 does. The whole power at TT on
+the workload is 84.93 mW, 64.25 mW of it the macros' stated figures (est.).
+
+Views of release 1.7
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7's views are written into ``build/views_r17`` by::
+
+   make views FLOW_VARIANT=r17 VIEWS_DIR=build/views_r17 FLOW_DERIVATIVE=tp
+
+which ``make signoff-r17`` runs. The files have the same names as the other
+releases' views (see `Views`_). The LEF's pins are release 1.4.1's, but the
+netlists, SPEF, timing models and hand-off SDCs are the derivative's own and
+must be taken from ``build/views_r17``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release
+     - Views (``make`` target, folder)
+   * - four lanes, 1.0625 GHz
+     - 1.4.1
+     - ``make signoff-r141``, ``build/views_r141``
+   * - four lanes, 1.125 GHz
+     - 1.5
+     - ``make signoff-r15``, ``build/views_r15``
+   * - four lanes, two-port pairs memory, 1.0625 GHz
+     - 1.7
+     - ``make signoff-r17``, ``build/views_r17``
+
+A chip is built with one of these layouts and timed with that part's views.
+
+The kit's Verilog model of ``fakeregfile_64x64`` has a single port and does
+not match the memory's views. A chip simulation that includes the block's
+netlist or RTL must therefore use the project's two-port model, which ``make
+rel17-sources`` writes into ``build/rel17/src/sim``.
+
 Software
 --------
 

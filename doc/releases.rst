@@ -4,13 +4,37 @@ Releases
 Each release of Rethel-ARU is a commit on main, tagged where the repository
 keeps tags. This note keeps every release's change, its sign-off, what was
 open at the time and its own targets and results, each figure with the run
-that made it. The targets and results of the current parts, releases 1.4.1,
-1.5 and 1.6, are in the README.
+that made it. The targets and results of the current parts, releases 1.5,
+1.6 and 1.7, are in the README.
 
 In every release the views themselves (GDS, abstract LEF, Liberty models at
 SS, TT and FF for each mode, netlists, SPEF and the stand-alone SDCs) are
 build results and are not committed: ``make views`` writes them into
 ``build/views``.
+
+Release 1.7
+-----------
+
+Release 1.7 is the two-port derivative: release 1.4.1's function with the
+{max, sum} pairs held in the kit's two-port memory ``fakeregfile_64x64`` in
+place of the 128x64, at the base grade's clock on the frozen outline with
+release 1.2.1's pins. It is a drop-in for release 1.4.1, and ID reads
+0x41520504 (REVISION 5, LANES 4). Since the scalar unit's reads never wait,
+finding G10 of the sixth review is removed at its cause in this part. It
+stays open in releases 1.5 and 1.6. Its sources are release 1.4.1's patched
+copies with the patches in ``rel17/``, and its own settings are in
+``flow/derivative_tp.mk``. Its plan is the specification's section on the
+two-port derivative, its review the design review's eighth, and its run
+record ``runs/release-17.rst``.
+
+Its release layout (run r17-3) was signed off in the working tree in run
+signoff-31, ``SIGNOFF PASS aru_tp: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record``. ``make signoff-r17`` in the
+working tree rebuilt that layout byte for byte (routed DEF MD5
+6271eebc4fc340066dfcb6eccb22eba7), with ``VIEWS PASS`` on
+``build/views_r17`` and the routed netlist proved equal to the derivative's
+RTL (``make rel17-equiv``). Release 1.7 is commit 0f8b52d, code and record.
+``make signoff`` on a clean checkout of it is run signoff-32.
 
 Release 1.6
 -----------
@@ -36,6 +60,68 @@ aru_l2: 29 passed`` with the record equal and every own check passing
 tb/README; 985bd73 fixes that, and ``make signoff`` on a clean checkout of
 it (signoff-30, 143 minutes) rebuilt all four releases byte for byte with
 ``SIGNOFF PASS`` for each and every own check passing.
+
+
+Open items at release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The README listed these as open when release 1.6 was the newest part. The
+README keeps those that still concern releases 1.5, 1.6 and 1.7, and G10 is
+closed in release 1.7.
+
+- M1 of the fifth review. No run shows a synchronizer's first stage missing
+  an edge, which is why MULTIPLE is taken from the count registers. A skew
+  mode that told the two forms apart was tried only on a scratch copy of
+  the bench (runs/release-141).
+- Shift setup at SS fell from +718.1 to +603.8 ps in release 1.4.1, on the
+  clear request's register that the new logic reads. It is met.
+- Hold at FF is +3.6 ps, against +5.8 ps in release 1.3. The flow repairs
+  hold to its 5 ps margin, and its own routed analysis reads 1.4 ps more
+  than sign-off.
+- Worst setup at SS is +16.9 ps, against +38.5 ps in release 1.1. The
+  threshold swap keeps 10 ps in its own view, and the SRAMs' early clocks
+  leave the write data little more (+37.5 ps at SS in release 1.2).
+- The ECO used 91 spares against the plan's 51, because the mapping rebuilds
+  the read's address decode. Its 18 long nets with no spare buffer within
+  30 um of the driver meet the slew limit at SS without one.
+- Mutants 17 and 92 (lane 3's valid bits) are argued unobservable, but
+  their proofs stopped undecided, so ``make mutant-proofs`` fails on them
+  (runs/mutants-1).
+- Mutant 11's verdict in sign-off depends on the machine's load. The proof
+  in runs/mutants-1 shows it unobservable.
+- Sign-off's rtl check rests part of its 31,332 compare points on random
+  simulation. Our equivalence check of the netlist is a full proof.
+- The SRAM timing and power figures rest on typical-only views and are
+  estimates.
+- The timing models hold for BUFx4 drivers at the inputs and clock pins and
+  for loads of 1 to 20 fF at the outputs. Input values do not follow the
+  driver's slew (runs/handoff-2).
+- ERROR_INFO's rule that fab takes the fields through one register and
+  VALID through two rests on the crossing bound, since zero-delay
+  simulation has no skew between the synchronizer's bits. One sentence of
+  release 1.3's plan (a waiting beat 0 dropped as a duplicate after a
+  younger framing error) may describe a case that the RTL never makes, and
+  it is not tested.
+- Release 1.5's IR drop is 1.67% of the 3%, against 0.92% at the base
+  grade, because its M5 straps are twice as far apart; that was the one
+  change of several that brought the bank channel's band under 85%
+  (84.31%, 0.7 points of margin). Why the channel-only variants did not is
+  not known (runs/release-15).
+- Release 1.5's hold at FF is +4.3 ps, on a scan hop, under the repair's
+  5 ps margin as the flow's extraction judges it (review finding G9).
+- Review finding G10, for both grades: a link that raises ``in_first`` on
+  every beat holds off the scalar unit's reads for as long as that stream
+  lasts. The fix changes cycle behaviour and is left for a later release;
+  no bench run covers the case.
+- The synchronizer MTBF figures of the grade are estimates, since the kit
+  has no metastability data.
+- Release 1.6's logic power is 20.37 mW against its goal of 20.46 mW, and
+  its hold at FF is +4.0 ps on a scan hop, under the repair's 5 ps margin.
+- Release 1.6's bank channel holds more write-rotator wire than release
+  1.4's on the same logic (31,133 against 25,264 um). The rotator stands
+  further south, below the band, with the held registers that lost their
+  room north of the banks; that this is the cause is not shown
+  (runs/release-16).
 
 Release 1.5
 -----------
@@ -193,6 +279,43 @@ Release 1.4.1's make targets:
      - the change onto the spares, the metal-only stage in the flow variant
        ``r141``, the proof of its netlist, the spare check with the used
        spares left out, and ``runs/release141_layout.png``
+
+Targets and results of release 1.4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4.1's figures come from run signoff-22, ``make signoff`` on a
+clean checkout of commit 64e31a0, with our own checks on the same layout. A
+figure marked signoff-19 is release 1.4's, which the metal-only ECO keeps.
+Figures marked (est.) rest on the SRAMs' typical-only timing and power views
+and are estimates.
+
+.. csv-table::
+   :header: "Target", "Limit (1.4.1)", "Release 1.4.1 (signoff-22)", "Checked by"
+   :widths: 30 20 30 20
+
+   "clk_core setup, func, SS / TT / FF (SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty)", "≥ 0 at 941.176 ps", "+16.9 / +176.3 / +246.1 ps (est.)", "sign-off slack"
+   "hold at FF, both modes, 8 ps uncertainty", "≥ 0", "+3.6 ps (est.)", "sign-off slack"
+   "clk_fab, func", "400 MHz, asynchronous", "met at every corner", "sign-off slack"
+   "shift mode, both clocks, setup at SS and hold at FF", "200 MHz", "setup +603.8 ps, hold +3.6 ps", "sign-off slack (shift)"
+   "port-register spread from the mean clock arrival", "47.1 ps in func, 250 ps in shift (5% of the period)", "38.2 ps", "sign-off clocks (port_skew)"
+   "standard-cell leakage at TT", "at most 0.0795 mW", "0.0521 mW", "sign-off goals (``cell_leakage_mw``), ``signoff/sram_leakage.py``"
+   "whole leakage at TT", "recorded", "1.212 mW, of which 1.1601 mW is the nine SRAMs' view figure", "sign-off figure ``block_leakage_mw``"
+   "logic power, workload at TT", "at most 21.055 mW", "20.47 mW (est.)", "sign-off goals"
+   "cell area", "at most 8,839.98 um²", "8,742.1 um² (90.5 of it spares)", "sign-off goals"
+   "hold cells", "at most 1,708", "620", "``flow/backend_cells.py``"
+   "SLVT share", "at most 28% of cells", "7.5%", "``flow/check_targets.py``"
+   "static IR drop per rail", "3%", "0.87% (est.)", "sign-off ir"
+   "head_cycles, sustained workload", "at most 64", "64", "sign-off goals (bench)"
+   "read latency, read address to egress register", "at most 15 cycles", "14 (signoff-10, same read path), assertions held", "RTL assertions in every bench run"
+   "scan", "16 balanced chains, full scan", "15 chains of 639 flops and one of 640 (signoff-19), all 16 shifted through", "``flow/scan_shift_sim.py``"
+   "outline and die area", "31,070.3 um² (31,070.2 to 31,070.4)", "155.088 x 200.340 um = 31,070.3 um²", "sign-off goals, floorplan check"
+   "bank channel in 4.6 um slices", "no layer above 85%", "83.8% (M7) the highest", "``flow/congestion.py``"
+   "global-route overflow", "0", "0", "``flow/congestion.py``"
+   "spare cells", "at least 1% of the placed cells, every cell within 25 um of a cluster", "705 of 56,222 (1.25%) in 47 clusters, 17.97 um the largest distance (signoff-19). 91 used by the ECO, the other 614 still tied", "``flow/check_spares.py``"
+   "equivalence of the routed netlist with the release's RTL", "full proof", "equivalent", "``make rel141-equiv``, sign-off equiv and rtl"
+   "hand-off views against sign-off", "``HANDOFF PASS``", "``HANDOFF PASS``", "``make views-check``"
+   "abstract pins against release 1.2.1's", "equal", "856 of 856 equal to release 1.4's, whose LEF equals release 1.2.1's byte for byte (signoff-19)", "``flow/compare_lef_pins.py``"
+   "sign-off verdict", "``SIGNOFF PASS``", "``SIGNOFF PASS``, 30 passed", "sign-off (``signoff/aru_r141.toml``)"
 
 Release 1.4
 -----------

@@ -7,8 +7,8 @@ export MACRO_NAMES = fakeram_256x64 fakeregfile_64x64
 
 # FLOORPLAN
 # The memory stands where the 128x64 stood, in MY against the inner column (flow/macros.tcl). Turned
-# R180, with the read data at its north end, the layout lost its bank channel margin by chance of
-# placement: M3 at 85.25% in the band's slice and an overflow of 1 at global route (run r17-2).
+# R180, with the read data at its north end, global route found M3 at 85.25% in the bank channel's
+# band and an overflow of 1 (run r17-2), far from the memory; the cause is not shown.
 
 # GDS MERGE
 # The platform lets only the fakeram masters go without a GDS cell, by name.

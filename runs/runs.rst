@@ -848,3 +848,66 @@ fix and the figures before and after.
      - 0
      - 6,249
      - :doc:`release-16`
+   * - r17-1
+     - variant r17t, a first cut of release 1.7's RTL, the memory in MY, the base grade's settings: routed
+     - +10.0 (flow)
+     - 0
+     - +6.6 (flow)
+     - 0
+     - 0
+     -
+     - :doc:`release-17`
+   * - r17-2
+     - r17-1 with the memory turned R180: stopped at global route, overflow 1, bank channel M3 85.25% in one slice
+     - +22.5 (placed)
+     -
+     -
+     - 1
+     -
+     -
+     - :doc:`release-17`
+   * - r17-3
+     - the release RTL's netlist with r17-1's settings, variants r17a and r17 byte-identical: the release layout
+     - +16.4 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0
+     - 8,737
+     - :doc:`release-17`
+   * - stream-1
+     - the bench's stream run on release 1.7's sources: the four waiting heads out at 128 to 320 cycles against bounds of 164 to 356
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release-17`
+   * - stream-2
+     - the same run on release 1.4.1's RTL: fails on the bound alone, the heads out at 2,178 to 2,318 cycles
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release-17`
+   * - signoff-31
+     - sign-off of r17-3 in the working tree with --record: SIGNOFF PASS aru_tp, 28 passed; make signoff-r17 on the same layout: SIGNOFF PASS aru_tp, 29 passed, record equal, HANDOFF PASS, every own check passed
+     - +16.4 func, +743.2 shift (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0
+     - 8,737
+     - :doc:`release-17`
+   * - ci-19
+     - CI on a clean clone of 4844ec8, release 1.7's sources: passed in 40.0 minutes with four layout threads, beside signoff-31, make signoff-r17 and signoff-32
+     -
+     -
+     -
+     -
+     -
+     -
+     -
