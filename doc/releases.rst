@@ -34,7 +34,7 @@ working tree rebuilt that layout byte for byte (routed DEF MD5
 6271eebc4fc340066dfcb6eccb22eba7), with ``VIEWS PASS`` on
 ``build/views_r17`` and the routed netlist proved equal to the derivative's
 RTL (``make rel17-equiv``). Release 1.7 is commit 0f8b52d, code and record.
-``make signoff`` on a clean checkout of it is run signoff-32.
+``make signoff`` on a clean checkout of it is run signoff-32 (194 minutes): ``SIGNOFF PASS`` for releases 1.4 (29 passed), 1.4.1 (30 passed), 1.5 (29 passed), 1.6 (29 passed) and 1.7 (``SIGNOFF PASS aru_tp: 29 passed``, record equal), ``HANDOFF PASS`` for each, and ``make signoff: releases 1.4, 1.4.1, 1.5, 1.6 and 1.7, every step ran and passed``. Its five routed DEFs are those of signoff-30 and of run r17-3 byte for byte (release 1.7's MD5 6271eebc4fc340066dfcb6eccb22eba7).
 
 Release 1.6
 -----------

@@ -40,8 +40,14 @@ Sign-off runs
 - ``make signoff-r17`` in the working tree on the same sources rebuilt the
   layout byte for byte (routed DEF MD5 6271eebc4fc340066dfcb6eccb22eba7)
   and ran every own check (below).
-- signoff-32, ``make signoff`` on a clean checkout of the release commit
-  0f8b52d: see the README.
+- signoff-32, ``make signoff`` on a clean checkout of the release commit 0f8b52d
+  (194 minutes): ``SIGNOFF PASS`` for releases 1.4 (29 passed), 1.4.1 (30
+  passed), 1.5 (29 passed), 1.6 (29 passed) and 1.7 (``SIGNOFF PASS aru_tp:
+  29 passed``, record equal), ``HANDOFF PASS`` for each, and ``make signoff:
+  releases 1.4, 1.4.1, 1.5, 1.6 and 1.7, every step ran and passed``. Its
+  five routed DEFs are those of signoff-30 and of run r17-3 byte for byte
+  (release 1.7's MD5 6271eebc4fc340066dfcb6eccb22eba7). Excerpt:
+  ``runs/reports/signoff-32-aru_tp.txt``.
 
 .. image:: release17_layout.png
    :alt: release 1.7: the routed layout of the two-port derivative

@@ -911,3 +911,21 @@ fix and the figures before and after.
      -
      -
      -
+   * - ci-20
+     - CI on a clean clone of 346a744: passed in 31.4 minutes with four layout threads, beside signoff-32
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-32
+     - make signoff on a clean checkout of 0f8b52d, the release 1.7 commit: releases 1.4, 1.4.1, 1.5, 1.6 and 1.7 SIGNOFF PASS (29, 30, 29, 29 and 29 passed, aru_tp record equal), HANDOFF PASS for each, every own check passed, the five routed DEFs as in signoff-30 and r17-3; 194 minutes beside ci-20
+     - +16.4 func, +743.2 shift (sign-off, 1.7)
+     - 0
+     - +5.3 (sign-off, 1.7)
+     - 0
+     - 0
+     - 8,737
+     - :doc:`release-17`
