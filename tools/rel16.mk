@@ -19,6 +19,16 @@ $(REL16_SYNTH_DIR)/aru.v: tools/synth.tcl constraints/aru_func.sdc $(REL16_RTL_F
 	  > $(REL16_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(REL16_SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(REL16_SYNTH_DIR)/synth.log
 
+# The released sources, before the fixes, give the outline: the part keeps its abstract.
+REL16_OUTLINE_NETLIST := build/fixes/rel16/synth/aru.v
+
+$(REL16_OUTLINE_NETLIST): tools/synth.tcl constraints/aru_func.sdc build/fixes/sources.txt
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	gatesyn tools/synth.tcl $(@D) $(REL16_LANES) $(addprefix build/fixes/rel16/src/,$(RTL_FILES)) \
+	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+
 # EQUIVALENCE
 # The routed netlist against the derivative's RTL at LANES = 2, with release 1.4's job: scan_en held
 # at 0, the scan outputs taken off both sides, the RVT libraries read for the threshold swap's cells
