@@ -14,6 +14,7 @@ include tools/rel16.mk
 include tools/rel17.mk
 include tb/sched.mk
 include tb/rel17.mk
+include tb/fixes.mk
 
 SIGNOFF_CONFIG := signoff/aru.toml
 SIGNOFF_OUT := build/signoff
@@ -26,11 +27,12 @@ SIGNOFF_OUT := build/signoff
 # design, the floorplan check and the SRAM leakage constant of the cell-leakage goal. Release 1.3's
 # patched model tests and bench run too, and the bench of release 1.4. Release 1.4.1's, the 1.125 GHz
 # grade's and the two-lane and two-port derivatives' configurations get the same sign-off subset, and
-# all but the grade an early check. The two derivatives' flows run through placement with the same
+# the two derivatives an early check. The two derivatives' flows run through placement with the same
 # checks; the grade's flow runs only in make signoff, to keep CI near 30 minutes. The two-port
-# derivative's in_first stream is run on release 1.4.1's sources, where it must fail.
+# derivative's in_first stream is run on release 1.4.1's sources, and the fixes' runs on the current
+# parts as released, where they must fail.
 ci: model-test vectors-check signoff-ci bench-sim place flow-check equiv-placed early floorplan-check xcheck sram-leakage sram-leakage-bad \
-  eco-model-test eco-bench rel14-bench rel141-ci rel141-early rel15-ci \
+  eco-model-test eco-bench rel14-bench rel141-ci rel15-ci fixes-before \
   rel16-ci rel16-place rel16-flow-check rel16-floorplan-check rel16-equiv-placed rel16-early \
   rel17-ci rel17-stream-r141 rel17-place rel17-flow-check rel17-floorplan-check rel17-equiv-placed rel17-early \
   rel17-sram-leakage rel17-sram-leakage-bad
@@ -253,15 +255,16 @@ CONGESTION_MAP := $(FLOW_DIR)/reports/asap7/aru/$(FLOW_VARIANT)/5_congestion_map
 # Release 1.2: at most a third of release 1.1's 5,125 hold cells (flow/backend_cells.py).
 MAX_HOLD_CELLS := 1708
 
+# The current parts, releases 1.5, 1.6 and 1.7. Releases 1.4 and 1.4.1 (signoff-r14, signoff-r141, the
+# latter a metal change of the former's layout) and the earlier releases keep their targets, outside
+# this one and CI; README.rst names the commit at which they last ran.
 signoff:
 	failed=; \
-	$(MAKE) signoff-r14 || failed="$$failed release-1.4"; \
-	$(MAKE) signoff-r141 || failed="$$failed release-1.4.1"; \
 	$(MAKE) signoff-r15 || failed="$$failed release-1.5"; \
 	$(MAKE) signoff-r16 || failed="$$failed release-1.6"; \
 	$(MAKE) signoff-r17 || failed="$$failed release-1.7"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: releases 1.4, 1.4.1, 1.5, 1.6 and 1.7, every step ran and passed"
+	echo "make signoff: releases 1.5, 1.6 and 1.7, every step ran and passed"
 
 .PHONY: signoff-13
 signoff-13:
@@ -547,6 +550,31 @@ signoff-r141:
 	if [ -n "$$failed" ]; then echo "make signoff-r141: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-r141: every step ran and passed; the sign-off verdict is the command's own line above"
 
+# FIXES OF THE CURRENT PARTS
+# Releases 1.5, 1.6 and 1.7 take the patches in fixes/ after their own: the AHB slave serves a
+# transfer at the first clk_fab edge after a fab reset, and BASE_TAG is loaded only once the last
+# merged head has left the egress. The bench runs that show both are in fixes/tb.patch.
+FIXES_PATCHES := $(sort $(wildcard fixes/*.patch))
+FIXES_BENCH_PATCHES := $(filter-out fixes/rtl.patch,$(FIXES_PATCHES))
+FIXES_BENCH_TESTS := fab_first base_hold
+
+# Each part's sources as released, before the fixes, with the fixes' bench runs: those runs must fail
+# on them (make fixes-before), and release 1.6 keeps the outline that its released netlist gives.
+FIXES_BEFORE := build/fixes
+FIXES_BEFORE_LIST := $(FIXES_BEFORE)/sources.txt
+
+$(FIXES_BEFORE_LIST): $(REL141_RTL_FILES) $(wildcard rel15/*.patch rel16/*.patch rel17/*.patch) $(FIXES_BENCH_PATCHES)
+	rm -rf $(FIXES_BEFORE)/rel15 $(FIXES_BEFORE)/rel16 $(FIXES_BEFORE)/rel17
+	for part in rel15 rel16 rel17; do \
+	  mkdir -p $(FIXES_BEFORE)/$$part/src; \
+	  cp -r $(REL141_SRC)/rtl $(REL141_SRC)/tb $(REL141_SRC)/model $(REL141_SRC)/sim $(FIXES_BEFORE)/$$part/src/; \
+	  for patch in $$(ls $$part/*.patch 2>/dev/null | sort) $(FIXES_BENCH_PATCHES); do \
+	    patch -s -p1 -d $(FIXES_BEFORE)/$$part/src < $$patch || exit 1; \
+	  done; \
+	done
+	cd $(FIXES_BEFORE) && find rel15 rel16 rel17 -type f | sort > sources.txt
+
+
 # RELEASE 1.5, THE 1.125 GHZ GRADE
 # Release 1.4.1's function laid out anew by the full flow at 888.888 ps, at the frozen outline and
 # pins, with spare cells and the REVISION ties. Its sources are release 1.4.1's copies with the
@@ -566,7 +594,7 @@ REL15_FLOW_ARGS = FLOW_VARIANT=$(REL15_VARIANT) FLOW_NETLIST=$(CURDIR)/$(REL15_S
   FLOW_FUNC_SDC=$(CURDIR)/$(REL15_FUNC_SDC) FLOW_GRADE=1125 OUTLINE_NETLIST=$(CURDIR)/$(SYNTH_DIR)/aru.v \
   'SPARE_GRID=$(REL14_SPARE_GRID)' 'KEEP_CELLS=$(REL14_KEEP_CELLS)'
 
-$(REL15_RTL_FILES) &: $(REL141_RTL_FILES) $(REL15_PATCHES)
+$(REL15_RTL_FILES) &: $(REL141_RTL_FILES) $(REL15_PATCHES) $(FIXES_PATCHES)
 	$(MAKE) rel15-sources
 
 .PHONY: rel15-sources rel15-bench rel15-bench-sim rel15-place rel15-layout rel15-paths rel15-spares rel15-picture
@@ -574,13 +602,13 @@ $(REL15_RTL_FILES) &: $(REL141_RTL_FILES) $(REL15_PATCHES)
 rel15-sources: $(REL141_RTL_FILES)
 	rm -rf $(REL15_SRC); mkdir -p $(REL15_SRC)
 	cp -r $(REL141_SRC)/rtl $(REL141_SRC)/tb $(REL141_SRC)/model $(REL141_SRC)/sim $(REL15_SRC)/
-	for patch in $(REL15_PATCHES); do patch -s -p1 -d $(REL15_SRC) < $$patch || exit 1; done
+	for patch in $(REL15_PATCHES) $(FIXES_PATCHES); do patch -s -p1 -d $(REL15_SRC) < $$patch || exit 1; done
 
 rel15-bench: $(REL15_RTL_FILES)
 	signoff run signoff/aru_1125.toml --only lock,design,bench --out $(SIGNOFF_OUT)/r15_bench
 
 rel15-bench-sim: $(REL15_RTL_FILES)
-	$(MAKE) bench-sim VERIFY_DIR=build/rel15/verify BENCH_TESTS="$(BENCH_TESTS) error_info multiple" \
+	$(MAKE) bench-sim VERIFY_DIR=build/rel15/verify BENCH_TESTS="$(BENCH_TESTS) error_info multiple $(FIXES_BENCH_TESTS)" \
 	  BENCH_FILES="$(REL15_SIM_MODELS) $(REL15_RTL_LIST) $(REL15_SRC)/tb/aru_tb.sv"
 
 rel15-place: $(REL15_SYNTH_DIR)/aru.v $(SYNTH_DIR)/aru.v
@@ -677,10 +705,10 @@ REL16_OUTLINE := $(FLOW_DIR)/outline_$(REL16_VARIANT).mk
 # cell in the band 25.7 um from the nearest cluster (run r16-3).
 REL16_SPARE_GRID := 25 22
 REL16_FLOW_ARGS = FLOW_VARIANT=$(REL16_VARIANT) FLOW_NETLIST=$(CURDIR)/$(REL16_SYNTH_DIR)/aru.v \
-  FLOW_DERIVATIVE=l2 FLOW_OUTLINE_FILE=$(REL16_OUTLINE) \
+  FLOW_DERIVATIVE=l2 FLOW_OUTLINE_FILE=$(REL16_OUTLINE) OUTLINE_NETLIST=$(CURDIR)/$(REL16_OUTLINE_NETLIST) \
   'SPARE_GRID=$(REL16_SPARE_GRID)' 'KEEP_CELLS=$(REL14_KEEP_CELLS)'
 
-$(REL16_RTL_FILES) &: $(REL141_RTL_FILES) $(REL16_PATCHES)
+$(REL16_RTL_FILES) &: $(REL141_RTL_FILES) $(REL16_PATCHES) $(FIXES_PATCHES)
 	$(MAKE) rel16-sources
 
 .PHONY: rel16-sources rel16-bench rel16-bench-sim rel16-place rel16-layout rel16-paths rel16-spares rel16-picture
@@ -688,20 +716,21 @@ $(REL16_RTL_FILES) &: $(REL141_RTL_FILES) $(REL16_PATCHES)
 rel16-sources: $(REL141_RTL_FILES)
 	rm -rf $(REL16_SRC); mkdir -p $(REL16_SRC)
 	cp -r $(REL141_SRC)/rtl $(REL141_SRC)/tb $(REL141_SRC)/model $(REL141_SRC)/sim $(REL16_SRC)/
-	for patch in $(REL16_PATCHES); do patch -s -p1 -d $(REL16_SRC) < $$patch || exit 1; done
+	for patch in $(REL16_PATCHES) $(FIXES_PATCHES); do patch -s -p1 -d $(REL16_SRC) < $$patch || exit 1; done
 	grep -q 'parameter int LANES = 2' $(REL16_SRC)/rtl/aru.sv
 
 rel16-bench: $(REL16_RTL_FILES)
 	signoff run signoff/aru_l2.toml --only lock,design,bench --out $(SIGNOFF_OUT)/r16_bench
 
-rel16-place: $(REL16_SYNTH_DIR)/aru.v
+rel16-place: $(REL16_SYNTH_DIR)/aru.v $(REL16_OUTLINE_NETLIST)
 	$(MAKE) place $(REL16_FLOW_ARGS)
 
-rel16-layout: $(REL16_SYNTH_DIR)/aru.v
+rel16-layout: $(REL16_SYNTH_DIR)/aru.v $(REL16_OUTLINE_NETLIST)
 	$(MAKE) layout $(REL16_FLOW_ARGS)
 
 rel16-bench-sim: $(REL16_RTL_FILES)
-	$(MAKE) bench-sim VERIFY_DIR=build/rel16/verify BENCH_TESTS="$(BENCH_TESTS) error_info multiple" BENCH_PLUSARGS=+lanes=2 \
+	$(MAKE) bench-sim VERIFY_DIR=build/rel16/verify BENCH_TESTS="$(BENCH_TESTS) error_info multiple $(FIXES_BENCH_TESTS)" \
+	  BENCH_PLUSARGS=+lanes=2 \
 	  BENCH_FILES="$(REL16_SIM_MODELS) $(REL16_RTL_LIST) $(REL16_SRC)/tb/aru_tb.sv"
 
 # CI on the derivative: the sign-off subset, and the placed layout's constraints, floorplan, spares'
@@ -725,7 +754,7 @@ rel16-early:
 	signoff run signoff/aru_l2.toml --early $(FLOW_DIR)/aru_placed_$(REL16_VARIANT).def --out $(SIGNOFF_OUT)/r16_early
 
 # Any stage of the flow on the derivative, such as rel16-flow-grt.
-rel16-flow-%: $(REL16_SYNTH_DIR)/aru.v
+rel16-flow-%: $(REL16_SYNTH_DIR)/aru.v $(REL16_OUTLINE_NETLIST)
 	$(MAKE) flow-$* $(REL16_FLOW_ARGS)
 
 # The worst setup path of each class at a stage (PATH_STAGE=3_place, 4_cts or 5_1_grt).
@@ -839,7 +868,7 @@ REL17_FLOW_ARGS = FLOW_VARIANT=$(REL17_VARIANT) FLOW_NETLIST=$(CURDIR)/$(REL17_S
   FLOW_DERIVATIVE=tp OUTLINE_NETLIST=$(CURDIR)/$(SYNTH_DIR)/aru.v \
   'SPARE_GRID=$(REL14_SPARE_GRID)' 'KEEP_CELLS=$(REL14_KEEP_CELLS)'
 
-$(REL17_RTL_FILES) &: $(REL141_RTL_FILES) $(REL17_PATCHES)
+$(REL17_RTL_FILES) &: $(REL141_RTL_FILES) $(REL17_PATCHES) $(FIXES_PATCHES)
 	$(MAKE) rel17-sources
 
 .PHONY: rel17-sources rel17-bench rel17-place rel17-layout rel17-paths rel17-spares rel17-picture
@@ -847,7 +876,7 @@ $(REL17_RTL_FILES) &: $(REL141_RTL_FILES) $(REL17_PATCHES)
 rel17-sources: $(REL141_RTL_FILES)
 	rm -rf $(REL17_SRC); mkdir -p $(REL17_SRC)
 	cp -r $(REL141_SRC)/rtl $(REL141_SRC)/tb $(REL141_SRC)/model $(REL141_SRC)/sim $(REL17_SRC)/
-	for patch in $(REL17_PATCHES); do patch -s -p1 -d $(REL17_SRC) < $$patch || exit 1; done
+	for patch in $(REL17_PATCHES) $(FIXES_PATCHES); do patch -s -p1 -d $(REL17_SRC) < $$patch || exit 1; done
 	test -s $(REL17_SRC)/rtl/aru_pairs_memory.sv -a -s $(REL17_SRC)/sim/fakeregfile_64x64.sv
 
 rel17-bench: $(REL17_RTL_FILES)

@@ -62,8 +62,8 @@
       "+test=backpressure +lanes=2",
       "+test=errors +lanes=2",
       "+test=window +then=enable +lanes=2",
-      "+test=core_reset +lanes=2",
-      "+test=fab_reset +lanes=2",
+      "+test=core_reset +then=base_hold +lanes=2",
+      "+test=fab_reset +then=fab_first +lanes=2",
       "+test=protocol +lanes=2",
       "+test=ahb +lanes=2",
       "+test=workload +lanes=2",

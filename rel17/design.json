@@ -62,8 +62,8 @@
       "+test=backpressure",
       "+test=errors",
       "+test=window +then=enable",
-      "+test=core_reset",
-      "+test=fab_reset",
+      "+test=core_reset +then=base_hold",
+      "+test=fab_reset +then=fab_first",
       "+test=protocol",
       "+test=ahb +then=stream",
       "+test=workload",

@@ -1,7 +1,7 @@
 # RELEASE 1.7 BENCH
-# The derivative's bench in the four-state simulator: every run of release 1.4.1 and the stream run,
-# on the derivative's RTL and memory models.
-REL17_BENCH_TESTS = $(BENCH_TESTS) error_info multiple stream
+# The derivative's bench in the four-state simulator: every run of release 1.4.1, the stream run and the
+# fixes' runs, on the derivative's RTL and memory models.
+REL17_BENCH_TESTS = $(BENCH_TESTS) error_info multiple stream $(FIXES_BENCH_TESTS)
 REL17_STREAM_DIR := build/rel17/stream_r141
 
 .PHONY: rel17-bench-sim rel17-stream-r141
