@@ -575,6 +575,24 @@ $(FIXES_BEFORE_LIST): $(REL141_RTL_FILES) $(wildcard rel15/*.patch rel16/*.patch
 	cd $(FIXES_BEFORE) && find rel15 rel16 rel17 -type f | sort > sources.txt
 
 
+# SYNCHRONIZER MTBF
+# The estimates of the specification's Synchronizer MTBF, from each current part's routed netlist and
+# SS parasitics in its views (make signoff-r15, -r16 and -r17 write them).
+.PHONY: mtbf
+mtbf:
+	mkdir -p build/mtbf
+	failed=; \
+	for part in "r15 aru_1125_func 888.888 fakeram7_128x64" "r16 aru_func 941.176 fakeram7_128x64" \
+	  "r17 aru_func 941.176 fakeregfile_64x64"; do \
+	  set -- $$part; \
+	  SYNC_NETLIST=build/views_$$1/aru.v SYNC_SDC=constraints/$$2.sdc SYNC_SPEF=build/views_$$1/aru_ss.spef \
+	    SYNC_REPORT=build/mtbf/$$1.tsv MACRO_NAMES="fakeram_256x64 $$4" \
+	    timeout 900 openroad -no_init -no_splash -exit flow/sync_timing.tcl > build/mtbf/$$1.log 2>&1 \
+	    || { failed="$$failed $$1"; continue; }; \
+	  echo "$$1:"; python3 flow/sync_mtbf.py build/mtbf/$$1.tsv --core-period-ps $$3 || failed="$$failed $$1"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make mtbf: failed:$$failed"; exit 1; fi
+
 # RELEASE 1.5, THE 1.125 GHZ GRADE
 # Release 1.4.1's function laid out anew by the full flow at 888.888 ps, at the frozen outline and
 # pins, with spare cells and the REVISION ties. Its sources are release 1.4.1's copies with the
