@@ -7,7 +7,7 @@ FIXES_BEFORE_DIR := build/fixes/verify
 
 .PHONY: fixes-before
 
-fixes-before: $(FIXES_BEFORE_LIST)
+fixes-before: build/fixes/sources.txt
 	failed=; \
 	for part in rel15 rel16 rel17; do \
 	  src=$(FIXES_BEFORE)/$$part/src; \
