@@ -38,9 +38,8 @@ All other bits read 0, and every field reads 0 while VALID is 0. Writes to
 - First error only: the register takes the first error that the three error
   counters count after a counter clear or a core reset, and later errors
   leave it as it is until the next clear or core reset. First means first
-  counted, not oldest beat: a held beat 0 that waits can be dropped as a
-  duplicate after a younger beat's framing error has been counted. The core
-  holds VALID at 1 exactly while one of the three counts is not 0.
+  counted. The core holds VALID at 1 exactly while one of the three counts
+  is not 0.
 - Same events as the counters: a capture happens in the core cycle in which
   an event reaches the counters (the registered ``dup_event``,
   ``range_event`` and ``frame_event``), and a clear in that same cycle wins,

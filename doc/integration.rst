@@ -50,6 +50,13 @@ Clocks and resets
 - ``rst_core_n`` and ``rst_fab_n`` are asynchronous, active low, and
   synchronized inside in assertion and release. A reset must last at least
   two cycles of its clock to be seen, and the clocks must run during it.
+- The AHB master must be reset with ``rst_fab_n``, or hold HTRANS IDLE while
+  it is low, as AHB-Lite asks of a master in reset. In releases 1.5, 1.6
+  and 1.7 the slave takes a transfer at the first ``clk_fab`` edge after the
+  release, so it samples the bus during the reset too.
+- ``clk_fab`` may stop between AHB transfers while CTRL.CLEAR reads 0, and
+  the core goes on. A write of CTRL or BASE_TAG reaches the core only after
+  one more ``clk_fab`` edge.
 - Port budgets count from the mean clock arrival at the block's registers:
   376 ps for the ingress, 425 ps for the egress and 1.25 ns for AHB in
   functional mode, 2 ns in shift mode at 5 ns. Each hand-off SDC gives them
@@ -382,7 +389,9 @@ waited behind a pairs write, which in release 1.4.1 happens whenever a beat
 0 is written in a cycle in which the scalar unit reads. There a head's
 merge can start earlier, and from that point ``in_ready`` and ``out_valid``
 can change in other cycles. Data, head order and the sum of the error
-counters are the same. A top-level testbench that compares port cycles
+counters are the same. The first AHB transfer after a fab reset and the
+BASE_TAG load differ as in every current part (:doc:`interface`, Resets and
+Start-up). A top-level testbench that compares port cycles
 with release 1.4.1's must allow for this.
 
 A copy of a packet that arrives after release 1.7 has retired its head, but

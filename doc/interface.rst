@@ -216,7 +216,7 @@ heads within the rule below.
 
 Upstream rule: every packet of tag t enters the stream before any packet of
 tag t + 8 or later, counting in modulo-256 order (tags t + 8 to t + 127).
-A late copy of tag t (a repeat sent after head t has left) must
+A late copy of tag t (a repeat sent after head t has retired) must
 also enter before any packet of tag t + 128 or later, since an older copy
 would look ahead of the window and wait. Under these rules the block never
 stalls for ever. A stream that breaks it can
@@ -224,7 +224,9 @@ leave a packet waiting with ``in_ready`` low, which STATUS.INGRESS_WAITING
 shows; a core reset clears it.
 
 What happens to a packet depends on d = (tag - retire_tag) mod 256, where
-retire_tag is the oldest head not yet sent:
+retire_tag is the oldest head not yet retired. A head retires in the cycle
+its last element group is read, at least 14 cycles before its last beat
+leaves.
 
 .. list-table::
    :header-rows: 1
@@ -251,12 +253,16 @@ retire_tag is the oldest head not yet sent:
 Egress heads
 ~~~~~~~~~~~~
 
-A head is 32 consecutive beats of 64 bits, beat j carrying elements 4j to
-4j+3. ``out_first`` is high on beat 0 and ``out_last`` on beat 31.
-``out_slot``, ``out_max`` and ``out_sum`` are valid and constant on all 32
-beats. Heads leave in tag order, one head every 64 cycles when the stream
-keeps up and ``out_ready`` stays high. While ``out_valid`` is low, every other
-``out_`` port keeps the value of the last beat sent (zero after a core reset).
+A head is 32 beats of 64 bits, beat j carrying elements 4j to 4j+3. They
+leave as 32 consecutive transfers with no beat of another head between
+them, and ``out_valid`` may be low between them. ``out_first`` is high on
+beat 0 and ``out_last`` on beat 31. ``out_slot``, ``out_max`` and
+``out_sum`` are valid and constant on all 32 beats. Heads leave in tag
+order, one head every 64 cycles while no beat 0 waits ahead of the window
+and ``out_ready`` stays high. A packet of tag t + 8 that arrives before
+head t has retired waits and holds the ingress, and the rate falls. While
+``out_valid`` is low, every other ``out_`` port keeps the value of the last
+beat sent (zero after a core reset).
 ``out_ready`` may stay low for any time; the block then stops reading, fills
 its free slots and holds the ingress.
 
@@ -264,8 +270,9 @@ Registers
 ---------
 
 The AHB-Lite slave has no wait states and always answers OKAY. Addresses are
-byte addresses of 32-bit words. ``ahb_hsize`` is ignored. Unmapped addresses
-read 0 and ignore writes.
+byte addresses of 32-bit words, and ``ahb_haddr[1:0]`` and ``ahb_hsize`` are
+ignored. Unmapped addresses, and bits that no field names, read 0 and ignore
+writes. A read returns the value written by the transfer before it.
 
 .. list-table::
    :header-rows: 1
@@ -323,8 +330,10 @@ read 0 and ignore writes.
        earlier.
 
 STATUS and the counters pass synchronizers from the core, so a read sees them
-a few ``clk_fab`` cycles late. The counters read 0 while a clear is in
-progress and while the core is in reset.
+a few ``clk_fab`` cycles late. The core acts on a write of CTRL within one
+``clk_fab`` cycle and five ``clk_core`` cycles after the end of the write's
+data phase. The counters read 0 while a clear is in progress and while the
+core is in reset.
 
 ERROR_INFO (from release 1.3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -401,7 +410,9 @@ Release 1.5 is the 1.125 GHz grade of release 1.4.1, with ``clk_core`` at
 tells the two grades apart and the part's marking does. Every behaviour
 seen at the ports and registers is the same in both grades, the read latency
 aside, which the grade may change within its limit of 15 cycles. It is 14
-cycles in both.
+cycles in both. Like every current part, release 1.5 also differs from
+release 1.4.1 in the first AHB transfer after a fab reset (see `Resets`_)
+and in when a merge ends for the BASE_TAG load (see `Start-up`_).
 
 Release 1.6 is the two-lane derivative of release 1.4.1, a second part at
 the base grade's clock on a smaller outline. It has the same registers,
@@ -427,10 +438,11 @@ release 1.4.1 happens whenever a beat 0 is written in a cycle in which the
 scalar unit reads. A head's parameters can then be ready earlier and its
 merge can start earlier, and from that point ``out_valid`` and ``in_ready``
 can change in other cycles. Data, head order and the sum of the three
-counters are the same. A copy of one of a head's packets that arrives after
-release 1.7 has retired the head, but before release 1.4.1 would have, is
-counted in RANGE_COUNT as a late copy instead of in DUP_COUNT as a
-duplicate, and ERROR_INFO's KIND follows.
+counters are the same. The first AHB transfer after a fab reset and the
+BASE_TAG load differ as in every current part. A copy of one of a head's
+packets that arrives after release 1.7 has retired the head, but before
+release 1.4.1 would have, is counted in RANGE_COUNT as a late copy instead
+of in DUP_COUNT as a duplicate, and ERROR_INFO's KIND follows.
 
 A link that raises ``in_first`` on every beat no longer holds the output:
 
@@ -451,9 +463,20 @@ Start-up
 
 After both resets, software writes BASE_TAG with the first tag the link will
 send, then sets CTRL.ENABLE in a later transfer. After a core reset the link
-replays from the oldest head that had not left, and software writes that tag
-to BASE_TAG before setting the enable. The core loads retire_tag from BASE_TAG when it
-sees the enable rise with the buffer empty.
+replays from the oldest head that had not left. Software reads STATUS from
+the eighth ``clk_fab`` cycle after ``rst_core_n`` rises, and once
+CORE_IN_RESET reads 0 it writes that tag to BASE_TAG and then sets the
+enable. An earlier read can still show the state from before the reset, and
+an ENABLE written on it is cleared.
+
+After a disable, or a fab reset alone, software writes BASE_TAG with the
+oldest head of which the link has not sent every packet before it sets the
+enable again. The core loads retire_tag from BASE_TAG only if the buffer is
+empty when it sees the enable rise, and otherwise keeps retire_tag. The
+buffer is empty when no packet is stored or being written and no head is
+being merged. A merge lasts from the head's first read until its last beat
+has been taken at the egress, and in releases 1.4.1 and earlier until its
+last element group has been read.
 
 Resets
 ------
@@ -465,13 +488,15 @@ Resets
    * - Event
      - Outcome
    * - core reset alone
-     - From its first cycle ``in_ready`` and ``out_valid`` are low. Every
-       head in the buffer is lost and the counters are cleared, and so is
-       ERROR_INFO (from release 1.3, MULTIPLE included). CTRL.ENABLE
-       is cleared, and STATUS.CORE_IN_RESET stays 1 until the core has seen
-       the enable low, also after a reset of only two cycles. The block then
-       stays idle until software writes BASE_TAG and ENABLE. AHB works
-       throughout and reads the reset values.
+     - A transfer can still take place at the first two ``clk_core`` edges
+       after ``rst_core_n`` falls, while the reset passes its synchronizer,
+       and none from the third. An ingress beat taken then is lost with the
+       buffer. Every head in the buffer is lost and the counters are
+       cleared, and so is ERROR_INFO (from release 1.3, MULTIPLE included).
+       CTRL.ENABLE is cleared, and STATUS.CORE_IN_RESET stays 1 until the
+       core has seen the enable low, also after a reset of only two cycles.
+       The block then stays idle until software writes BASE_TAG and ENABLE.
+       AHB works throughout and reads the reset values.
    * - fab reset alone
      - CTRL and BASE_TAG return to 0, so the enable is low. The core
        completes packets already started and sends complete heads. Core state
@@ -481,8 +506,11 @@ Resets
      - ``in_ready`` is low until software has enabled the block. After the
        enable, the ingress discards up to the first ``in_first``.
    * - first cycle after a fab reset
-     - an AHB transfer in the first cycle is served normally with reset
-       values.
+     - in every current part an AHB transfer at the first ``clk_fab`` edge
+       after ``rst_fab_n`` rises is served normally: CTRL and BASE_TAG read
+       their reset values, and a write lands. The master holds HTRANS IDLE
+       while ``rst_fab_n`` is low. Releases 1.4.1 and earlier serve
+       transfers from the third edge.
 
 Where requests meet
 -------------------
@@ -521,12 +549,16 @@ Where requests meet
      - MULTIPLE reads 0 or 1 at the fourth ``clk_fab`` edge after the
        count and 1 from the fifth once VALID reads 1; it never reads 1
        without VALID
+   * - CTRL written while CTRL.CLEAR reads 1
+     - the write starts no second clear, CLEAR at 0 does not stop the clear
+       in progress, and ENABLE is written as usual
    * - CTRL.ENABLE written 1 while the core is in reset
      - hardware clears it; the write has no effect
    * - ENABLE falls in mid-packet
-     - the packet completes; no new packet is accepted; complete heads are
-       sent
-   * - ENABLE rises with heads in the buffer
+     - the packet completes, and an ``in_first`` that cuts it is taken and
+       its own packet completes; no other packet is accepted; complete heads
+       are sent
+   * - ENABLE rises with the buffer not empty (see `Start-up`_)
      - retire_tag is kept; BASE_TAG is not loaded
    * - BASE_TAG written while enabled
      - no effect until the next load

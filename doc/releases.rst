@@ -12,6 +12,27 @@ SS, TT and FF for each mode, netlists, SPEF and the stand-alone SDCs) are
 build results and are not committed: ``make views`` writes them into
 ``build/views``.
 
+Fixes of releases 1.5, 1.6 and 1.7
+----------------------------------
+
+The three current parts take the patches in ``fixes/`` after their own. An
+AHB transfer at the first ``clk_fab`` edge after a fab reset is served,
+where the first two edges' transfers were answered OKAY and dropped, and
+BASE_TAG is loaded only when no beat of a merged head is left in the read
+pipeline, the lanes, the egress FIFO or the output register. The bench runs
+``fab_first`` and ``base_hold`` show both, and fail on each part as first
+released. Each part was laid out again by the full flow on its own
+configuration and signed off with ``--record``: release 1.5 as run r15-21
+(signoff-36), release 1.6 as r16-8 (signoff-35, own checks in signoff-33)
+and release 1.7 as r17-9 (signoff-37), whose channel band now ends at
+114 um. ID reads as before in each part. ``make signoff`` now covers these
+three parts; releases 1.4 and 1.4.1 keep ``make signoff-r14`` and
+``signoff-r141``, last run on a clean checkout of 0f8b52d (signoff-32).
+runs/fixes-1 holds the runs and each part's figures before and after.
+
+The figures that the sections below give for releases 1.5, 1.6 and 1.7 are
+those of their first layouts.
+
 Release 1.7
 -----------
 
@@ -98,10 +119,7 @@ closed in release 1.7.
   driver's slew (runs/handoff-2).
 - ERROR_INFO's rule that fab takes the fields through one register and
   VALID through two rests on the crossing bound, since zero-delay
-  simulation has no skew between the synchronizer's bits. One sentence of
-  release 1.3's plan (a waiting beat 0 dropped as a duplicate after a
-  younger framing error) may describe a case that the RTL never makes, and
-  it is not tested.
+  simulation has no skew between the synchronizer's bits.
 - Release 1.5's IR drop is 1.67% of the 3%, against 0.92% at the base
   grade, because its M5 straps are twice as far apart; that was the one
   change of several that brought the bank channel's band under 85%
@@ -477,9 +495,6 @@ Open in 1.3, each written in runs/release-13:
 - The rule that fab takes the fields through one register and VALID through
   two rests on the crossing bound, since zero-delay simulation has no skew
   between the synchronizer's bits.
-- One sentence of the plan, a waiting beat 0 dropped as a duplicate after a
-  younger framing error, may describe a case that the RTL never makes; it is
-  not tested.
 - The ECO's run of the final threshold swap over the whole layout resized
   1,689 release cells (runs/release-13, the frozen figures), which sign-off's
   disturbance goal, cells removed plus moved, did not count.

@@ -182,9 +182,9 @@ even, from the exact S_fx. With no product, or S_fx = 0, S = +0. A rounded
 magnitude below 2^-126 gives +0 and one of 2^128 or more gives an infinity.
 
 The element is S · R, rounded once to BF16, nearest even, from the exact
-product. A magnitude below 2^-126 gives 0x0000, one of 2^128 or more gives
-0x7F80 or 0xFF80, an infinite S gives an infinity of the sign of S·R, and
-S = 0 gives +0.
+product. A rounded magnitude below 2^-126 gives 0x0000, one of 2^128 or
+more gives 0x7F80 or 0xFF80, an infinite S gives an infinity of the sign of
+S·R, and S = 0 gives +0.
 
 Because the sum is exact after each term's own truncation, the result does
 not depend on the order in which the devices arrived.
@@ -297,7 +297,8 @@ Merge order and bank ports
 - While the core enable is low no new packet is accepted, but a started
   packet completes and complete slots still drain. When the enable rises with
   the buffer empty (no arrival bit set, no packet in progress and no merge in
-  progress), retire_tag is loaded from BASE_TAG.
+  progress), retire_tag is loaded from BASE_TAG. A packet that is being
+  dropped (a duplicate or a late copy) is not in progress.
 - Heads leave in tag order.
 - When writes and reads both want the banks, the grant goes to the kind not
   granted in the last contested cycle, and the first contest after a reset
@@ -307,8 +308,11 @@ Merge order and bank ports
   pop returns its credit in the next cycle.
 - A beat 0 waiting ahead of the window counts as a started packet and enters
   when the window reaches it, even if the enable has fallen meanwhile.
-- A merge is in progress, for the BASE_TAG load, while a head has reads
-  issued that have not left the egress.
+- For the BASE_TAG load, a merge is in progress from the head's first read
+  until its last beat has left the egress output register. That is while
+  the scheduler has reads whose credits are not back (reads in flight, lane
+  results and the egress FIFO) or the output register holds a beat. In
+  releases 1.4.1 and earlier it ends when the head's last read issues.
 
 Read pipeline, LANES = 4
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -483,11 +487,24 @@ Clocks and resets
   partly changed count is never read.
 - ``rst_core_n`` and ``rst_fab_n`` are synchronized in assertion and in
   release by two flip-flops in their own domain (``aru_reset_sync``). Every
-  other register uses the synchronized reset synchronously, since no ASAP7
-  scan flop has an asynchronous reset. The synchronizer flops stay off the
-  scan chains. ``in_ready`` and ``out_valid`` are gated by the synchronized
-  core reset, so no transfer is accepted or offered from the first cycle of a
-  reset. In scan mode the internal resets are held inactive.
+  other register that has a reset uses the synchronized reset synchronously,
+  since no ASAP7 scan flop has an asynchronous reset. The synchronizer flops
+  stay off the scan chains. ``in_ready`` and ``out_valid`` are gated by the
+  synchronized core reset, so no transfer is accepted or offered from the
+  third ``clk_core`` edge after ``rst_core_n`` falls. In scan mode the
+  internal resets are held inactive.
+- The synchronized fab reset stays 1 for the first two ``clk_fab`` edges
+  after ``rst_fab_n`` rises. So that a transfer at the first of them is
+  served, the AHB slave's address-phase registers (the write strobes and the
+  read data register) have no reset in releases 1.5, 1.6 and 1.7, and a
+  write in its data phase lands in CTRL or BASE_TAG, and starts a counter
+  clear, while that reset is still 1. A master holds HTRANS IDLE while it is
+  in reset, so these registers hold 0 then. A write made while
+  ``rst_fab_n`` is low, which only a master outside the reset can make,
+  would hold for one ``clk_fab`` cycle without reaching the core, and a
+  clear that it started would be cut short by the reset. In releases 1.4.1
+  and earlier these registers take the reset, and transfers are served from
+  the third edge.
 
 A core reset alone sets ``in_ready`` and ``out_valid`` low and clears the
 scoreboard, the slots, the pipeline and the counters, so every head in the
@@ -741,7 +758,10 @@ outline, pins, ports, function and register map. ID reads 0x41520404 in both
 grades, REVISION 4 included, so no register tells them apart and the part's
 marking does. Every behaviour seen at the ports is the same in both grades,
 the read latency aside, which the grade may change within its limit of 15
-cycles and which stays at 14 (see `Read latency of the grade`_).
+cycles and which stays at 14 (see `Read latency of the grade`_). Like every
+current part, the grade also differs from release 1.4.1 in the first AHB
+transfer after a fab reset and in when a merge ends for the BASE_TAG load
+(see `Clocks and resets`_ and `Merge order and bank ports`_).
 
 The grade changes these limits and goals. Every other requirement is the
 base grade's, among them the 28 ps setup and 8 ps hold uncertainty, the 5%
@@ -1082,118 +1102,115 @@ Synchronizer MTBF
 ~~~~~~~~~~~~~~~~~
 
 Each two-flop synchronizer is rated as MTBF = exp(t_r / tau) /
-(T_w · f_clk · f_data). The resolution time t_r is the setup slack at SS of
-the path from the first stage to the second in run r15-18, from the timing
-query above, plus the 28 ps uncertainty. It is the capture period less the
-first stage's clock to Q, the gate and wire between the stages and the
-second stage's setup, with the derates counted against it. The worst bit of
-each synchronizer is taken. The base-grade column is the same layout with
-the 52.3 ps of the longer period added on the ``clk_core`` side. Every first
-stage is an LVT SDFHx1, and an LVT DFFHQNx1 in the reset synchronizers. In
-run r15-18 the core reset's second stage is an SLVT DFFHQNx2, which the
-timing repair chose and the swap left as it found it.
+(T_w · f_clk · f_data), each part from its own release layout. The
+resolution time t_r is the setup slack at SS of the path from the first
+stage to the second, plus the 28 ps uncertainty, on the routed netlist with
+the SS parasitics of its views (``flow/sync_timing.tcl``, with the part's
+functional constraints). It is the capture period less the first stage's
+clock to Q, the gate and wire between the stages and the second stage's
+setup, with the derates counted against it. The worst bit of each
+synchronizer is taken, and ``flow/sync_mtbf.py`` does the arithmetic
+(``make mtbf``).
 
 The ASAP7 kit gives no metastability figures, so we assume them:
 
-- tau = 12 ps. An LVT INVx1 at SS driving one or two inputs of its own kind
-  takes 8 to 15 ps in the ASAP7 kit's Liberty views, about four fifths of
-  the RVT inverter's 10 to 18 ps. A latch's regeneration time constant is
-  usually below a gate delay, so this errs on the safe side.
-- T_w = 40 ps, the LVT SDFHx1's setup and hold window at SS (up to 28 ps
-  and 5 ps), rounded up. The LVT DFFHQNx1's window (up to 13 ps and 20 ps)
-  fits in it.
+- tau = 12 ps for an LVT first stage. An LVT INVx1 at SS driving one or two
+  inputs of its own kind takes 8 to 15 ps in the ASAP7 kit's Liberty views,
+  about four fifths of the RVT inverter's 10 to 18 ps. A latch's
+  regeneration time constant is usually below a gate delay, so this errs on
+  the safe side. An RVT first stage gets 15 ps, and an SLVT one 10 ps.
+- T_w = 40 ps for an LVT first stage, the LVT SDFHx1's setup and hold window
+  at SS (up to 28 ps and 5 ps), rounded up, and 50 ps for an RVT one, scaled
+  like tau. The LVT DFFHQNx1's window (up to 13 ps and 20 ps) fits in 40 ps.
 - f_data is the fastest that the source can change. That is once a
   ``clk_fab`` cycle (400 MHz) for the fab levels and the resets, and once a
   core cycle for the core's outputs (a Gray count changes one bit at most
   once a core cycle). Enable, BASE_TAG and the clear request change only on
   register writes, so their real rate is far lower.
 
-The results are estimates, per bit:
+The 1.125 GHz grade's threshold swap leaves the synchronizer flops LVT.
+The base flow's swap has no such list and takes them where their slack
+allows. In release 1.6 it took every first stage to RVT (SDFHx1 in the
+data synchronizers, DFFHQNx1 in the reset synchronizers) and every second
+stage but the core reset's, an LVT DFFHQNx1. In release 1.7, whose layout
+left less slack to the swap, every synchronizer flop is LVT but the core
+reset's second stage, an SLVT DFFHQNx1, as in release 1.5.
+
+The results are estimates, per bit, from runs r15-21, r16-8 and r17-9:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 8 10 10 16 16 16
+   :widths: 22 6 8 10 12 10 12 10 12
 
    * - Synchronizer
      - Bits
      - Capture
-     - t_r
-     - MTBF at 1.125 GHz
-     - MTBF at 1.0625 GHz
-     - tau for 1,000 years
+     - t_r, 1.5
+     - MTBF, 1.5
+     - t_r, 1.6
+     - MTBF, 1.6
+     - t_r, 1.7
+     - MTBF, 1.7
    * - enable
      - 1
      - core
-     - 742.6 ps
-     - 1.3 × 10^12 years
-     - 1.1 × 10^14 years
-     - 18.2 ps
+     - 757.5 ps
+     - 4.6 × 10^12 years
+     - 781.7 ps
+     - 6.4 × 10^7 years
+     - 805.5 ps
+     - 2.6 × 10^14 years
    * - BASE_TAG
      - 8
      - core
-     - 701.7 ps
-     - 4.4 × 10^10 years
-     - 3.6 × 10^12 years
-     - 17.2 ps
+     - 712.4 ps
+     - 1.1 × 10^11 years
+     - 759.0 ps
+     - 1.4 × 10^7 years
+     - 795.2 ps
+     - 1.1 × 10^14 years
    * - clear request
      - 1
      - core
-     - 769.7 ps
-     - 1.3 × 10^13 years
+     - 768.9 ps
+     - 1.2 × 10^13 years
+     - 786.4 ps
+     - 8.8 × 10^7 years
+     - 821.4 ps
      - 1.0 × 10^15 years
-     - 18.8 ps
    * - core reset
      - 1
      - core
-     - 781.0 ps
-     - 3.2 × 10^13 years
-     - 2.7 × 10^15 years
-     - 19.1 ps
-   * - clear acknowledge
-     - 1
+     - 733.6 ps
+     - 6.2 × 10^11 years
+     - 831.7 ps
+     - 1.8 × 10^9 years
+     - 829.4 ps
+     - 1.9 × 10^15 years
+   * - clear acknowledge, Gray counts (48), status with ERROR_INFO (24),
+       core in reset, fab reset
+     - 75
      - fab
-     - 2,380.8 ps
+     - 2,333.8 ps or more
      - over 10^60 years
+     - 2,328.0 ps or more
+     - over 10^52 years
+     - 2,351.1 ps or more
      - over 10^60 years
-     - 58.2 ps
-   * - Gray counts
-     - 48
-     - fab
-     - 2,349.1 ps
-     - over 10^60 years
-     - over 10^60 years
-     - 57.5 ps
-   * - status, ERROR_INFO included
-     - 24
-     - fab
-     - 2,250.1 ps
-     - over 10^60 years
-     - over 10^60 years
-     - 55.0 ps
-   * - core in reset
-     - 1
-     - fab
-     - 2,303.3 ps
-     - over 10^60 years
-     - over 10^60 years
-     - 56.3 ps
-   * - fab reset
-     - 1
-     - fab
-     - 2,408.9 ps
-     - over 10^60 years
-     - over 10^60 years
-     - 60.5 ps
 
-The ``clk_fab`` captures have about 2.3 ns to resolve and hold 1,000 years a
-bit up to a tau of 55 ps. The ``clk_core`` captures are the ones to watch.
-A die carries eight of these reducers, so 88 ``clk_core`` bits. At the bound
-rates their failure rates add up to an MTBF of about 6.8 × 10^8 years for the
-die at 1.125 GHz, against 5.6 × 10^10 years at 1.0625 GHz. The die's MTBF
-falls to 1,000 years at a tau of 15.6 ps (16.8 ps at 1.0625 GHz), 30% above
-the 12 ps assumed, and the real rate of register writes adds a wide margin
-to that. Should tau prove larger, the remedy is a third stage on the
-``clk_core`` side, which is not planned.
+The ``clk_fab`` captures have about 2.3 ns to resolve. The ``clk_core``
+captures are the ones to watch. A die carries eight of these reducers, so
+88 ``clk_core`` bits. At the bound rates their failure rates add up to an
+MTBF for the die of about 7.0 × 10^9 years in release 1.5, 3.7 × 10^5 years
+in release 1.6 and 4.3 × 10^12 years in release 1.7. The die falls to
+1,000 years if every tau is 1.35 times the assumed one in release 1.5 (LVT
+16.2 ps), 1.13 times in release 1.6 (RVT 17.0 ps) and 1.49 times in
+release 1.7 (LVT 17.9 ps). In release 1.6 that margin is thin, and the real
+rate of register writes is what keeps the die far above 1,000 years. The
+remedies are the grade's keep list for the synchronizer flops in the base
+flow, or a third stage on the ``clk_core`` side; neither is in these
+releases, and release 1.7's LVT synchronizers follow from its slack, not
+from a rule.
 
 The two-lane derivative
 -----------------------
@@ -1718,7 +1735,8 @@ start earlier. From that point the bank-port turns, and with them
 and the sum of the error counters are the same, but a copy of a packet that
 arrives between the two releases' retire cycles of its head is a late copy in
 release 1.7 and a duplicate in release 1.4.1 (RANGE_COUNT against DUP_COUNT,
-and ERROR_INFO's KIND).
+and ERROR_INFO's KIND). The first AHB transfer after a fab reset and the
+BASE_TAG load differ as in every current part.
 
 A stream that raises ``in_first`` on every beat now behaves as follows.
 
