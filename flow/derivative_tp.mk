@@ -11,11 +11,10 @@ export MACRO_NAMES = fakeram_256x64 fakeregfile_64x64
 # band and an overflow of 1 (run r17-2), far from the memory; the cause is not shown.
 
 # CHANNEL BAND
-# The base's band from 79 to 108 um left M3 at 86.91% in the bank channel's 4.6 um slice at y = 80.4 um,
-# the band's south end (run r17-6). Moving its south edge to 74 um gave 85.25% (run r17-7); moving
-# its north edge to 114 um gave 83.11% there and nothing over 85% (run r17-8), through a shift of
-# the placement whose cause is not shown.
-export CHANNEL_BAND_BLOCKAGE = 79 114
+# The base's band from 79 to 108 um stays. With the fixes it leaves M3 at 86.91% in the bank channel's
+# 4.6 um slice at its south end (run r17-6). A band moved 5 um south gave 85.25% (r17-7). One 6 um
+# longer to the north gave 83.11% (r17-8), but the routed layout (r17-9) kept 7 ps less setup slack
+# for the threshold swap, and its logic power of 21.28 mW broke the 21.055 mW goal (signoff-37).
 
 # GDS MERGE
 # The platform lets only the fakeram masters go without a GDS cell, by name.
