@@ -24,8 +24,9 @@ pipeline, the lanes, the egress FIFO or the output register. The bench runs
 released. Each part was laid out again by the full flow on its own
 configuration and signed off with ``--record``: release 1.5 as run r15-21
 (signoff-36), release 1.6 as r16-8 (signoff-35, own checks in signoff-33)
-and release 1.7 as r17-9 (signoff-37), whose channel band now ends at
-114 um. ID reads as before in each part. ``make signoff`` now covers these
+and release 1.7 as r17-10 (signoff-38, own checks in signoff-34), whose
+bank channel misses its 85% slice target at 86.91%. ID reads as before in
+each part. ``make signoff`` now covers these
 three parts; releases 1.4 and 1.4.1 keep ``make signoff-r14`` and
 ``signoff-r141``, last run on a clean checkout of 0f8b52d (signoff-32).
 runs/fixes-1 holds the runs and each part's figures before and after.

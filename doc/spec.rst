@@ -1129,14 +1129,13 @@ The ASAP7 kit gives no metastability figures, so we assume them:
   register writes, so their real rate is far lower.
 
 The 1.125 GHz grade's threshold swap leaves the synchronizer flops LVT.
-The base flow's swap has no such list and takes them where their slack
-allows. In release 1.6 it took every first stage to RVT (SDFHx1 in the
-data synchronizers, DFFHQNx1 in the reset synchronizers) and every second
-stage but the core reset's, an LVT DFFHQNx1. In release 1.7, whose layout
-left less slack to the swap, every synchronizer flop is LVT but the core
-reset's second stage, an SLVT DFFHQNx1, as in release 1.5.
+The base flow's swap has no such list, so in releases 1.6 and 1.7 every
+first stage is RVT: SDFHx1 in the data synchronizers and DFFHQNx1 in the
+reset synchronizers. The second stages are RVT as well, but for the core
+reset's, which is an LVT DFFHQNx1 in release 1.6 and an SLVT DFFHQNx1 in
+release 1.7, as in release 1.5, where every other synchronizer flop is LVT.
 
-The results are estimates, per bit, from runs r15-21, r16-8 and r17-9:
+The results are estimates, per bit, from runs r15-21, r16-8 and r17-10:
 
 .. list-table::
    :header-rows: 1
@@ -1158,8 +1157,8 @@ The results are estimates, per bit, from runs r15-21, r16-8 and r17-9:
      - 4.6 × 10^12 years
      - 781.7 ps
      - 6.4 × 10^7 years
-     - 805.5 ps
-     - 2.6 × 10^14 years
+     - 783.2 ps
+     - 7.1 × 10^7 years
    * - BASE_TAG
      - 8
      - core
@@ -1167,8 +1166,8 @@ The results are estimates, per bit, from runs r15-21, r16-8 and r17-9:
      - 1.1 × 10^11 years
      - 759.0 ps
      - 1.4 × 10^7 years
-     - 795.2 ps
-     - 1.1 × 10^14 years
+     - 754.6 ps
+     - 1.1 × 10^7 years
    * - clear request
      - 1
      - core
@@ -1176,8 +1175,8 @@ The results are estimates, per bit, from runs r15-21, r16-8 and r17-9:
      - 1.2 × 10^13 years
      - 786.4 ps
      - 8.8 × 10^7 years
-     - 821.4 ps
-     - 1.0 × 10^15 years
+     - 779.5 ps
+     - 5.5 × 10^7 years
    * - core reset
      - 1
      - core
@@ -1185,8 +1184,8 @@ The results are estimates, per bit, from runs r15-21, r16-8 and r17-9:
      - 6.2 × 10^11 years
      - 831.7 ps
      - 1.8 × 10^9 years
-     - 829.4 ps
-     - 1.9 × 10^15 years
+     - 808.1 ps
+     - 3.7 × 10^8 years
    * - clear acknowledge, Gray counts (48), status with ERROR_INFO (24),
        core in reset, fab reset
      - 75
@@ -1195,22 +1194,20 @@ The results are estimates, per bit, from runs r15-21, r16-8 and r17-9:
      - over 10^60 years
      - 2,328.0 ps or more
      - over 10^52 years
-     - 2,351.1 ps or more
-     - over 10^60 years
+     - 2,307.0 ps or more
+     - over 10^51 years
 
 The ``clk_fab`` captures have about 2.3 ns to resolve. The ``clk_core``
 captures are the ones to watch. A die carries eight of these reducers, so
 88 ``clk_core`` bits. At the bound rates their failure rates add up to an
 MTBF for the die of about 7.0 × 10^9 years in release 1.5, 3.7 × 10^5 years
-in release 1.6 and 4.3 × 10^12 years in release 1.7. The die falls to
+in release 1.6 and 3.4 × 10^5 years in release 1.7. The die falls to
 1,000 years if every tau is 1.35 times the assumed one in release 1.5 (LVT
-16.2 ps), 1.13 times in release 1.6 (RVT 17.0 ps) and 1.49 times in
-release 1.7 (LVT 17.9 ps). In release 1.6 that margin is thin, and the real
-rate of register writes is what keeps the die far above 1,000 years. The
-remedies are the grade's keep list for the synchronizer flops in the base
-flow, or a third stage on the ``clk_core`` side; neither is in these
-releases, and release 1.7's LVT synchronizers follow from its slack, not
-from a rule.
+16.2 ps) and 1.13 times in releases 1.6 and 1.7 (RVT 17.0 and 16.9 ps). In
+releases 1.6 and 1.7 that margin is thin, and the real rate of register
+writes is what keeps the die far above 1,000 years. The remedies are the
+grade's keep list for the synchronizer flops in the base flow, or a third
+stage on the ``clk_core`` side; neither is in these releases.
 
 The two-lane derivative
 -----------------------
