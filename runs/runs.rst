@@ -929,3 +929,147 @@ fix and the figures before and after.
      - 0
      - 8,737
      - :doc:`release-17`
+   * - r15-19, r16-6, r17-4
+     - routed, the fixed RTL (release 1.5, 1.6, 1.7); replaced by the second form of the slave's fix
+     - +20.2, +11.0, +10.2
+     - 0
+     - +5.1, +6.0, +4.9
+     - 0
+     - 0
+     -
+     - :doc:`fixes-1`
+   * - r15-20, r16-7, r17-5
+     - routed, the second form of the slave's fix (a write held one edge); dropped, fab_first failed on the CLEAR read-back
+     - +20.3, +10.4, +10.9
+     - 0
+     - +5.2, +5.2, +5.2
+     - 0
+     - 0
+     -
+     - :doc:`fixes-1`
+   * - r15-21, r16-8, r17-6
+     - routed, the fixed RTL again; r15-21 and r16-8 the release layouts, r17-6 with M3 at 86.91% in a channel slice, rebuilt as r17-10
+     - +20.2, +11.0, +10.2
+     - 0
+     - +5.1, +6.0, +4.9
+     - 0
+     - 0
+     -
+     - :doc:`fixes-1`
+   * - r17-7
+     - global route, channel band 74 to 108 um: M3 85.25%
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - :doc:`fixes-1`
+   * - r17-8
+     - global route, channel band 79 to 114 um: M3 83.11%, no slice over 85%
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - :doc:`fixes-1`
+   * - r17-9
+     - routed, the band to 114 um: less setup slack for the threshold swap, logic power over its goal in signoff-37
+     - +7.1
+     - 0
+     - +5.1
+     - 0
+     - 0
+     -
+     - :doc:`fixes-1`
+   * - signoff-33
+     - sign-off of r16-8 and make signoff-r16's own checks: 28 passed, the record check failed on cell leakage against the first layout's row; every own check passed
+     - +16.9 func (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0
+     - 6,281
+     - :doc:`fixes-1`
+   * - signoff-34
+     - the same on r17-6: 28 passed, record failed on cell leakage; the channel slice check failed (M3 86.91%)
+     - +16.1 func (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - 0
+     - 0
+     - 8,737
+     - :doc:`fixes-1`
+   * - signoff-35
+     - sign-off of r16-8 with --record: SIGNOFF PASS aru_l2, 28 passed, release 1.6's record written
+     - +16.9 func, +730.7 shift (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0
+     - 6,281
+     - :doc:`fixes-1`
+   * - signoff-36
+     - make signoff-r15's steps on r15-21 with --record: SIGNOFF PASS aru_1125, 28 passed, release 1.5's record written; every own check passed
+     - +24.8 func, +693.0 shift (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 0
+     - 0
+     - 8,860
+     - :doc:`fixes-1`
+   * - r17-10
+     - routed, r17-6 rebuilt with the base band, release 1.7's layout
+     - +10.2
+     - 0
+     - +4.9
+     - 0
+     - 0
+     -
+     - :doc:`fixes-1`
+   * - signoff-37
+     - sign-off of r17-9 with --record: SIGNOFF FAIL aru_tp, 27 passed, logic power 21.28 mW against 21.055 mW; its rows not kept
+     - +9.3 func (sign-off)
+     - 0
+     - +3.0 (sign-off)
+     - 0
+     - 0
+     - 8,752
+     - :doc:`fixes-1`
+   * - signoff-38
+     - sign-off of r17-10 with --record: SIGNOFF PASS aru_tp, 28 passed, release 1.7's record written, signoff-34's figures
+     - +16.1 func, +739.5 shift (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - 0
+     - 0
+     - 8,737
+     - :doc:`fixes-1`
+   * - signoff-39, signoff-40
+     - sign-off of r16-8 and r15-21 with --record again, to write the rows that signoff-35 and signoff-36 had written: aru_l2 SIGNOFF PASS, 28 passed; aru_1125 X40ROW
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`fixes-1`
+   * - ci-23
+     - CI on a clean clone of 23597b6: failed at make fixes-before, whose prerequisite was empty when its file was read, so the parts' released sources were never made
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`fixes-1`
+   * - ci-24
+     - CI on a clean clone of e104956: passed every step through release 1.6's early check, fixes-before included; stopped in rel17-ci to give two sign-off runs the memory
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`fixes-1`
