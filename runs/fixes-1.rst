@@ -148,7 +148,8 @@ Sign-off runs
 - signoff-39 and signoff-40: ``--record`` again on r16-8 and r15-21, the
   layouts of signoff-35 and signoff-36, whose rows of ``runs/signoff.csv``
   were lost when the file was checked out to drop signoff-37's: ``SIGNOFF
-  PASS aru_l2: 28 passed`` (signoff-39) and X40.
+  PASS aru_l2: 28 passed`` (signoff-39) and ``SIGNOFF PASS aru_1125: 28
+  passed`` (signoff-40), with the figures of signoff-35 and signoff-36.
 
 Two earlier sign-off runs, on r16-6 and on r15-21, were killed by the
 kernel when memory ran out with the views of two parts and CI beside them,

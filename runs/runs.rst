@@ -1047,7 +1047,7 @@ fix and the figures before and after.
      - 8,737
      - :doc:`fixes-1`
    * - signoff-39, signoff-40
-     - sign-off of r16-8 and r15-21 with --record again, to write the rows that signoff-35 and signoff-36 had written: aru_l2 SIGNOFF PASS, 28 passed; aru_1125 X40ROW
+     - sign-off of r16-8 and r15-21 with --record again, to write the rows that signoff-35 and signoff-36 had written: aru_l2 SIGNOFF PASS, 28 passed; aru_1125 SIGNOFF PASS, 28 passed
      -
      -
      -
