@@ -1073,3 +1073,12 @@ fix and the figures before and after.
      -
      -
      - :doc:`fixes-1`
+   * - ci-25
+     - CI on a clean clone of d753384, the fixes' last code commit: passed in 27.6 minutes with four layout threads, beside three sign-off runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`fixes-1`
