@@ -551,28 +551,39 @@ signoff-r141:
 	echo "make signoff-r141: every step ran and passed; the sign-off verdict is the command's own line above"
 
 # FIXES OF THE CURRENT PARTS
-# Releases 1.5, 1.6 and 1.7 take the patches in fixes/ after their own: the AHB slave serves a
-# transfer at the first clk_fab edge after a fab reset, and BASE_TAG is loaded only once the last
-# merged head has left the egress. The bench runs that show both are in fixes/tb.patch.
+# Releases 1.5, 1.6 and 1.7 take the patches in fixes/ after their own, in name order. fixes/rtl.patch:
+# the AHB slave serves a transfer at the first clk_fab edge after a fab reset, and BASE_TAG is loaded
+# only once the last merged head has left the egress. fixes/rtl_first_read.patch: a read at that edge
+# returns what CTRL and BASE_TAG hold after it, also after a fab reset of two cycles. The bench runs
+# that show them are in fixes/tb*.patch.
 FIXES_PATCHES := $(sort $(wildcard fixes/*.patch))
-FIXES_BENCH_PATCHES := $(filter-out fixes/rtl.patch,$(FIXES_PATCHES))
-FIXES_BENCH_TESTS := fab_first base_hold
 
-# Each part's sources as released, before the fixes, with the fixes' bench runs: those runs must fail
-# on them (make fixes-before), and release 1.6 keeps the outline that its released netlist gives.
+# The current parts are laid out with four threads, at which each layout repeats exactly, and so does
+# its record; at another thread count the layout differs.
+PART_FLOW_THREADS := 4
+FIXES_RTL_FIRST := fixes/rtl.patch
+FIXES_BENCH_PATCHES := $(filter fixes/tb%.patch,$(FIXES_PATCHES))
+FIXES_BENCH_TESTS := fab_first base_hold fab_values
+
+# Each part's sources as released, before the fixes, and with fixes/rtl.patch alone, each with the
+# fixes' bench runs, which must fail on them (make fixes-before). Release 1.6 keeps the outline that
+# its released netlist gives.
 FIXES_BEFORE := build/fixes
 FIXES_BEFORE_LIST := $(FIXES_BEFORE)/sources.txt
 
-$(FIXES_BEFORE_LIST): $(REL141_RTL_FILES) $(wildcard rel15/*.patch rel16/*.patch rel17/*.patch) $(FIXES_BENCH_PATCHES)
-	rm -rf $(FIXES_BEFORE)/rel15 $(FIXES_BEFORE)/rel16 $(FIXES_BEFORE)/rel17
+$(FIXES_BEFORE_LIST): $(REL141_RTL_FILES) $(wildcard rel15/*.patch rel16/*.patch rel17/*.patch) $(FIXES_RTL_FIRST) $(FIXES_BENCH_PATCHES)
+	rm -rf $(FIXES_BEFORE)/rel15 $(FIXES_BEFORE)/rel16 $(FIXES_BEFORE)/rel17 $(FIXES_BEFORE)/first
 	for part in rel15 rel16 rel17; do \
-	  mkdir -p $(FIXES_BEFORE)/$$part/src; \
-	  cp -r $(REL141_SRC)/rtl $(REL141_SRC)/tb $(REL141_SRC)/model $(REL141_SRC)/sim $(FIXES_BEFORE)/$$part/src/; \
-	  for patch in $$(ls $$part/*.patch 2>/dev/null | sort) $(FIXES_BENCH_PATCHES); do \
-	    patch -s -p1 -d $(FIXES_BEFORE)/$$part/src < $$patch || exit 1; \
+	  for tree in $(FIXES_BEFORE)/$$part $(FIXES_BEFORE)/first/$$part; do \
+	    mkdir -p $$tree/src; \
+	    cp -r $(REL141_SRC)/rtl $(REL141_SRC)/tb $(REL141_SRC)/model $(REL141_SRC)/sim $$tree/src/; \
+	    fixes="$(FIXES_BENCH_PATCHES)"; [ $$tree = $(FIXES_BEFORE)/$$part ] || fixes="$(FIXES_RTL_FIRST) $$fixes"; \
+	    for patch in $$(ls $$part/*.patch 2>/dev/null | sort) $$fixes; do \
+	      patch -s -p1 -d $$tree/src < $$patch || exit 1; \
+	    done; \
 	  done; \
 	done
-	cd $(FIXES_BEFORE) && find rel15 rel16 rel17 -type f | sort > sources.txt
+	cd $(FIXES_BEFORE) && find rel15 rel16 rel17 first -type f | sort > sources.txt
 
 
 # SYNCHRONIZER MTBF
@@ -610,7 +621,7 @@ REL15_CHAINS := $(FLOW_DIR)/scan_chains_final_$(REL15_VARIANT).txt
 REL15_SPARES := $(REL15_RESULTS)/spares.csv
 REL15_FLOW_ARGS = FLOW_VARIANT=$(REL15_VARIANT) FLOW_NETLIST=$(CURDIR)/$(REL15_SYNTH_DIR)/aru.v \
   FLOW_FUNC_SDC=$(CURDIR)/$(REL15_FUNC_SDC) FLOW_GRADE=1125 OUTLINE_NETLIST=$(CURDIR)/$(SYNTH_DIR)/aru.v \
-  'SPARE_GRID=$(REL14_SPARE_GRID)' 'KEEP_CELLS=$(REL14_KEEP_CELLS)'
+  'SPARE_GRID=$(REL14_SPARE_GRID)' 'KEEP_CELLS=$(REL14_KEEP_CELLS)' FLOW_THREADS=$(PART_FLOW_THREADS)
 
 $(REL15_RTL_FILES) &: $(REL141_RTL_FILES) $(REL15_PATCHES) $(FIXES_PATCHES)
 	$(MAKE) rel15-sources
@@ -724,7 +735,7 @@ REL16_OUTLINE := $(FLOW_DIR)/outline_$(REL16_VARIANT).mk
 REL16_SPARE_GRID := 25 22
 REL16_FLOW_ARGS = FLOW_VARIANT=$(REL16_VARIANT) FLOW_NETLIST=$(CURDIR)/$(REL16_SYNTH_DIR)/aru.v \
   FLOW_DERIVATIVE=l2 FLOW_OUTLINE_FILE=$(REL16_OUTLINE) OUTLINE_NETLIST=$(CURDIR)/$(REL16_OUTLINE_NETLIST) \
-  'SPARE_GRID=$(REL16_SPARE_GRID)' 'KEEP_CELLS=$(REL14_KEEP_CELLS)'
+  'SPARE_GRID=$(REL16_SPARE_GRID)' 'KEEP_CELLS=$(REL14_KEEP_CELLS)' FLOW_THREADS=$(PART_FLOW_THREADS)
 
 $(REL16_RTL_FILES) &: $(REL141_RTL_FILES) $(REL16_PATCHES) $(FIXES_PATCHES)
 	$(MAKE) rel16-sources
@@ -884,7 +895,7 @@ REL17_SPARES := $(REL17_RESULTS)/spares.csv
 REL17_UTILIZATION := 47.54
 REL17_FLOW_ARGS = FLOW_VARIANT=$(REL17_VARIANT) FLOW_NETLIST=$(CURDIR)/$(REL17_SYNTH_DIR)/aru.v \
   FLOW_DERIVATIVE=tp OUTLINE_NETLIST=$(CURDIR)/$(SYNTH_DIR)/aru.v \
-  'SPARE_GRID=$(REL14_SPARE_GRID)' 'KEEP_CELLS=$(REL14_KEEP_CELLS)'
+  'SPARE_GRID=$(REL14_SPARE_GRID)' 'KEEP_CELLS=$(REL14_KEEP_CELLS)' FLOW_THREADS=$(PART_FLOW_THREADS)
 
 $(REL17_RTL_FILES) &: $(REL141_RTL_FILES) $(REL17_PATCHES) $(FIXES_PATCHES)
 	$(MAKE) rel17-sources

@@ -507,10 +507,10 @@ Resets
        enable, the ingress discards up to the first ``in_first``.
    * - first cycle after a fab reset
      - in every current part an AHB transfer at the first ``clk_fab`` edge
-       after ``rst_fab_n`` rises is served normally: CTRL and BASE_TAG read
-       their reset values, and a write lands. The master holds HTRANS IDLE
-       while ``rst_fab_n`` is low. Releases 1.4.1 and earlier serve
-       transfers from the third edge.
+       after ``rst_fab_n`` rises is served normally, after a reset of two
+       cycles too: CTRL and BASE_TAG read their reset values, and a write
+       lands. The master holds HTRANS IDLE while ``rst_fab_n`` is low.
+       Releases 1.4.1 and earlier serve transfers from the third edge.
 
 Where requests meet
 -------------------

@@ -494,11 +494,16 @@ Clocks and resets
   third ``clk_core`` edge after ``rst_core_n`` falls. In scan mode the
   internal resets are held inactive.
 - The synchronized fab reset stays 1 for the first two ``clk_fab`` edges
-  after ``rst_fab_n`` rises. So that a transfer at the first of them is
+  after ``rst_fab_n`` rises, and after a reset of two cycles it clears CTRL
+  and BASE_TAG only at the first of them. So that a transfer at that edge is
   served, the AHB slave's address-phase registers (the write strobes and the
-  read data register) have no reset in releases 1.5, 1.6 and 1.7, and a
-  write in its data phase lands in CTRL or BASE_TAG, and starts a counter
-  clear, while that reset is still 1. A master holds HTRANS IDLE while it is
+  read data register) have no reset in releases 1.5, 1.6 and 1.7, a write in
+  its data phase lands in CTRL or BASE_TAG, and starts a counter clear, while
+  that reset is still 1, and a read returns what CTRL and BASE_TAG hold after
+  the read's address-phase edge, since the reset is taken in their next
+  values. CTRL.CLEAR likewise reads the clear as it stands after that edge,
+  so it reads 0 once a fab reset has dropped a clear request that the core,
+  held in reset, never took. A master holds HTRANS IDLE while it is
   in reset, so these registers hold 0 then. A write made while
   ``rst_fab_n`` is low, which only a master outside the reset can make,
   would hold for one ``clk_fab`` cycle without reaching the core, and a
@@ -1821,7 +1826,10 @@ Clock arrival plan of the two-port derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The base's plan applies (see `Clock arrival plan`_), with two memory clock
-pins in place of the 128x64's one.
+pins in place of the 128x64's one, and with the ingress skid and held
+registers built 38 ps early instead of 40: at 40, the tree of the current
+RTL put ``u_ingress.held_valid`` 45.7 ps before the register mean at SS,
+over the 45 ps that the flow allows a port register after the tree.
 
 - ``wclk`` is clocked as the 128x64's ``clk`` was: from the spine buffer of
   the north half, through a buffer of its own at the pin, aimed 45 ps before

@@ -11,10 +11,15 @@ export MACRO_NAMES = fakeram_256x64 fakeregfile_64x64
 # band and an overflow of 1 (run r17-2), far from the memory; the cause is not shown.
 
 # CHANNEL BAND
-# The base's band from 79 to 108 um stays. With the fixes it leaves M3 at 86.91% in the bank channel's
-# 4.6 um slice at its south end (run r17-6). A band moved 5 um south gave 85.25% (r17-7). One 6 um
-# longer to the north gave 83.11% (r17-8), but the routed layout (r17-9) kept 7 ps less setup slack
-# for the threshold swap, and its logic power of 21.28 mW broke the 21.055 mW goal (signoff-37).
+# The base's band from 79 to 108 um stays. The layout of the current RTL keeps every 4.6 um slice of
+# the bank channel at or below 85% with it (run r17-12); bands moved or lengthened were tried on an
+# earlier layout (runs/fixes-1).
+
+# CLOCK ARRIVAL PLAN
+# The ingress skid and held registers are built 38 ps early here, not the base's 40: with 40, the
+# tree of the current RTL put u_ingress.held_valid 45.7 ps before the registers' mean at the slow
+# corner, over the 45 ps that the tree step allows (runs/fixes-2).
+export CLOCK_PIN_LATENCIES = u_ingress.skid*/CLK -38 u_ingress.held*/CLK -38
 
 # GDS MERGE
 # The platform lets only the fakeram masters go without a GDS cell, by name.

@@ -57,7 +57,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=shuffle +lanes=2",
-      "+test=corner +lanes=2",
+      "+test=corner +then=fab_values +lanes=2",
       "+test=numeric +lanes=2",
       "+test=backpressure +lanes=2",
       "+test=errors +lanes=2",

@@ -57,7 +57,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=shuffle",
-      "+test=corner",
+      "+test=corner +then=fab_values",
       "+test=numeric",
       "+test=backpressure",
       "+test=errors",

@@ -17,22 +17,22 @@ aru,synth_cells,50123
 aru,timed_endpoints,52672
 aru,wire_length_um,393131
 aru_1125,bench_head_cycles,64
-aru_1125,block_leakage_mw,1.23259
-aru_1125,cell_area_um2,8859.51
-aru_1125,cell_leakage_mw,0.0724943
+aru_1125,block_leakage_mw,1.21977
+aru_1125,cell_area_um2,8873.27
+aru_1125,cell_leakage_mw,0.0596747
 aru_1125,core_area_um2,29553.5
 aru_1125,die_area_um2,31070.3
 aru_1125,excepted_endpoints,380
 aru_1125,exceptions,31
-aru_1125,hold_slack_ns,0.004258
-aru_1125,logic_power_mw,22.3241
+aru_1125,hold_slack_ns,0.004458
+aru_1125,logic_power_mw,22.0183
 aru_1125,max_delays_ns,1.83006
 aru_1125,period_ns,0.888888
-aru_1125,power_mw,87.319
-aru_1125,setup_slack_ns,0.024787
-aru_1125,synth_cells,51666
+aru_1125,power_mw,87.027
+aru_1125,setup_slack_ns,0.025372
+aru_1125,synth_cells,51067
 aru_1125,timed_endpoints,53016
-aru_1125,wire_length_um,400616
+aru_1125,wire_length_um,401258
 aru_eco,bench_head_cycles,64
 aru_eco,block_leakage_mw,1.2088
 aru_eco,cell_area_um2,8619.36
@@ -52,22 +52,22 @@ aru_eco,synth_cells,50166
 aru_eco,timed_endpoints,53016
 aru_eco,wire_length_um,397261
 aru_l2,bench_head_cycles,64
-aru_l2,block_leakage_mw,1.19311
-aru_l2,cell_area_um2,6280.48
-aru_l2,cell_leakage_mw,0.0330083
+aru_l2,block_leakage_mw,1.19894
+aru_l2,cell_area_um2,6264.78
+aru_l2,cell_leakage_mw,0.0388363
 aru_l2,core_area_um2,24554.6
 aru_l2,die_area_um2,25938.9
 aru_l2,excepted_endpoints,380
 aru_l2,exceptions,31
-aru_l2,hold_slack_ns,0.005346
-aru_l2,logic_power_mw,20.374
+aru_l2,hold_slack_ns,0.004398
+aru_l2,logic_power_mw,20.4264
 aru_l2,max_delays_ns,0.941176
 aru_l2,period_ns,0.941176
-aru_l2,power_mw,81.5532
-aru_l2,setup_slack_ns,0.016856
-aru_l2,synth_cells,35025
+aru_l2,power_mw,81.6149
+aru_l2,setup_slack_ns,0.006621
+aru_l2,synth_cells,34865
 aru_l2,timed_endpoints,41392
-aru_l2,wire_length_um,293020
+aru_l2,wire_length_um,293764
 aru_r14,bench_head_cycles,64
 aru_r14,block_leakage_mw,1.21215
 aru_r14,cell_area_um2,8742.14
@@ -103,19 +103,19 @@ aru_r141,synth_cells,50574
 aru_r141,timed_endpoints,53016
 aru_r141,wire_length_um,403500
 aru_tp,bench_head_cycles,64
-aru_tp,block_leakage_mw,1.21589
-aru_tp,cell_area_um2,8736.63
-aru_tp,cell_leakage_mw,0.0557871
+aru_tp,block_leakage_mw,1.20469
+aru_tp,cell_area_um2,8731.32
+aru_tp,cell_leakage_mw,0.0445903
 aru_tp,core_area_um2,29553.5
 aru_tp,die_area_um2,31070.3
 aru_tp,excepted_endpoints,380
 aru_tp,exceptions,31
-aru_tp,hold_slack_ns,0.004055
-aru_tp,logic_power_mw,20.8758
+aru_tp,hold_slack_ns,0.004502
+aru_tp,logic_power_mw,20.5883
 aru_tp,max_delays_ns,0.941176
 aru_tp,period_ns,0.941176
-aru_tp,power_mw,85.0902
-aru_tp,setup_slack_ns,0.016128
-aru_tp,synth_cells,50362
+aru_tp,power_mw,84.7359
+aru_tp,setup_slack_ns,0.016706
+aru_tp,synth_cells,50399
 aru_tp,timed_endpoints,53028
-aru_tp,wire_length_um,391962
+aru_tp,wire_length_um,389354
