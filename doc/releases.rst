@@ -17,19 +17,23 @@ Fixes of releases 1.5, 1.6 and 1.7
 
 The three current parts take the patches in ``fixes/`` after their own. An
 AHB transfer at the first ``clk_fab`` edge after a fab reset is served,
-where the first two edges' transfers were answered OKAY and dropped, and
-BASE_TAG is loaded only when no beat of a merged head is left in the read
-pipeline, the lanes, the egress FIFO or the output register. The bench runs
-``fab_first`` and ``base_hold`` show both, and fail on each part as first
-released. Each part was laid out again by the full flow on its own
-configuration and signed off with ``--record``: release 1.5 as run r15-21
-(signoff-36), release 1.6 as r16-8 (signoff-35, own checks in signoff-33)
-and release 1.7 as r17-10 (signoff-38, own checks in signoff-34), whose
-bank channel misses its 85% slice target at 86.91%. ID reads as before in
-each part. ``make signoff`` now covers these
-three parts; releases 1.4 and 1.4.1 keep ``make signoff-r14`` and
+where the first two edges' transfers were answered OKAY and dropped, and a
+read there returns the values that CTRL and BASE_TAG hold after that edge,
+also after a fab reset of two cycles. BASE_TAG is loaded only when no beat
+of a merged head is left in the read pipeline, the lanes, the egress FIFO
+or the output register. The bench runs ``fab_first``, ``base_hold`` and
+``fab_values`` show them; the first two fail on each part as first
+released, and ``fab_values`` on each part with ``fixes/rtl.patch`` alone.
+Each part was laid out again by the full flow on its own configuration and
+signed off with ``--record``: release 1.5 as run r15-22 (signoff-41),
+release 1.6 as r16-9 (signoff-43) and release 1.7 as r17-12 (signoff-44),
+whose bank channel now keeps every slice at or below 85%. ``make signoff``
+on a clean checkout rebuilt the three layouts and ran every check
+(signoff-45). ID reads as before in each part. ``make signoff`` covers
+these three parts; releases 1.4 and 1.4.1 keep ``make signoff-r14`` and
 ``signoff-r141``, last run on a clean checkout of 0f8b52d (signoff-32).
-runs/fixes-1 holds the runs and each part's figures before and after.
+runs/fixes-1 and runs/fixes-2 hold the runs and each part's figures before
+and after.
 
 The figures that the sections below give for releases 1.5, 1.6 and 1.7 are
 those of their first layouts.

@@ -1134,13 +1134,14 @@ The ASAP7 kit gives no metastability figures, so we assume them:
   register writes, so their real rate is far lower.
 
 The 1.125 GHz grade's threshold swap leaves the synchronizer flops LVT.
-The base flow's swap has no such list, so in releases 1.6 and 1.7 every
-first stage is RVT: SDFHx1 in the data synchronizers and DFFHQNx1 in the
-reset synchronizers. The second stages are RVT as well, but for the core
-reset's, which is an LVT DFFHQNx1 in release 1.6 and an SLVT DFFHQNx1 in
-release 1.7, as in release 1.5, where every other synchronizer flop is LVT.
+The base flow's swap has no such list and swaps by slack. In release 1.7
+it left every synchronizer flop RVT (SDFHx1 in the data synchronizers,
+DFFHQNx1 in the reset synchronizers), and in release 1.6 LVT, but for the
+core reset's second stage, an SLVT DFFHQNx1 in all three parts. Release
+1.6's LVT stages come from this layout's swap, not from a list, and another
+layout need not repeat them.
 
-The results are estimates, per bit, from runs r15-21, r16-8 and r17-10:
+The results are estimates, per bit, from runs r15-22, r16-9 and r17-12:
 
 .. list-table::
    :header-rows: 1
@@ -1158,61 +1159,62 @@ The results are estimates, per bit, from runs r15-21, r16-8 and r17-10:
    * - enable
      - 1
      - core
-     - 757.5 ps
-     - 4.6 × 10^12 years
-     - 781.7 ps
+     - 759.4 ps
+     - 5.4 × 10^12 years
+     - 804.4 ps
+     - 2.4 × 10^14 years
+     - 781.8 ps
      - 6.4 × 10^7 years
-     - 783.2 ps
-     - 7.1 × 10^7 years
    * - BASE_TAG
      - 8
      - core
-     - 712.4 ps
-     - 1.1 × 10^11 years
-     - 759.0 ps
-     - 1.4 × 10^7 years
-     - 754.6 ps
-     - 1.1 × 10^7 years
+     - 732.7 ps
+     - 5.8 × 10^11 years
+     - 784.8 ps
+     - 4.7 × 10^13 years
+     - 761.7 ps
+     - 1.7 × 10^7 years
    * - clear request
      - 1
      - core
-     - 768.9 ps
-     - 1.2 × 10^13 years
-     - 786.4 ps
-     - 8.8 × 10^7 years
-     - 779.5 ps
-     - 5.5 × 10^7 years
+     - 765.5 ps
+     - 8.9 × 10^12 years
+     - 809.8 ps
+     - 3.8 × 10^14 years
+     - 781.0 ps
+     - 6.1 × 10^7 years
    * - core reset
      - 1
      - core
-     - 733.6 ps
-     - 6.2 × 10^11 years
-     - 831.7 ps
-     - 1.8 × 10^9 years
-     - 808.1 ps
-     - 3.7 × 10^8 years
+     - 765.0 ps
+     - 8.5 × 10^12 years
+     - 774.3 ps
+     - 2.0 × 10^13 years
+     - 755.4 ps
+     - 1.1 × 10^7 years
    * - clear acknowledge, Gray counts (48), status with ERROR_INFO (24),
        core in reset, fab reset
      - 75
      - fab
-     - 2,333.8 ps or more
+     - 2,316.0 ps or more
      - over 10^60 years
-     - 2,328.0 ps or more
-     - over 10^52 years
-     - 2,307.0 ps or more
+     - 2,348.9 ps or more
+     - over 10^60 years
+     - 2,296.0 ps or more
      - over 10^51 years
 
 The ``clk_fab`` captures have about 2.3 ns to resolve. The ``clk_core``
 captures are the ones to watch. A die carries eight of these reducers, so
 88 ``clk_core`` bits. At the bound rates their failure rates add up to an
-MTBF for the die of about 7.0 × 10^9 years in release 1.5, 3.7 × 10^5 years
-in release 1.6 and 3.4 × 10^5 years in release 1.7. The die falls to
-1,000 years if every tau is 1.35 times the assumed one in release 1.5 (LVT
-16.2 ps) and 1.13 times in releases 1.6 and 1.7 (RVT 17.0 and 16.9 ps). In
-releases 1.6 and 1.7 that margin is thin, and the real rate of register
-writes is what keeps the die far above 1,000 years. The remedies are the
-grade's keep list for the synchronizer flops in the base flow, or a third
-stage on the ``clk_core`` side; neither is in these releases.
+MTBF for the die of about 1.2 × 10^10 years in release 1.5, 8.1 × 10^11
+years in release 1.6 and 3.5 × 10^5 years in release 1.7. The die falls to
+1,000 years if every tau is 1.36 times the assumed one in release 1.5 (LVT
+16.3 ps), 1.46 times in release 1.6 (LVT 17.5 ps) and 1.13 times in
+release 1.7 (RVT 16.9 ps). In release 1.7 that margin is thin, and the real
+rate of register writes is what keeps the die far above 1,000 years. The
+remedies are the grade's keep list for the synchronizer flops in the base
+flow, or a third stage on the ``clk_core`` side; neither is in these
+releases.
 
 The two-lane derivative
 -----------------------

@@ -1082,3 +1082,66 @@ fix and the figures before and after.
      -
      -
      - :doc:`fixes-1`
+   * - r15-22, r16-9, r17-11
+     - the RTL with both fixes patches; r15-22 and r16-9 routed, the release layouts; r17-11 stopped at the tree step, u_ingress.held_valid 45.7 ps from the registers' mean against 45
+     - +20.5, +3.8
+     - 0
+     - +5.2, +5.1
+     - 0
+     - 0
+     -
+     - :doc:`fixes-2`
+   * - r17-12
+     - routed, the ingress skid and held registers built 38 ps early, release 1.7's layout; every channel slice at or below 85% (M3 83.37%)
+     - +10.4
+     - 0
+     - +5.4
+     - 0
+     - 0
+     -
+     - :doc:`fixes-2`
+   * - signoff-41
+     - sign-off of r15-22 with --record: SIGNOFF PASS aru_1125, 28 passed, release 1.5's record written
+     - +25.4 func, +730.8 shift (sign-off)
+     - 0
+     - +4.5 (sign-off)
+     - 0
+     - 0
+     - 8,873
+     - :doc:`fixes-2`
+   * - signoff-42
+     - sign-off of r16-9 with --record beside signoff-41 and other runs, load near 30: SIGNOFF FAIL aru_l2, 27 passed, mutants 83.3% (mutant 10 not set aside); its rows rewritten by signoff-43
+     - +6.6 func (sign-off)
+     - 0
+     - +4.4 (sign-off)
+     - 0
+     - 0
+     - 6,265
+     - :doc:`fixes-2`
+   * - signoff-43
+     - the same alone: SIGNOFF PASS aru_l2, 28 passed, release 1.6's record written
+     - +6.6 func, +721.1 shift (sign-off)
+     - 0
+     - +4.4 (sign-off)
+     - 0
+     - 0
+     - 6,265
+     - :doc:`fixes-2`
+   * - signoff-44
+     - sign-off of r17-12 with --record: SIGNOFF PASS aru_tp, 28 passed, release 1.7's record written
+     - +16.7 func, +727.3 shift (sign-off)
+     - 0
+     - +4.5 (sign-off)
+     - 0
+     - 0
+     - 8,731
+     - :doc:`fixes-2`
+   * - signoff-45
+     - make signoff on a clean checkout of d75852f, 127 minutes: r15-22, r16-9 and r17-12 rebuilt byte for byte, SIGNOFF PASS aru_1125, aru_l2 and aru_tp, 29 passed each, record equal; HANDOFF PASS and every own check passed
+     - +25.4, +6.6, +16.7 func (sign-off)
+     - 0
+     - +4.5, +4.4, +4.5 (sign-off)
+     - 0
+     - 0
+     -
+     - :doc:`fixes-2`
