@@ -130,6 +130,13 @@ Sign-off runs
   passed``. Release 1.5's mutant check caught 93.3% there against 96.7% in
   signoff-41; both pass.
 
+CI
+--
+
+ci-26: ``.ci/run`` on a clean clone of b3dc331 with an empty HOME, alone on
+the machine, passed in 28.8 minutes, ``make fixes-before`` with its new
+stage included.
+
 Synchronizer MTBF
 -----------------
 

@@ -1145,3 +1145,12 @@ fix and the figures before and after.
      - 0
      -
      - :doc:`fixes-2`
+   * - ci-26
+     - CI on a clean clone of b3dc331, fab_values and make fixes-before's new stage included: passed in 28.8 minutes with four layout threads, alone on the machine
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`fixes-2`
