@@ -192,9 +192,9 @@ Fab reset alone: the read register is held in reset and ``ahb_hrdata`` is 0.
 The count registers and VALID's and the fields' registers have no fab reset,
 so after the release ERROR_INFO reads as before, 0x0B included, also in the
 first transfer. Errors counted by the core during the fab reset are shown as
-usual. A fab reset that cuts a clear holds the clear busy for eight cycles.
-ERROR_INFO reads 0 during them and then either the old value or 0, in step
-with the counters.
+usual. A fab reset that cuts a clear keeps the clear busy for as long as the
+Resets table of the Rethel-ARU interface gives. ERROR_INFO reads 0 until
+then, and afterwards either the old value or 0, in step with the counters.
 
 Power-up: both resets are asserted together. VALID's registers clear while
 the core is in reset, so bit 3 reads 0 and is never unknown after the

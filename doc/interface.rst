@@ -498,18 +498,23 @@ Resets
        The block then stays idle until software writes BASE_TAG and ENABLE.
        AHB works throughout and reads the reset values.
    * - fab reset alone
-     - CTRL and BASE_TAG return to 0, so the enable is low. The core
-       completes packets already started and sends complete heads. Core state
-       and counters are kept, also after any number of counter clears, and
-       so is ERROR_INFO (from release 1.3, MULTIPLE included).
+     - CTRL and BASE_TAG return to 0, so the enable is low. A fab reset
+       that comes while a counter clear is in progress, with the core out of
+       reset, holds CTRL.CLEAR at 1, and the counters and ERROR_INFO at 0,
+       up to the ninth ``clk_fab`` edge after the release. The counters and
+       ERROR_INFO then read as the clear left them. The core completes
+       packets already started and sends complete heads. Core state and
+       counters are kept, also after any number of counter clears, and so is
+       ERROR_INFO (from release 1.3, MULTIPLE included).
    * - first cycle after a core reset
      - ``in_ready`` is low until software has enabled the block. After the
        enable, the ingress discards up to the first ``in_first``.
    * - first cycle after a fab reset
      - in every current part an AHB transfer at the first ``clk_fab`` edge
        after ``rst_fab_n`` rises is served normally, after a reset of two
-       cycles too: CTRL and BASE_TAG read their reset values, and a write
-       lands. The master holds HTRANS IDLE while ``rst_fab_n`` is low.
+       cycles too: CTRL and BASE_TAG read their reset values, but for
+       CTRL.CLEAR after a reset that cut a clear (see fab reset alone), and
+       a write lands. The master holds HTRANS IDLE while ``rst_fab_n`` is low.
        Releases 1.4.1 and earlier serve transfers from the third edge.
 
 Where requests meet

@@ -522,7 +522,9 @@ sets the enable again. AHB keeps working and reads the reset values.
 
 A fab reset alone returns CTRL and BASE_TAG to their reset values, so the
 enable is low. The core finishes packets already started and drains complete
-slots. Core state and counters are kept.
+slots. Core state and counters are kept. A fab reset that cuts a counter
+clear holds CTRL.CLEAR at 1 and the counters at 0 for a time after the
+release, which the Resets table of the Rethel-ARU interface gives.
 
 Modes, scan and clock gating
 ----------------------------
