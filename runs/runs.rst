@@ -1154,3 +1154,12 @@ fix and the figures before and after.
      -
      -
      - :doc:`fixes-2`
+   * - ci-27
+     - CI on a clean clone of cf4db09, the commit that states CTRL.CLEAR after a fab reset that cuts a counter clear in the interface: passed in 26.3 minutes with four layout threads, alone on the machine
+     -
+     -
+     -
+     -
+     -
+     -
+     -
